@@ -1,0 +1,580 @@
+Adhafera-VMU interface
+======================
+
+Adhafera-VMU takes decoded vector loads and stores from the core, sends their
+element requests to eight memory banks and returns load data to the vector
+register file in program order. This page gives what you see at the ports and
+in the registers, and the outcome wherever two requests meet on one address or
+resource. The block's structure and budgets are in the Adhafera-VMU
+specification.
+
+Every core-side port is sampled and driven on the rising edge of ``clk``. A
+transfer takes place in a cycle in which valid and ready are both high. No
+ready output depends combinationally on a valid input.
+
+Ports
+-----
+
+.. list-table:: Core clock, reset and dispatch (south edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously
+   * - ``disp_valid``
+     - in
+     - 1
+     - An instruction is offered
+   * - ``disp_ready``
+     - out
+     - 1
+     - The unit takes the instruction in this cycle if ``disp_valid`` is high
+   * - ``disp_store``
+     - in
+     - 1
+     - 1 for a store, 0 for a load
+   * - ``disp_base``
+     - in
+     - 40
+     - Byte address of element 0. Bits 2:0 are ignored and taken as zero
+   * - ``disp_stride``
+     - in
+     - 37
+     - Signed stride in 64-bit elements (two's complement)
+   * - ``disp_vl``
+     - in
+     - 9
+     - Vector length, 1 to 256. Other values are not allowed
+   * - ``disp_tag``
+     - in
+     - 8
+     - Instruction tag, returned with the load's data on ``vrf_tag``
+
+.. list-table:: Store data and register-file drain (south edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``st_valid``
+     - in
+     - 1
+     - Store data is offered
+   * - ``st_ready``
+     - out
+     - 1
+     - The store data queue has room for two elements
+   * - ``st_data``
+     - in
+     - 128
+     - Bits 63:0 hold the older element, bits 127:64 the younger
+   * - ``st_mask``
+     - in
+     - 2
+     - ``2'b11`` carries two elements, ``2'b01`` one (in bits 63:0). Other values are not allowed
+   * - ``vrf_valid``
+     - out
+     - 1
+     - A beat of load data is offered
+   * - ``vrf_ready``
+     - in
+     - 1
+     - The register file takes the beat
+   * - ``vrf_data``
+     - out
+     - 256
+     - Lane ``l`` (bits ``64l+63:64l``) holds element ``4*vrf_index+l`` of the load
+   * - ``vrf_mask``
+     - out
+     - 4
+     - Lanes that carry an element
+   * - ``vrf_error``
+     - out
+     - 4
+     - Lanes whose element had an uncorrectable error
+   * - ``vrf_tag``
+     - out
+     - 8
+     - The load's ``disp_tag``
+   * - ``vrf_index``
+     - out
+     - 6
+     - Group number within the load (elements ``4*vrf_index`` to ``4*vrf_index+3``)
+   * - ``vrf_last``
+     - out
+     - 1
+     - The beat carries the load's last element
+
+.. list-table:: Memory requests, eight ports ``k`` = 0 to 7 (north edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``mreq_valid[k]``
+     - out
+     - 8 x 1
+     - Port ``k`` sends a request in this cycle
+   * - ``mreq_write[k]``
+     - out
+     - 8 x 1
+     - 1 for a store element, 0 for a load element
+   * - ``mreq_addr[37k+36:37k]``
+     - out
+     - 8 x 37
+     - Word address (byte address bits 39:3)
+   * - ``mreq_tag[8k+7:8k]``
+     - out
+     - 8 x 8
+     - Load: the load data queue slot. Store: the store element's sequence number, modulo 256
+   * - ``mreq_wdata[64k+63:64k]``
+     - out
+     - 8 x 64
+     - Store data, zero for a load
+   * - ``mreq_wcheck[8k+7:8k]``
+     - out
+     - 8 x 8
+     - Check bits of the store data, zero for a load
+   * - ``mreq_credit[k]``
+     - in
+     - 8 x 1
+     - Returns one request credit of port ``k`` in each cycle it is high
+
+.. list-table:: Memory responses, four channels ``j`` = 0 to 3 (north edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``mrsp_valid[j]``
+     - in
+     - 4 x 1
+     - Channel ``j`` carries a response in this cycle
+   * - ``mrsp_tag[8j+7:8j]``
+     - in
+     - 4 x 8
+     - The slot of the load element, as sent on ``mreq_tag``
+   * - ``mrsp_data[64j+63:64j]``
+     - in
+     - 4 x 64
+     - Load data
+   * - ``mrsp_check[8j+7:8j]``
+     - in
+     - 4 x 8
+     - Check bits of the load data
+   * - ``mrsp_credit[d]``
+     - out
+     - 4 x 1
+     - Returns one response credit of destination ``d`` in each cycle it is high
+
+.. list-table:: Register ring, test access and scan (west edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ring_clk``
+     - in
+     - 1
+     - Ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset, active low, asserted asynchronously
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - Ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - Ring bytes to the next node
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``
+     - in
+     - 1 each
+     - IEEE 1149.1 test access port, ``tck`` at most 50 MHz
+   * - ``tdo``
+     - out
+     - 1
+     - Test data out, changes on the falling edge of ``tck``
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24, 24
+     - Scan chain inputs and outputs
+
+While ``vrf_valid`` is low, every other ``vrf_`` output is zero, and lanes
+outside ``vrf_mask`` carry zero data and a zero error bit. While
+``mreq_valid[k]`` is low, every other output of port ``k`` is zero.
+``ring_out_data`` is zero while ``ring_out_valid`` is low.
+
+Dispatch
+--------
+
+Each transfer on ``disp_`` is one vector instruction. Element ``i`` of an
+instruction (``i`` = 0 to ``vl``-1) has the word address
+
+    ``w(i) = disp_base[39:3] + i * disp_stride``, modulo 2\ :sup:`37`.
+
+Instructions leave the dispatch queue in the order they were taken and pass
+the range check one at a time. A load waits at the range check until its byte
+range overlaps no entry of the pending-store range table. A store waits until
+the table has a free entry, and is entered there. A store leaves the table in
+the cycle after its last element has been sent on ``mreq_``. While an
+instruction waits, every younger instruction waits behind it.
+
+The byte range of an instruction is computed exactly, with
+``d = 8 * (vl - 1) * stride`` as a signed number:
+
+* ``lo = base + min(0, d)`` and ``hi = base + max(0, d) + 8``, half open.
+* If ``lo < 0`` or ``hi > 2``\ :sup:`40`, the range is the whole space
+  ``[0, 2``\ :sup:`40`\ ``)``.
+* Two ranges overlap when ``lo_a < hi_b`` and ``lo_b < hi_a``.
+
+The range covers every byte between the first and last element, so a strided
+load is held by a store that falls between its elements.
+
+``disp_ready`` is low while the core domain is in reset, while a
+configuration fetch is pending (after a core reset and after a commit, see
+`Register ring`_), in BIST and scan modes until the next core reset, and while
+the dispatch queue is full.
+
+Element generation and bank queues
+----------------------------------
+
+The generator sends up to four consecutive elements of one instruction per
+cycle into the bank queues. Element ``i`` goes to bank ``b(w(i))``, whose bit
+``n`` (``n`` = 0 to 2) is the parity of ``w(i) AND hash_mask_n``. Bank ``k``
+is sent on port ``k``. Each bank queue holds 32 elements in order of
+generation. Elements of one instruction, and of different instructions, enter
+a bank queue in program order.
+
+Each load element gets a slot of the load data queue when it is generated.
+Slots come in groups of four. A load starts on a new group, and element ``i``
+of a load sits in slot ``4 * g + (i mod 4)``, where ``g`` is the group given
+to elements ``i - (i mod 4)`` to ``i - (i mod 4) + 3``. Groups are given in
+order, modulo 64. A group is free again once all its elements have been
+drained on ``vrf_``. The generator waits while no group is free.
+
+Store elements are numbered in program order over all stores, from zero after
+a core reset, and the number modulo 256 is their ``mreq_tag``.
+
+Memory requests
+---------------
+
+A bank sends its oldest queued element when all of these hold:
+
+* The port holds a request credit.
+* At least ``busy_time`` cycles have passed since the port's last request
+  (``busy_time`` = 2 sends at most every other cycle).
+* For a store element: its data is in the store data queue, and it is the
+  oldest store element not yet sent, or the second oldest while the oldest is
+  sent in the same cycle.
+
+Several banks may send in one cycle, and up to two store elements. Each
+request takes one credit of its port, and each cycle in which
+``mreq_credit[k]`` is high returns one. The credit count of every port is set
+to its configured value by each configuration fetch. The memory must return
+each credit exactly once and never more than it has taken.
+
+The memory executes the requests of one port in the order they were sent,
+and returns exactly one response for each load request. The unit relies on
+this for the outcomes below.
+
+Check bits
+~~~~~~~~~~
+
+Store data leaves with, and load data arrives with, eight check bits of a
+(72,64) SEC-DED code. Each data bit ``i`` has an 8-bit column ``h(i)``:
+columns 0 to 55 are the 56 numbers of weight three (three bits set) in
+increasing order (``8'h07``, ``8'h0B``, ``8'h0D``, ``8'h0E``, ``8'h13``, and
+so on), and columns 56 to 63 are the first eight numbers of weight five in
+increasing order (``8'h1F``, ``8'h2F``, ``8'h37``, ``8'h3B``, ``8'h3D``,
+``8'h3E``, ``8'h4F``, ``8'h57``). Check bit ``c`` is the parity of the data
+bits whose column has bit ``c`` set.
+
+On a response, the syndrome is the received check bits XOR the check bits of
+the received data.
+
+.. list-table:: Syndrome outcomes
+   :header-rows: 1
+
+   * - Syndrome
+     - Outcome
+   * - zero
+     - no error
+   * - equal to ``h(i)``
+     - data bit ``i`` is inverted, counted as corrected
+   * - one bit set
+     - check bit error, data unchanged, counted as corrected
+   * - any other value
+     - uncorrectable: the lane's ``vrf_error`` bit is set, the data is passed as received, and it is counted as uncorrectable
+
+Memory responses
+----------------
+
+A response's destination is ``d = mrsp_tag[1:0]``, the load data queue
+register file that holds its slot. Credits are per destination, not per
+channel. After reset the memory holds six credits for each destination,
+sends a response to destination ``d`` only while it holds one of its
+credits, and gets one back in each cycle in which ``mrsp_credit[d]`` is high.
+Any channel may carry any destination, and several channels may carry the
+same destination in one cycle. A slot receives exactly one response.
+
+A response that arrives in cycle 0 is written into its register file in cycle
+2. When it holds the oldest undrained element of the load data queue and
+``vrf_ready`` is high, it leaves on ``vrf_`` by cycle 5, and never later than
+cycle 7.
+
+Register-file drain
+-------------------
+
+Loads drain in program order, and the elements of a load in element order.
+Each beat carries elements of one group only. It carries, from the lowest
+undrained lane of the group at the head of the queue, every following element
+of that group that has arrived, up to the first that has not. A group may
+therefore leave in several beats, and a beat may carry fewer than four
+elements so that the oldest returned element never waits for its neighbours.
+The last group of a load carries only its ``vl mod 4`` remaining elements
+(four if ``vl`` is a multiple of four). ``vrf_last`` is high on the beat that
+carries the load's last element.
+
+The outputs hold steady while ``vrf_valid`` is high and ``vrf_ready`` is low.
+
+Store data
+----------
+
+``st_`` carries the data of all store elements in program order, two per
+transfer, without regard to where one store ends and the next begins. The
+queue holds 128 elements and may run ahead of, or behind, the stores'
+dispatch. ``st_ready`` is high while at least two entries are free.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A load and an older store to one word
+     - The load is held at the range check until the store has left the
+       table. The load returns the store's data.
+   * - A store and an older load to one word
+     - Both sit in the same bank queue in program order. The load returns
+       the data from before the store.
+   * - Two stores to one word
+     - Stores are sent in program order. The younger store's data remains.
+   * - Two loads to one word
+     - Either may be sent first. Both return the same data.
+   * - Two elements of one cycle to one bank
+     - The younger waits one cycle. Elements of one bank are sent in order.
+   * - Two store elements in one cycle
+     - They go to two banks, so they never name the same word.
+   * - Several responses to one destination in one cycle
+     - All are taken. The register file is written once per cycle, the
+       element nearest the drain head first.
+   * - A slot
+     - Owned by one load element from generation until it is drained.
+   * - A configuration commit and traffic
+     - Instructions taken before the core sees the commit run with the old
+       configuration, and later ones with the new. The hash and credits never
+       change while any element is queued or any request credit is out.
+
+Register ring
+-------------
+
+The ring is a byte-wide daisy chain on ``ring_clk``. The node copies every
+byte from ``ring_in_`` to ``ring_out_`` one cycle later, except as below. A
+frame is ten bytes on ten consecutive cycles with ``ring_in_valid`` high.
+Frames may follow each other without a gap. A cycle with ``ring_in_valid`` low
+ends any partial frame, which is then dropped.
+
+.. list-table:: Frame format
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Response
+   * - 0
+     - bit 7 = 0, bits 6:0 = hop count
+     - ``8'h80``
+   * - 1
+     - bit 7 = 1 for a write, 0 for a read. Bits 6:0 = register address
+     - the request's byte 1
+   * - 2 to 9
+     - write data, least significant byte first (ignored for a read)
+     - the register's value, least significant byte first
+
+A request whose hop count is not zero is forwarded with the hop count less
+one. A request with a hop count of zero is taken by this node. A taken write
+is applied after its byte 9 and nothing is forwarded in its ten cycles. A
+taken read is replaced by its response in the same ten cycles. Responses are
+forwarded unchanged.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset value
+   * - ``0x00``
+     - ``ID``
+     - read
+     - identification
+     - ``32'h564D_5501``
+   * - ``0x01``
+     - ``BUSY``
+     - read, write
+     - bits 3:0 bank-busy time in cycles, 1 to 15
+     - 2
+   * - ``0x02``
+     - ``CREDITS``
+     - read, write
+     - bits ``4k+3:4k`` request credits of port ``k``, 1 to 15
+     - ``32'h8888_8888``
+   * - ``0x03`` to ``0x05``
+     - ``HASH0`` to ``HASH2``
+     - read, write
+     - bits 36:0 hash mask ``n``
+     - ``1``, ``2``, ``4`` (bank bits are word address bits 0 to 2)
+   * - ``0x06``
+     - ``STATUS``
+     - read
+     - bits 15:0 corrected errors, bits 31:16 uncorrectable errors, each saturating at ``16'hFFFF``
+     - 0
+   * - ``0x07``
+     - ``COMMIT``
+     - write
+     - any value makes the core fetch the configuration
+     - none
+
+A zero written to ``BUSY`` or to a credit field is stored as 1. Unused bits
+and addresses read as zero, and writes to them are ignored. The error counts
+are kept in the core domain, cleared by a core reset, and copied to the ring
+domain continuously, so a read shows them at most 10 ``ring_clk`` cycles old.
+
+Configuration fetch
+~~~~~~~~~~~~~~~~~~~
+
+The core works from its own copy of ``BUSY``, ``CREDITS`` and the hash masks.
+It fetches the copy from the ring domain with a request and acknowledge
+handshake that the core starts:
+
+* after a core reset, before ``disp_ready`` and ``st_ready`` first rise;
+* after a write to ``COMMIT``. From the cycle in which the core sees the
+  commit, ``disp_ready`` is low. The fetch starts once the range check, the
+  generator and every bank queue are empty and every request credit has been
+  returned, and ``disp_ready`` rises again when the fetch ends. Store data and
+  the drain keep working meanwhile.
+
+A fetch takes about three ``ring_clk`` cycles. A fetch that meets a ring reset
+is answered once the ring reset ends, with the ring's values at that time.
+
+Resets and test modes
+---------------------
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Every queued instruction, element, store datum and load datum is
+       dropped, and ``disp_ready`` and ``st_ready`` fall in the cycle the
+       reset is asserted, with or without a clock. The memory must be reset
+       with it, so that no response or credit of an older request arrives
+       afterwards. After release the core fetches the configuration, then
+       raises its readies. The BIST and scan hold is cleared.
+   * - ``ring_rst_n``
+     - The ring registers return to their reset values and a partial frame
+       is dropped. The core keeps its copy and traffic goes on, so the ring
+       and the core differ until the next commit.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset, with IDCODE selected and both test
+       modes off. Functional traffic is not affected.
+
+Hold each reset for at least four cycles of its clock, with the clock
+running, so that the synchronous parts of the domain are reset.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads ``4'b0101``. The TAP state and the instruction are cleared by ``trst_n``
+without ``tck``. The two test modes are held in ``tck`` flops that are loaded
+at Update-IR from the new instruction and cleared by ``trst_n``, so they never
+pass through another instruction's decode.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+     - Mode
+   * - ``4'b0001``
+     - IDCODE
+     - 32-bit ``32'h1ADA_F001``
+     - none
+   * - ``4'b0010``
+     - SCAN
+     - bypass
+     - scan mode
+   * - ``4'b0011``
+     - BIST
+     - 16-bit BIST register
+     - BIST mode
+   * - ``4'b1111`` and all other codes
+     - BYPASS
+     - bypass
+     - none
+
+.. list-table:: BIST register, bit 0 nearest ``tdo``
+   :header-rows: 1
+
+   * - Bits
+     - Capture-DR
+     - Update-DR
+   * - 0
+     - done: the last run has ended
+     - 1 starts a run
+   * - 1
+     - fail: some register file failed the last run
+     - ignored
+   * - 9:2
+     - bank queue register files 0 to 7 failed
+     - ignored
+   * - 13:10
+     - load data queue register files 0 to 3 failed
+     - ignored
+   * - 15:14
+     - store data queue register files 0 and 1 failed
+     - ignored
+
+In BIST mode the functional logic of the core domain is held in reset, every
+ready is low and every input is ignored. A run applies March C- to all 14
+register files at once on ``clk`` and takes about 700 cycles. In scan mode
+the ring domain is clocked from ``clk``, each domain's reset is taken straight
+from its port, and ``scan_en`` selects shift. The unit leaves either mode only
+through a core reset. To leave scan mode, load another instruction, then
+assert ``ring_rst_n`` and ``rst_n`` together and release ``ring_rst_n`` first,
+so that the core fetches the ring's reset values and not the scan residue.
