@@ -337,10 +337,11 @@ credits, and gets one back in each cycle in which ``mrsp_credit[d]`` is high.
 Any channel may carry any destination, and several channels may carry the
 same destination in one cycle. A slot receives exactly one response.
 
-A response that arrives in cycle 0 is written into its register file in cycle
-2. When it holds the oldest undrained element of the load data queue and
-``vrf_ready`` is high, it leaves on ``vrf_`` by cycle 5, and never later than
-cycle 7.
+A response that arrives in cycle 0 and holds the oldest undrained element of
+the load data queue is written into its register file in cycle 2 and leaves
+on ``vrf_`` in cycle 5 while ``vrf_ready`` is high. The requirement is 7
+cycles at most. Other responses to the same destination may wait in its write
+buffer, which writes the element nearest the drain head first.
 
 Register-file drain
 -------------------
@@ -382,9 +383,11 @@ Outcomes where requests meet
    * - Two stores to one word
      - Stores are sent in program order. The younger store's data remains.
    * - Two loads to one word
-     - Either may be sent first. Both return the same data.
-   * - Two elements of one cycle to one bank
-     - The younger waits one cycle. Elements of one bank are sent in order.
+     - They share a bank queue and are sent in program order. Both return
+       the same data.
+   * - Two or more elements of one cycle to one bank
+     - The younger ones are written into the bank queue in later cycles
+       without stopping the generator. Elements of one bank keep their order.
    * - Two store elements in one cycle
      - They go to two banks, so they never name the same word.
    * - Several responses to one destination in one cycle
@@ -420,13 +423,13 @@ ends any partial frame, which is then dropped.
      - the request's byte 1
    * - 2 to 9
      - write data, least significant byte first (ignored for a read)
-     - the register's value, least significant byte first
+     - the register's value, least significant byte first (before the write)
 
 A request whose hop count is not zero is forwarded with the hop count less
-one. A request with a hop count of zero is taken by this node. A taken write
-is applied after its byte 9 and nothing is forwarded in its ten cycles. A
-taken read is replaced by its response in the same ten cycles. Responses are
-forwarded unchanged.
+one. A request with a hop count of zero is taken by this node and replaced by
+its response in the same ten cycles. A read's response carries the register's
+value. A write's response carries the value from before the write, which is
+applied after byte 9. Responses are forwarded unchanged.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -483,7 +486,10 @@ handshake that the core starts:
 * after a write to ``COMMIT``. From the cycle in which the core sees the
   commit, ``disp_ready`` is low. The fetch starts once the range check, the
   generator and every bank queue are empty and every request credit has been
-  returned, and ``disp_ready`` rises again when the fetch ends. Store data and
+  returned, and ``disp_ready`` rises again when the fetch ends. The dispatch
+  queue and the address buffer count as part of the unit here, so every
+  instruction taken before the core sees the commit runs with the old
+  configuration. Store data and
   the drain keep working meanwhile.
 
 A fetch takes about three ``ring_clk`` cycles. A fetch that meets a ring reset
@@ -533,7 +539,7 @@ pass through another instruction's decode.
      - Mode
    * - ``4'b0001``
      - IDCODE
-     - 32-bit ``32'h1ADA_F001``
+     - 32-bit ``32'h1ADA_F001`` (the manufacturer field, bits 11:1, is zero until the chip sets it)
      - none
    * - ``4'b0010``
      - SCAN
@@ -575,6 +581,8 @@ ready is low and every input is ignored. A run applies March C- to all 14
 register files at once on ``clk`` and takes about 700 cycles. In scan mode
 the ring domain is clocked from ``clk``, each domain's reset is taken straight
 from its port, and ``scan_en`` selects shift. The unit leaves either mode only
-through a core reset. To leave scan mode, load another instruction, then
+through a core reset. A core reset while the SCAN or BIST instruction is
+still loaded leaves the unit held, so load another instruction first. To
+leave scan mode, load another instruction, then
 assert ``ring_rst_n`` and ``rst_n`` together and release ``ring_rst_n`` first,
 so that the core fetches the ring's reset values and not the scan residue.

@@ -1,0 +1,170 @@
+Adhafera-VMU design review
+==========================
+
+The design plan was checked against the statement of work before design work
+began, by working concrete cases through it and recomputing its budgets. Each
+row below is a case that failed, with the fix that the design now carries and
+the test or run that covers it. Rows R1 to R9 were found in the first pass and
+rows R10 to R13 in a second pass over the revised plan. Every fault held for
+the plan and is addressed in the design as the Adhafera-VMU interface and the
+Adhafera-VMU specification describe.
+
+Bench runs are named by their plusargs (``+test=NAME``). The Murphi models are
+``murphi/vmu_link.m`` (response credits and write buffers) and
+``murphi/vmu_issue.m`` (issue pipeline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A store at 0x1000 with stride -1 and vl 4 writes bytes 0xFE8 to 0x1007,
+       but the plan's range, with its ends swapped, missed loads of its first
+       and last words. Without the factor of 8 a 256-element unit-stride store
+       covered 263 bytes, and a store at 0xFF_FFFF_FFF8 with vl 2 wrapped and
+       covered nothing.
+     - high
+     - The range is computed at 49 bits from d = 8 x (vl - 1) x stride, half
+       open, and a range that leaves the 40-bit space covers all of it.
+     - ``+test=hazards`` (negative stride against its first and last element,
+       unit stride against its last word, a wrapping store, a stride of
+       2\ :sup:`36` words), and the reference model's range function on the
+       same cases
+   * - R2
+     - Store S1, load L2 and store S3 on one array. S3 entered the table when
+       it was accepted, so once S1 left, L2 overlapped the younger S3, which
+       could not pass L2, and nothing moved again.
+     - high
+     - Instructions pass the range check in program order and a store enters
+       the table there, so a load is only compared with older stores.
+     - ``murphi/vmu_issue.m`` (no deadlock with two table entries), and
+       ``+test=hazards`` (store, load, store on one array with the store data
+       held back)
+   * - R3
+     - Four single-element loads in slots 0, 4, 8 and 12 return in one cycle
+       to one macro with the head last. A first-in first-out write buffer
+       wrote the head fourth, and it reached ``vrf_`` in 9 cycles. Per-channel
+       credits let a destination receive more responses than it could hold,
+       so elements were lost and the drain hung, and with one credit the rate
+       fell to one element per cycle.
+     - high
+     - Response credits are per destination, the write buffers hold D = 6,
+       which the credit loop confirms, and each writes the element nearest the
+       drain head first.
+     - ``+test=xbar``, ``FIGURE head_latency_cycles`` at most 7 in every run,
+       4.00 elements per cycle in ``+test=workload``, and
+       ``murphi/vmu_link.m`` (no overflow, no deadlock with D credits)
+   * - R4
+     - Back-to-back unit-stride stores sent one element per cycle when only
+       the oldest store element could go, so the store data queue filled and
+       ``st_`` fell to 64 bits per cycle.
+     - medium
+     - The second-oldest store element may go with the oldest, one from each
+       store data macro, with both heads prefetched.
+     - ``+test=stores`` (``st_`` takes two elements per cycle in steady
+       state)
+   * - R5
+     - The configuration crossed by toggle synchronizer. After a core reset
+       alone the core could run on the default 8 credits while the memory
+       held 4, a ring reset alone could look like a new write, and a reload
+       while store credits were out counted them twice and stopped the bank.
+     - high
+     - The core fetches the configuration by request and acknowledge after
+       its own reset, before any ready rises, and after a commit only when
+       idle with every request credit back. It keeps its copy while the ring
+       is in reset.
+     - ``+test=resets`` (core reset alone and ring reset alone in
+       mid-traffic, with a non-default configuration and a transfer in the
+       first cycle after), and ``+test=ring`` (a commit while store credits
+       are out)
+   * - R6
+     - With ``tck`` stopped and ``trst_n`` asserted at power-up, TAP flops with
+       synchronous reset came up random and could select BIST. BIST entered
+       with five entries in bank queue 2 overwrote them, and they went out as
+       address 0, tag 0.
+     - high
+     - The TAP state and instruction sit on asynchronous-reset flops cleared
+       by ``trst_n``. BIST mode holds the core domain's functional logic in
+       reset with every ready low, and only a core reset leaves the mode.
+     - The four-state reset simulation with ``tck`` stopped,
+       ``+test=tap_bist`` (BIST loaded in mid-traffic, no transfer until a
+       core reset), and the memory BIST simulation on the final netlist
+   * - R7
+     - The ring domain's flops cannot fill a chain, so a chain crossed from
+       ``clk`` to ``ring_clk``. With both clocks running apart in shift, the
+       ring flop took the old or new bit by phase, and timing never checked
+       the crossing.
+     - high
+     - In scan mode a clock mux drives the ring domain from ``clk``, so shift
+       and capture are timed with one clock across the lockup latches.
+     - The scan shift simulation through all 24 chains on the final netlist,
+       and sign-off timing of the lockup-latch paths in shift and capture at
+       SS and FF
+   * - R8
+     - A 50 um bump checkerboard with a bump at the die centre put three bumps
+       on the 188 x 94 um outline, one rail on a single bump, and the drop
+       reached 3.4% to 4.1% at 1.25 times the power. The other phase gave four
+       per rail, but one bump landed on the monitor keep-out.
+     - high
+     - The array phase puts the die centre between four bumps, M8 and M9 give
+       each rail at least 15% of their area, the straps carry the keep-out
+       bump's current to via stacks outside the halo, and the sources are
+       generated from the die size.
+     - The sign-off ``ir`` check from the first routed layout on, with the
+       sources that the bump rule gives
+   * - R9
+     - With the synchronizer's second stage a scan flop with synchronous
+       reset, the domain reset and the ready gates rose two clock edges after
+       the reset port fell, or never with the clock stopped, so a port could
+       accept a transfer in reset.
+     - medium
+     - Both synchronizer stages are the kit's asynchronous-reset flops, off
+       the chains, and every ready is gated by their output.
+     - ``+test=resets`` (each reset asserted with a transfer offered in the
+       same cycle), and the four-state reset simulation
+   * - R10
+     - A configuration commit did not stop dispatch. Under a sustained stream
+       the unit was never idle and the commit never applied, or the hash could
+       change under traffic and let a younger store to one word pass an older
+       load to the same word through another bank.
+     - high
+     - Dispatch is held from the commit until the fetch ends, and the fetch
+       starts only when the unit is idle with every request credit back.
+     - ``+test=ring``, and the commit property of the Murphi models
+   * - R11
+     - Unaligned unit-stride loads with the hash masks {0, 3}, {1, 4},
+       {2, 5} and a start at word 1 put two lanes on one bank every 32 words,
+       and the rate fell to 3.56 elements per cycle.
+     - medium
+     - An address buffer between the generator and the bank queues writes up
+       to one element per bank per cycle, so a deferred lane is written
+       alongside the next four.
+     - ``+test=ring``, which measures 4.00 elements per cycle with that hash
+   * - R12
+     - Leaving scan mode through a core reset alone made the core fetch scan
+       residue from the ring registers as its configuration.
+     - medium
+     - The test procedure asserts ``ring_rst_n`` and ``rst_n`` together and
+       releases ``ring_rst_n`` first. The specification states the procedure.
+     - ``+test=tap_bist``, and the scan shift simulation on the final netlist
+   * - R13
+     - Scan and BIST modes decoded combinationally from the instruction could
+       glitch at Update-IR. A pass from IDCODE to BYPASS could pulse BIST
+       mode and set the test hold in mid-traffic.
+     - high
+     - Each mode is a ``tck`` flop loaded at Update-IR and cleared by
+       ``trst_n``, which drives its named buffer.
+     - ``+test=tap_bist``, and the four-state reset simulation
+
+These budgets were recomputed and held: the macro area of 2,221.6 um2, the pin
+counts of 1,288 north, 512 south and 74 west and their fit on M5 at two tracks
+per pin on each side of the keep-out, the inside windows of 565 ps north and
+765 ps south before OCV, the 240 ps derated register-file clock to output, the
+one-cycle issue loop at about 1.0 ns of 1.16 ns with 250 um of wire, the 2.4%
+drop limit at the stream's own power, and a hold-buffer share of about 7% with
+the write masks tied and the macro clocks on the register tree.

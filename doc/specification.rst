@@ -1,0 +1,946 @@
+Adhafera-VMU specification
+==========================
+
+Adhafera-VMU is the decoupled vector memory unit of one core of an eight-core
+vector processor. It takes decoded vector loads and stores from the core, runs
+their address streams ahead of the vector pipeline, sends element requests to
+eight memory banks over credit-based ports, and returns load data to the vector
+register file in program order. At a bank-busy time of two cycles it sustains
+four elements per cycle of unit-stride loads.
+
+The unit is built flat in ASAP7 as one level named ``vmu`` (top module
+``vmu``), at 800 MHz, with about 48,000 standard cells and 14 register-file
+macros. No partition is hardened, so this level owns the whole timing and
+IR-drop budget.
+
+What you see at the ports and in the registers is given in the Adhafera-VMU
+interface, and so is the outcome wherever two requests meet on one address or
+resource (section Outcomes where requests meet). This page gives the structure
+behind it, its sizes and budgets, the clocks, resets and test modes, and the
+floorplan.
+
+Data flow
+---------
+
+A load passes these stages in order, and a store the first seven:
+
+#. The dispatch queue takes one instruction per transfer on ``disp_``. It has
+   two entries, so ``disp_ready`` comes from a register.
+#. The range check takes one instruction at a time, in program order. A load
+   waits there until its byte range overlaps no entry of the pending-store
+   range table. A store waits for a free entry and is entered. A load is
+   therefore only ever compared with older stores. The check of the next
+   instruction overlaps the generation of the current one, so back-to-back
+   loads are generated without a gap.
+#. The address generator produces four consecutive element addresses per
+   cycle, hashes each word address onto a bank with the three XOR masks, and
+   gives each load element its load-data-queue slot. Slots are given in groups
+   of four, and element ``i`` of a load sits in macro ``i mod 4``.
+#. The address buffer (eight entries) sits between the generator and the bank
+   queues. It writes at most one element into each bank queue per cycle, the
+   oldest for that bank first, so a lane that meets an earlier lane's bank is
+   written in a later cycle alongside the next four lanes. The generator adds
+   its four lanes when at least four entries are free.
+#. Each of the eight bank queues is a 32x46 register file holding the 37-bit
+   word address, the 8-bit tag and a store flag. Its next two entries are
+   prefetched into flops, because the macro reads synchronously and the issue
+   logic must see the head without a read delay.
+#. The issue logic sends every bank whose head is ready in the same cycle. A
+   head is ready when the bank holds a request credit and its busy timer has
+   expired. A store head must also have its data in the store data queue and
+   be the oldest unsent store element, or the second oldest while the oldest
+   is sent in the same cycle. The bank-ready check, the credit decrement and
+   the timer restart for all eight banks complete in one cycle.
+#. Eight port registers drive ``mreq_`` at the north edge. Check bits of store
+   data are generated as the element is read out for its request.
+#. The four response channels ``mrsp_`` are registered at the edge, checked
+   and corrected by a (72,64) SEC-DED decoder, and routed by a 4x4 crossbar to
+   the load-data-queue macro that the tag's low two bits select.
+#. Each destination macro has a write buffer of D = 6 entries that takes up to
+   four elements per cycle and writes one per cycle, the element nearest the
+   drain head first. Each freed entry returns one response credit on
+   ``mrsp_credit``.
+#. The load data queue is four 64x64 register files, one per element
+   position, with an arrived bit and an error bit per slot in flops.
+#. The drain sends, in order, the arrived and undrained elements at the head
+   of the queue on ``vrf_``, up to four elements (256 bits) per beat.
+
+Store data arrives on ``st_``, two elements per transfer, into two 64x64
+register files that hold even and odd store elements. Their heads are
+prefetched into flops, so two store elements can be sent per cycle, one from
+each macro.
+
+Units and sizing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Size
+     - Estimated cells
+   * - Dispatch queue, address generator
+     - ``vmu_dispatch_queue``, ``vmu_agu``
+     - 2 instructions, 4 lanes per cycle
+     - 6,000
+   * - Address buffer
+     - ``vmu_address_buffer``
+     - 8 elements
+     - 1,000
+   * - Range check and pending-store range table
+     - ``vmu_range_check``, ``vmu_range_table``
+     - ``RANGE_ENTRIES`` = 16 (8 to 24)
+     - 7,500
+   * - Bank queues and issue
+     - ``vmu_bank_queue``, ``vmu_issue``
+     - 8 x 32 entries, 2 prefetched
+     - 6,000
+   * - Request port registers
+     - ``vmu_mem_req``
+     - 8 ports
+     - 3,500
+   * - Response path, SEC-DED, crossbar, write buffers
+     - ``vmu_response_path``, ``vmu_ecc_check``, ``vmu_resp_xbar``,
+       ``vmu_write_buffer``
+     - 4 channels, D = 6 per destination
+     - 9,000
+   * - Load data queue control
+     - ``vmu_ldq``
+     - 64 groups of 4 slots
+     - 3,500
+   * - Drain
+     - ``vmu_drain``
+     - 256 bits per beat
+     - 3,000
+   * - Store data queue and check bits
+     - ``vmu_sdq``, ``vmu_ecc_encode``
+     - 128 elements
+     - 2,500
+   * - Register ring, configuration copy, error counts
+     - ``vmu_ring``, ``vmu_config``, ``vmu_error_counter``
+     - 7 registers
+     - 2,000
+   * - Test access port
+     - ``vmu_tap``
+     - 4-bit instruction
+     - 300
+   * - Memory BIST
+     - ``vmu_mbist``
+     - 14 macros
+     - 3,500
+   * - Clock gates, resets, test hold, wrappers
+     - several
+     -
+     - 1,200
+   * - Total
+     - ``vmu``
+     -
+     - about 49,000
+
+``RANGE_ENTRIES`` is the sizing parameter. Each entry costs about 450 cells, so
+the accepted range of 8 to 24 entries moves the total by about 3,600 cells
+either way. It starts at 16 and is set after the first synthesis to bring the
+placed cell count nearest 48,000.
+
+The macros are the kit's ``fakeregfile_32x46`` (eight, bank queues) and
+``fakeregfile_64x64`` (four for the load data queue, two for the store data
+queue). Each has one write and one read port, a synchronous read and all signal
+pins on its west edge on M4. They sit behind the wrappers ``vmu_rf_32x46`` and
+``vmu_rf_64x64``, which tie the write masks high, because every write is a
+whole word and a tied pin needs no hold buffer. Clock gates, the scan clock mux
+and the synchronizers sit behind ``vmu_clock_gate``, ``vmu_clock_mux``,
+``vmu_sync`` and ``vmu_reset_sync``.
+
+The register files have typical-only Liberty. Every path through them is
+reported as an estimate with a 10% derate, and their power is taken at the
+statement of work's figures (1.5 mW per 32x46 and 2.5 mW per 64x64 macro) in
+place of the placeholder clock-pin power in their views.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - Core
+     - ``clk``
+     - 1.25 ns, 10 ns in shift
+     - All of the datapath, the BIST engine
+   * - Register ring
+     - ``ring_clk``
+     - 10 ns
+     - Ring node and ring registers
+   * - Test access
+     - ``tck``
+     - 20 ns
+     - TAP
+
+The three clocks are asynchronous to each other in the functional and BIST
+modes. In scan mode the clock mux in ``vmu_clock_mux`` drives the ring domain
+from ``clk``, so shift and capture are timed with one clock and the lockup
+latches between the two trees are checked at SS and FF. The mux is a plain
+multiplexer. A switch of its select can shorten one clock pulse of the ring
+domain, which is harmless because a scan load overwrites the ring domain on the
+way in and the exit procedure below resets it on the way out.
+
+Uncertainty is 35 ps for setup and 10 ps for hold in every mode, and hold is
+checked at SS and FF in all of them.
+
+Resets
+~~~~~~
+
+Each clock has its own active-low reset. In the core and ring domains the reset
+port asserts a two-stage synchronizer built from the kit's asynchronous-reset
+flops, and its output releases on the domain's clock. These two flops stay off
+the scan chains. Every other flop of the domain is a scan flop with a
+synchronous reset from the synchronizer's output, because the kit's scan flops
+have no asynchronous reset. Every ready output is gated by the synchronizer's
+output, so it falls in the cycle the reset port is asserted, with or without a
+clock. While the ring domain is in reset, its node ignores ``ring_in_`` and
+holds ``ring_out_valid`` low.
+
+The TAP's state and instruction register, and the two test-mode flops, are
+asynchronous-reset flops cleared straight by ``trst_n``, so the TAP is in
+Test-Logic-Reset from power-up without ``tck``.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``rst_n``
+     - Drops all queued work and the BIST and scan hold. The memory is reset
+       with it, so no response or credit crosses it. After release the core
+       fetches the configuration and then raises its readies. The ring keeps
+       its registers.
+   * - ``ring_rst_n``
+     - Returns the ring registers to their reset values. The core keeps its
+       copy of the configuration, and traffic goes on.
+   * - ``trst_n``
+     - Returns the TAP to Test-Logic-Reset with both test modes off. Traffic is
+       not affected.
+
+Hold a reset for at least four cycles of its clock with the clock running.
+
+Configuration fetch
+~~~~~~~~~~~~~~~~~~~
+
+The core works from its own copy of ``BUSY``, ``CREDITS`` and the three hash
+masks, so credits, bank timers and the hash never change under traffic. It
+fetches the copy with a four-phase request and acknowledge handshake that the
+core starts. The request crosses into the ring domain through a two-flop
+synchronizer. The ring domain then loads the registers into a holding register,
+raises the acknowledge and clears its commit flag. The acknowledge crosses back
+through a two-flop synchronizer, and the core copies the holding register,
+which stays still until the request falls. A fetch takes about three
+``ring_clk`` cycles.
+
+The core fetches after its own reset, before ``disp_ready`` and ``st_ready``
+first rise, and after a write to ``COMMIT``. A commit sets a flag in the ring
+domain, which reaches the core through a two-flop synchronizer. From the cycle
+the core sees it, dispatch is held. The fetch starts once the dispatch queue,
+the range check, the generator, the address buffer and every bank queue are
+empty and every request credit has come back, and dispatch resumes when the
+fetch ends. The core takes a fetch as ended only once the acknowledge has
+fallen again, by which time the cleared commit flag has passed its
+synchronizer, so one commit starts one fetch.
+
+While the ring domain is in reset, the acknowledge stays low and the core keeps
+its copy. A fetch that meets a ring reset is answered after the reset ends,
+with the ring's values at that time.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - Fetch request, acknowledge
+     - core, ring and back
+     - Two-flop synchronizer each way, four-phase handshake
+   * - Configuration (4 + 32 + 3 x 37 bits)
+     - ring to core
+     - Holding register, still while the acknowledge is high
+   * - Commit flag
+     - ring to core
+     - Two-flop synchronizer on a level
+   * - Error counts (2 x 16 bits)
+     - core to ring
+     - Holding register and a free-running handshake, at most 10 ``ring_clk``
+       cycles old
+   * - BIST mode, BIST start
+     - TAP to core
+     - Two-flop synchronizer on a level
+   * - BIST done, fail bits
+     - core to TAP
+     - Two-flop synchronizer on done, result bits still once done is set
+   * - Scan mode
+     - TAP to both domains
+     - Static while a scan test runs, set by case analysis. It drives the
+       clock mux, the reset bypass and the test hold directly.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Selected by
+     - Clocks timed
+     - How to leave
+   * - ``func``
+     - scan mode and BIST mode off
+     - ``clk`` 1.25 ns, ``ring_clk`` 10 ns, ``tck`` 20 ns
+     -
+   * - ``shift``
+     - SCAN instruction, ``scan_en`` high
+     - ``clk`` 10 ns (also the ring domain), ``tck`` 20 ns
+     - as for ``capture``
+   * - ``capture``
+     - SCAN instruction, ``scan_en`` low
+     - ``clk`` 1.25 ns (also the ring domain), ``tck`` 20 ns
+     - Load another instruction, assert ``ring_rst_n`` and ``rst_n`` together,
+       release ``ring_rst_n`` first
+   * - ``bist``
+     - BIST instruction
+     - ``clk`` 1.25 ns, ``ring_clk`` 10 ns, ``tck`` 20 ns
+     - Load another instruction, then pulse ``rst_n``
+
+Scan mode and BIST mode are each held in a ``tck`` flop that is loaded at
+Update-IR from the new instruction and cleared by ``trst_n``. Each flop drives
+one hand-instantiated buffer (``u_tap.u_scan_mode_buffer`` and
+``u_tap.u_bist_mode_buffer``), and the constraints set case analysis on that
+buffer's output pin. No mode is decoded combinationally from the instruction
+register, because such a decode can glitch while the instruction changes at
+Update-IR.
+
+While either mode is on, the core domain sets a test hold, which keeps its
+functional logic in reset with every ready low. BIST mode reaches the hold
+through a synchronizer and scan mode directly, since scan mode is static while
+it matters. A core reset clears the hold only after the mode flop has been
+cleared, so you must load another instruction before the reset. The memory is
+reset with ``rst_n`` as in functional use.
+
+In scan mode each domain's synchronous reset is taken straight from its port.
+The exit releases ``ring_rst_n`` first so that the ring registers hold their
+reset values, not scan residue, when the core fetches the configuration after
+``rst_n`` rises.
+
+Test structures
+---------------
+
+Every flop is a scan flop, except the reset synchronizers and the TAP's flops,
+which hold the test mode during shift and capture. The flops form 24 chains
+whose lengths are within 8 flops of each other. The chains are stitched in
+placement order after the first global placement, so each chain stays within
+one region of the floorplan. Shift runs at 10 ns, so a load takes the longest
+chain's length times 10 ns.
+
+A lockup latch is placed wherever a chain passes from the ``clk`` tree to the
+ring domain's tree or back. It is transparent while the launching clock is low,
+so the receiving flop samples a stable bit whatever the skew between the two
+trees.
+
+Clock gates are the kit's integrated clock gate behind ``vmu_clock_gate``, with
+the test enable tied to ``scan_en``. They gate register groups that load as a
+whole, such as a range-table entry, a write-buffer entry and the drain output
+register.
+
+A March C- engine on ``clk`` tests all 14 register files in parallel and takes
+about 700 cycles. It drives each group of macros through a register stage next
+to the group and compares the read data there, so the at-speed paths stay
+local. The engine is started and read through the 16-bit BIST data register of
+the TAP.
+
+The TAP is IEEE 1149.1 style with IDCODE, SCAN, BIST and BYPASS, and sits on
+the chip's JTAG chain. TDO changes on the falling edge of ``tck``. Its codes
+and registers are in the Adhafera-VMU interface.
+
+Test procedures
+~~~~~~~~~~~~~~~
+
+To run the memory test:
+
+#. Load the BIST instruction. The core domain stops accepting transfers.
+#. Shift a 1 into bit 0 of the BIST register and pass Update-DR.
+#. Wait at least 60 ``tck`` cycles, then capture and shift out the register.
+   Bit 0 reports that the run has ended and bit 1 that a macro failed. Bits 2
+   to 15 name the failing macros.
+#. Load another instruction, then pulse ``rst_n`` together with the memory's
+   reset.
+
+To run a scan test:
+
+#. Load the SCAN instruction. The ring domain is now clocked from ``clk``.
+#. Hold ``rst_n`` and ``ring_rst_n`` high, raise ``scan_en`` and shift the
+   longest chain's length at 10 ns per cycle.
+#. Lower ``scan_en`` and give the capture pulse at speed, then shift the
+   result out as the next load goes in.
+#. To return to functional use, load another instruction, assert
+   ``ring_rst_n`` and ``rst_n`` together for at least four cycles of each
+   clock, release ``ring_rst_n`` first and then ``rst_n``.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle of about 192 x 96 um with the long edges north and
+south, and the core is inset by 1.08 um (four rows) on each side. It is sized
+for 54% utilization, taken as standard-cell plus macro area over the core area
+less the keep-out and its halo. The floorplan script solves the outline from
+the synthesized cell area, with the growth of the scan flops, and rounds the
+height up to whole rows. The figures below are rounded for the estimate's die
+of 192.24 x 96.12 um (see Area and outline).
+
+The process and voltage monitor keep-out is 24 x 18 um. Its west edge is one
+third of the die width from the west edge (x = 64 um), and its north edge is 20
+um below the north die edge, so it spans x 64 to 88 um and y 58 to 76 um, and
+with its 1 um halo x 63 to 89 um and y 57 to 77 um. No cell is placed in it and
+no wire on M1 to M7 enters it or its halo. Power straps on M8 and M9 may cross
+it.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North-west (x 2 to 62 um)
+     - Request pins and port registers of ports 0 to 3, bank queues 0 to 3
+   * - North, middle
+     - Issue logic of all eight banks, around and below the keep-out. The
+       20 um strip over the keep-out has no pins and holds only cells that
+       serve the neighbouring regions
+   * - North, east of the keep-out (x 90 to 131 um)
+     - Response pins and input registers, SEC-DED and crossbar, running south
+       to the load data queue
+   * - North-east (x 131 to 190 um)
+     - Request pins and port registers of ports 4 to 7, bank queues 4 to 7
+   * - South-west
+     - Store data queue macros, ``st_`` pins, store data fan-out towards both
+       bank groups
+   * - South, centre
+     - Dispatch queue, range table, address generator and address buffer,
+       ``disp_`` pins, ``clk`` and ``rst_n``
+   * - South-east
+     - Load data queue macros, write buffers, drain, ``vrf_`` pins
+   * - West
+     - Ring node, TAP, BIST controller, scan ports
+
+Each macro sits over the pins of the port it serves, faces its pins towards the
+middle of the die where the logic that uses it lies, and keeps a channel of at
+least 5 um on its pin side for hold buffers. The floorplan script finds the
+macros by their master and generate loop and places them from the pin
+positions.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Width used
+   * - Bank queues 0 to 3
+     - Under their request port's pins, top 12 um below the north edge
+     - Mirrored, pins east
+     - 4 x (6.08 + 5) = 44.3 um of 60 um
+   * - Bank queues 4 to 7
+     - Under their request port's pins, top 12 um below the north edge
+     - Pins west
+     - 44.3 um of 100 um
+   * - Store data queue 0 and 1
+     - Over their ``st_data`` pins, 6 um from the south edge
+     - Mirrored, pins east
+     - 2 x (8.36 + 5) = 26.7 um
+   * - Load data queue 0 to 3
+     - Over their lanes of the ``vrf_data`` pins, 6 um from the south edge
+     - Pins west
+     - 4 x (8.36 + 5) = 53.4 um
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Segment
+     - Ports
+     - Pins
+     - Layers
+   * - North
+     - x 2 to 62 um, a quarter for each port
+     - ``mreq_`` ports 0 to 3
+     - 480
+     - M5, M7
+   * - North
+     - x 90 to 131 um
+     - ``mrsp_``
+     - 328
+     - M5, M7
+   * - North
+     - x 131 to 190 um, a quarter for each port
+     - ``mreq_`` ports 4 to 7
+     - 480
+     - M5, M7
+   * - South
+     - x 2 to 58 um (30% of the width)
+     - ``st_``
+     - 132
+     - M5, M7
+   * - South
+     - x 58 to 106 um (to 55%)
+     - ``disp_``, ``clk``, ``rst_n``
+     - 99
+     - M5, M7
+   * - South
+     - x 106 to 190 um
+     - ``vrf_``
+     - 281
+     - M5, M7
+   * - West
+     - whole edge, from the south
+     - ``scan_``, TAP, ``ring_``
+     - 74
+     - M4, M6
+
+The segments end 1 um short of the core corners and 1 um short of the keep-out
+halo. The east part of the north edge is shared between the response channels
+and ports 4 to 7 in proportion to their pins. Within a segment the pins are
+spread at four tracks per pin over both layers, and closer only where four
+tracks do not fit. Each request port has 120 pins and each response channel 81,
+plus the four response credits, so the north edge carries 1,288 pins. The south
+edge carries 512 and the west edge 74.
+
+Power grid and bumps
+--------------------
+
+Signals and clocks route on M1 to M7. The grid uses these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Rails along the cell rows, VDD and VSS alternating at the 0.27 um row
+       pitch
+   * - M4
+     - The macros' own supply pins, joined to M5
+   * - M5, M6
+     - Straps alternating VDD and VSS every 2.7 um (M5 0.12 um wide, M6
+       0.288 um wide)
+   * - M7
+     - Via stacks between M6 and M8 only, split every 5.4 um
+   * - M8, M9
+     - Straps that only power uses, 1.6 um wide, alternating VDD and VSS every
+       2.7 um, so each rail has 30% of each layer (at least 15% is required)
+
+The rails, the M5 and M6 straps and the via stacks through M7 stop at the
+keep-out halo.
+
+The bumps form a 50 um checkerboard over the block, alternating VDD and VSS,
+with sites at x = W/2 ± (25 + 50i) and y = H/2 ± (25 + 50j) for a die of W x H
+and i, j = 0, 1, 2 and so on, as far as the die reaches. The die centre
+therefore falls between four bumps. The site nearest the south-west corner is
+VDD. Each bump lands on the M9 straps over a 16 um square, and the IR-drop
+sources are those landings, generated by script from the die size. The chip
+must place its bumps at these sites.
+
+.. list-table:: Bump sites for a 192 x 96 um die
+   :header-rows: 1
+
+   * - y
+     - x = 21 um
+     - x = 71 um
+     - x = 121 um
+     - x = 171 um
+   * - 73 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 23 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The VDD bump at (71, 73) lies over the keep-out. Its current flows on the M8
+and M9 straps to via stacks outside the halo.
+
+Derivations
+-----------
+
+Response credit loop and write-buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One response credit covers a response from the cycle the memory sends it until
+the memory may use the credit again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Response on ``mrsp_``, one credit of destination ``d`` taken
+   * - 1
+     - Syndrome and correction
+   * - 2
+     - Crossbar and write buffer, the element written into its register file
+   * - 3
+     - ``mrsp_credit[d]`` high from its register, and the memory sees it
+   * - 4
+     - The memory sends the next response on that credit
+
+The loop is four cycles. A destination takes one element per cycle at four
+elements per cycle in all, so it needs four credits to run at full rate. D = 6
+covers that with two credits to spare. It keeps the full rate while the memory
+takes up to three cycles, not one, to reuse a credit, and it takes a burst of
+four responses to one destination in one cycle. The buffer can never overflow,
+because the memory holds at most D credits for it and the pipeline ahead of it
+never stalls.
+
+Request credit loop
+~~~~~~~~~~~~~~~~~~~
+
+A request credit of port ``k`` goes round this loop, where ``c`` is the number
+of cycles the memory takes to return it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Request on ``mreq_``, one credit taken
+   * - ``c``
+     - ``mreq_credit[k]`` high, captured at the edge
+   * - ``c`` + 1
+     - The issue pick counts the returned credit
+   * - ``c`` + 2
+     - The next request on that credit
+
+The loop is ``c`` + 2 cycles. At a busy time of 2 a port sends once every two
+cycles, so it needs (``c`` + 2) / 2 credits. The default of 8 credits keeps the
+full rate for ``c`` up to 14 cycles. A memory that returns the credit in the
+cycle after the request (``c`` = 1) needs two, which leaves six spare. At a
+busy time of 1 the default covers ``c`` up to 6, and the largest setting of 15
+credits covers ``c`` up to 28 at a busy time of 2.
+
+Head latency
+~~~~~~~~~~~~
+
+The oldest returned element must reach the register-file port within 7 cycles
+of its response. The design takes 5 and keeps 2 as margin, which no stage may
+spend by design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - Response valid on ``mrsp_``, captured in the input register
+   * - 1
+     - Syndrome, correction, error flag
+   * - 2
+     - Crossbar and write buffer, macro write inputs set up
+   * - 3
+     - Macro written at the start of the cycle, arrived bit set, drain sends
+       the read address
+   * - 4
+     - Read data into the drain output register (through the macro, an
+       estimate)
+   * - 5
+     - Beat valid on ``vrf_``
+
+This holds only because the write buffer writes the head element first. The
+bench prints the worst count seen while ``vrf_ready`` is high as ``FIGURE
+head_latency_cycles``, which must be 7 or less in every run.
+
+Throughput
+~~~~~~~~~~
+
+Unit-stride loads at a busy time of 2 need every bank to send every other
+cycle, which is exactly the eight banks' capacity of four requests per cycle.
+With the default hash, an aligned group of eight words falls on eight banks, so
+four lanes per cycle never meet. The figure of 4.00 elements per cycle also
+needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Why it holds
+   * - No gap between instructions
+     - The range check of the next instruction overlaps generation
+   * - No lost lane when two lanes meet on one bank
+     - The address buffer writes the deferred lane with the next four
+   * - No port waits for a request credit
+     - 8 credits cover a return of up to 14 cycles
+   * - No destination waits for a response credit
+     - D = 6 against a loop of 4 cycles
+   * - No wait for a load-data-queue group
+     - 256 slots, see below
+   * - A drain of four elements per cycle
+     - 256 bits per beat
+
+With the hash masks {0, 3}, {1, 4} and {2, 5} (``HASH0`` to ``HASH2`` =
+``0x09``, ``0x12``, ``0x24``) and a start at word 1, two lanes meet on one bank
+once every 32 words. Without the address buffer the deferred lane cost a cycle
+of its own, and the rate fell to 32 elements in 9 cycles, or 3.56. With the
+buffer, the deferred lane and the next four lanes go to five different banks
+and are written together, so the buffer holds at most five elements and the
+rate stays 4.00. A buffer of four could not take the next four lanes beside the
+deferred one, and the cycle would be lost as before. Eight entries leave room
+for three more.
+
+The bench measures the rate on the drain port over a steady-state window and
+prints ``FIGURE load_elems_per_cycle``, which must be 4.00.
+
+Queue depths
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Depth
+     - What it covers
+   * - Bank queue
+     - 32
+     - A 256-element unit-stride instruction puts 32 elements in each bank, so
+       a whole instruction fits. At a busy time of 2 that is 64 cycles of work
+       per bank.
+   * - Load data queue
+     - 64 groups (256 slots)
+     - At four elements per cycle the slots hold 64 cycles of loads. The
+       unit's own path takes about 8 of them (at least 3 from generation to
+       the request and 5 from the response to the drain), which leaves about
+       56 cycles for bank-queue wait and memory latency.
+   * - Store data queue
+     - 128 elements
+     - At two elements per cycle, 64 cycles from a datum's arrival to its
+       request, which is the time a full bank queue takes to empty.
+   * - Range table
+     - ``RANGE_ENTRIES`` = 16 (8 to 24)
+     - A store holds its entry until its last element is sent. The bank queues
+       hold at most 256 elements, so stores of 16 elements or more fill the
+       queues before the table. Only shorter stores can find the table full.
+   * - Write buffer
+     - D = 6 per destination
+     - The response credit loop above.
+   * - Address buffer
+     - 8
+     - The throughput case above.
+
+Issue loop and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Note
+   * - Issue pick (bank-ready check, credit decrement, timer restart)
+     - about 1.0 ns of 1.16 ns (estimate)
+     - The store-order check spans both bank groups, about 250 um of wire
+       around the keep-out.
+   * - North inputs and outputs
+     - 565 ps inside the block
+     - 1.25 ns less 650 ps outside and 35 ps uncertainty, before OCV
+   * - South inputs and outputs
+     - 765 ps inside the block
+     - 1.25 ns less 450 ps outside and 35 ps uncertainty, before OCV
+   * - Register-file clock to output
+     - 240 ps with the 10% derate (estimate)
+     - Every read ends in a flop, so no macro read path reaches a port.
+   * - Ring and TAP ports
+     - 40% of the period outside
+     - 4 ns of 10 ns, 8 ns of 20 ns
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 8 x ``fakeregfile_32x46`` (6.08 x 16.8 um)
+     - 817.2
+   * - 6 x ``fakeregfile_64x64`` (8.36 x 28 um)
+     - 1,404.5
+   * - Macros
+     - 2,221.6
+   * - Standard cells, about 48,000 at 0.148 um2 (estimate)
+     - 7,100
+   * - Cells and macros
+     - 9,321.6
+   * - At 54% utilization
+     - 17,262
+   * - Keep-out with halo, 26 x 20 um
+     - 520
+   * - Core needed
+     - 17,782
+   * - Core of the 192.24 x 96.12 um die, 190.08 x 93.96 um
+     - 17,860
+
+A 2:1 die whose core, inset by 1.08 um, holds 17,782 um2 is 95.91 um high.
+Rounded up to 356 rows of 0.27 um, it is 192.24 x 96.12 um, and the utilization
+is 9,321.6 / (17,860 - 520) = 53.8%.
+
+Pin fit
+~~~~~~~
+
+ASAP7's technology LEF gives pitches of 48 nm on M4 and M5 and 64 nm on M6 and
+M7. At two tracks per pin, M4 and M5 take 10.4 pins per um and M6 and M7 take
+7.8. At four tracks per pin on both layers of a pair, an edge takes 9.1 pins
+per um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length (um)
+     - Pins
+     - M5 (M4), two tracks
+     - M7 (M6), two tracks
+     - Both, four tracks
+   * - North, ports 0 to 3
+     - 59.9
+     - 480
+     - 624 (77%)
+     - 468 (103%)
+     - 546 (88%)
+   * - North, response channels
+     - 40.7
+     - 328
+     - 424 (77%)
+     - 318 (103%)
+     - 371 (89%)
+   * - North, ports 4 to 7
+     - 59.5
+     - 480
+     - 620 (77%)
+     - 465 (103%)
+     - 542 (89%)
+   * - South
+     - 188.1
+     - 512
+     - 1,959 (26%)
+     - 1,469 (35%)
+     - 1,714 (30%)
+   * - West
+     - 92.0
+     - 74
+     - 958 (8%)
+     - 718 (10%)
+     - 838 (9%)
+
+Every north segment fits at four tracks per pin over M5 and M7 with about 11%
+to spare, and would fit on M5 alone at two tracks with 23% to spare. M7 alone
+would not fit. The south and west edges fit easily.
+
+IR drop
+~~~~~~~
+
+The statement of work limits static drop to 3% per rail at 1.25 times the power
+of a sustained load and store stream with all banks busy. Static drop is linear
+in current, so at the stream's own power the limit is 3 / 1.25 = 2.4%. The
+block is one flat level fed straight from the bumps, so it takes the whole
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Stream power (estimate)
+     - 50 to 60 mW, of which 27 mW in the register files
+   * - Power density
+     - about 3.0 W/mm2
+   * - Supply at the typical corner
+     - 0.70 V
+   * - Current per rail at the stream's power
+     - 71 to 86 mA
+   * - Current per rail at 1.25 times
+     - 89 to 107 mA
+   * - Bumps per rail
+     - 4
+   * - Current per bump at the stream's power
+     - 18 to 21 mA
+   * - Limit at the stream's power
+     - 2.4%, 16.8 mV
+   * - Effective resistance from a bump to its farthest cell
+     - below 0.78 ohm at 60 mW
+
+The register-file power is the statement of work's figure (8 x 1.5 + 6 x 2.5
+mW). The cell power is an estimate until the workload run on the final netlist
+gives the activity. With four bumps per rail this is the hardest budget of the
+block after timing, so the drop is checked from the first routed layout on.
+
+Verification
+------------
+
+The reference model and the self-checking bench are written from this page and
+the Adhafera-VMU interface. The bench runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - The sustained load and store stream, throughput and the activity for
+       power
+   * - ``+test=hazards``
+     - Range check, store and load order, the range formula's edge cases
+   * - ``+test=ecc``
+     - Syndrome outcomes and error counts
+   * - ``+test=backpressure``
+     - Stalls on ``vrf_ready``, ``st_`` and both kinds of credit
+   * - ``+test=ring``
+     - Ring frames, registers, commit under traffic, a programmed hash
+   * - ``+test=xbar``
+     - Responses that meet on one destination, head last
+   * - ``+test=stores``
+     - Two store elements per cycle
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic, and a transfer in the first cycle
+       after each
+   * - ``+test=tap_bist``
+     - TAP instructions, BIST, scan-mode entry and exit
+   * - ``+test=random``
+     - Random mixes of all of the above
+
+The ordering rules of the memory link and of the issue pipeline are
+model-checked in Murphi at the smallest size at which requests collide.
+``murphi/vmu_link.m`` models the response credits and write buffers, and
+``murphi/vmu_issue.m`` the range check, store order, request credits, slot
+ownership and the drain. Between them they also check that a configuration
+commit applies under a sustained stream and changes nothing under traffic.
+
+On the final netlist the scan shift simulation runs through every chain and the
+memory BIST simulation runs on all 14 macros. A short four-state simulation
+checks that no control output is unknown after reset, with ``tck`` stopped.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At freeze, ``RANGE_ENTRIES`` and the outline are
+fixed from the first full pass and join the sign-off limits, and coverage is
+measured from then on.
