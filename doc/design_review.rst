@@ -9,9 +9,10 @@ rows R10 to R13 in a second pass over the revised plan. Every fault held for
 the plan and is addressed in the design as the Adhafera-VMU interface and the
 Adhafera-VMU specification describe.
 
-Bench runs are named by their plusargs (``+test=NAME``). The Murphi models are
+Bench runs are named by their plusargs (``+test=NAME``). ``make model`` runs
+the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
 ``murphi/vmu_link.m`` (response credits and write buffers) and
-``murphi/vmu_issue.m`` (issue pipeline).
+``murphi/vmu_config.m`` (configuration commit and fetch).
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +43,9 @@ Bench runs are named by their plusargs (``+test=NAME``). The Murphi models are
      - high
      - Instructions pass the range check in program order and a store enters
        the table there, so a load is only compared with older stores.
-     - ``murphi/vmu_issue.m`` (no deadlock with two table entries), and
-       ``+test=hazards`` (store, load, store on one array with the store data
-       held back)
+     - ``make model`` (``murphi/vmu_issue.m``, no deadlock with two table
+       entries), and ``+test=hazards`` (store, load, store on one array with
+       the store data held back)
    * - R3
      - Four single-element loads in slots 0, 4, 8 and 12 return in one cycle
        to one macro with the head last. A first-in first-out write buffer
@@ -57,8 +58,8 @@ Bench runs are named by their plusargs (``+test=NAME``). The Murphi models are
        which the credit loop confirms, and each writes the element nearest the
        drain head first.
      - ``+test=xbar``, ``FIGURE head_latency_cycles`` at most 7 in every run,
-       4.00 elements per cycle in ``+test=workload``, and
-       ``murphi/vmu_link.m`` (no overflow, no deadlock with D credits)
+       4.00 elements per cycle in ``+test=workload``, and ``make model``
+       (``murphi/vmu_link.m``, no overflow, no deadlock with D credits)
    * - R4
      - Back-to-back unit-stride stores sent one element per cycle when only
        the oldest store element could go, so the store data queue filled and
@@ -80,8 +81,9 @@ Bench runs are named by their plusargs (``+test=NAME``). The Murphi models are
        is in reset.
      - ``+test=resets`` (core reset alone and ring reset alone in
        mid-traffic, with a non-default configuration and a transfer in the
-       first cycle after), and ``+test=ring`` (a commit while store credits
-       are out)
+       first cycle after), ``+test=ring`` (a commit while store credits
+       are out), and ``make model`` (``murphi/vmu_config.m``, no reload with a
+       credit out, and a core reset during a fetch)
    * - R6
      - With ``tck`` stopped and ``trst_n`` asserted at power-up, TAP flops with
        synchronous reset came up random and could select BIST. BIST entered
@@ -135,7 +137,9 @@ Bench runs are named by their plusargs (``+test=NAME``). The Murphi models are
      - high
      - Dispatch is held from the commit until the fetch ends, and the fetch
        starts only when the unit is idle with every request credit back.
-     - ``+test=ring``, and the commit property of the Murphi models
+     - ``+test=ring``, and ``make model`` (``murphi/vmu_config.m``, the
+       commit applies, no change while an element is queued or a credit is
+       out, and a commit during a fetch)
    * - R11
      - Unaligned unit-stride loads with the hash masks {0, 3}, {1, 4},
        {2, 5} and a start at word 1 put two lanes on one bank every 32 words,

@@ -58,8 +58,9 @@ A load passes these stages in order, and a store the first seven:
    the load-data-queue macro that the tag's low two bits select.
 #. Each destination macro has a write buffer of D = 6 entries that takes up to
    four elements per cycle and writes one per cycle, the element nearest the
-   drain head first. Each freed entry returns one response credit on
-   ``mrsp_credit``.
+   drain head first. Each element written into the register file, from the
+   buffer or straight through, returns one response credit on ``mrsp_credit``
+   in the next cycle.
 #. The load data queue is four 64x64 register files, one per element
    position, with an arrived bit and an error bit per slot in flops.
 #. The drain sends, in order, the arrived and undrained elements at the head
@@ -69,6 +70,110 @@ Store data arrives on ``st_``, two elements per transfer, into two 64x64
 register files that hold even and odd store elements. Their heads are
 prefetched into flops, so two store elements can be sent per cycle, one from
 each macro.
+
+Rules beyond the interface
+--------------------------
+
+The Adhafera-VMU interface leaves some cycle rules and corner cases open. The
+design settles them as below, and the reference model and the bench follow the
+same rules. The configuration fetch, the TAP and the BIST register are settled
+in their own sections.
+
+Issue pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rule
+   * - Store entry
+     - A store enters the range table in the cycle it passes the check and
+       moves to the generator.
+   * - Load check
+     - A load at the check is compared with the table as it stood at the start
+       of the cycle.
+   * - Store exit
+     - A store's entry is freed at the end of the cycle in which its last
+       element is sent. A waiting load or store sees it free in the next
+       cycle, with no bypass in the same cycle.
+   * - Hand-over to the generator
+     - The check passes an instruction on when the generator is empty or sends
+       its last elements in that cycle.
+   * - Group for a load
+     - The first element of each group of a load waits until a group is free.
+       A group freed by the drain in cycle t can be given out in t + 1.
+   * - Writes into a bank queue
+     - At most one element per bank queue per cycle. A queue that is full at
+       the start of a cycle takes nothing in that cycle, even if it sends its
+       head then.
+   * - Earliest send
+     - An element written into a bank queue in cycle t can be sent in t + 1.
+   * - Store pair
+     - The second-oldest unsent store element goes only in the same cycle as
+       the oldest, on another bank. Otherwise both wait.
+   * - Busy timer and request credit
+     - A send restarts its port's busy timer. A returned credit can be spent
+       in the cycle after the issue pick counts it.
+   * - ``disp_ready``
+     - Follows the dispatch queue as it stood at the start of the cycle.
+
+Response side
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rule
+   * - Order of responses
+     - In cycle 1 each response's group gets a 7-bit sequence number, the
+       group number with the drain head's lap bit, and the four channels are
+       ordered against each other.
+   * - Choice of write
+     - In cycle 2 each destination writes the oldest element among its six
+       entries and up to four arrivals, compared by sequence number. The other
+       arrivals go into free entries. An arrival written straight through
+       takes no entry.
+   * - Write stage
+     - Never stalls.
+   * - Response credit
+     - Returned in the cycle after the register-file write, whether the
+       element came from an entry or straight through.
+   * - Drain
+     - Sees a response written into its register file in cycle t in t + 1.
+       It clears the arrived bits of the lanes it sends, and a group is free
+       once its last lane has been sent.
+   * - Group allocation
+     - The ready to the generator is registered and high while fewer than 64
+       groups are allocated.
+   * - Error counts
+     - Counted in the cycle-2 stage, up to four events per cycle.
+   * - ``vrf_ready`` low
+     - The beat waits in the register-file output, with no skid register.
+       ``vrf_ready`` therefore drives the read enables and the data clock gate
+       in the same cycle, a timed path from the south edge.
+
+Ring node
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - Byte 0 with bit 7 set
+     - Treated as a response and forwarded, whatever its other bits.
+   * - Request with a hop count of zero to an unused address
+     - Taken and answered.
+   * - Value in a response
+     - Copied when byte 1 passes, so the bytes of ``STATUS`` always come from
+       one count.
+   * - Frame cut short
+     - Its response is cut short too, and the next node drops it.
+   * - ``STATUS`` after a ring reset
+     - Reads zero or the current counts, and the current counts after one
+       status handshake.
 
 Units and sizing
 ----------------
@@ -80,63 +185,81 @@ Units and sizing
      - Module
      - Size
      - Estimated cells
+     - Synthesized cells
    * - Dispatch queue, address generator
      - ``vmu_dispatch_queue``, ``vmu_agu``
      - 2 instructions, 4 lanes per cycle
      - 6,000
+     -
    * - Address buffer
      - ``vmu_address_buffer``
      - 8 elements
      - 1,000
+     -
    * - Range check and pending-store range table
      - ``vmu_range_check``, ``vmu_range_table``
      - ``RANGE_ENTRIES`` = 16 (8 to 24)
      - 7,500
+     -
    * - Bank queues and issue
      - ``vmu_bank_queue``, ``vmu_issue``
      - 8 x 32 entries, 2 prefetched
      - 6,000
+     -
    * - Request port registers
      - ``vmu_mem_req``
      - 8 ports
      - 3,500
+     -
    * - Response path, SEC-DED, crossbar, write buffers
      - ``vmu_response_path``, ``vmu_ecc_check``, ``vmu_resp_xbar``,
        ``vmu_write_buffer``
      - 4 channels, D = 6 per destination
      - 9,000
+     - 13,482 (write buffers 11,157)
    * - Load data queue control
      - ``vmu_ldq``
      - 64 groups of 4 slots
      - 3,500
+     - 5,308
    * - Drain
      - ``vmu_drain``
      - 256 bits per beat
      - 3,000
+     - 694
    * - Store data queue and check bits
      - ``vmu_sdq``, ``vmu_ecc_encode``
      - 128 elements
      - 2,500
+     -
    * - Register ring, configuration copy, error counts
      - ``vmu_ring``, ``vmu_config``, ``vmu_error_counter``
      - 7 registers
      - 2,000
+     - 1,790
    * - Test access port
      - ``vmu_tap``
      - 4-bit instruction
      - 300
+     - 192
    * - Memory BIST
      - ``vmu_mbist``
      - 14 macros
      - 3,500
+     - 2,104 (collars 126 per 32x46, 158 per 64x64 macro)
    * - Clock gates, resets, test hold, wrappers
      - several
      -
      - 1,200
+     -
    * - Total
      - ``vmu``
      -
      - about 49,000
+     - about 51,300 with the estimates for the rest
+
+The response side came out about 4,000 cells above its estimate, mostly in the
+write buffers, and the ring, configuration and test units about 1,700 below.
 
 ``RANGE_ENTRIES`` is the sizing parameter. Each entry costs about 450 cells, so
 the accepted range of 8 to 24 entries moves the total by about 3,600 cells
@@ -207,6 +330,10 @@ output, so it falls in the cycle the reset port is asserted, with or without a
 clock. While the ring domain is in reset, its node ignores ``ring_in_`` and
 holds ``ring_out_valid`` low.
 
+Both synchronizer stages are the kit's flop with asynchronous set and reset
+(``DFFASRHQNx1``). The reset port clears the first stage, whose data input is
+tied high, and sets the second.
+
 The TAP's state and instruction register, and the two test-mode flops, are
 asynchronous-reset flops cleared straight by ``trst_n``, so the TAP is in
 Test-Logic-Reset from power-up without ``tck``.
@@ -240,8 +367,9 @@ core starts. The request crosses into the ring domain through a two-flop
 synchronizer. The ring domain then loads the registers into a holding register,
 raises the acknowledge and clears its commit flag. The acknowledge crosses back
 through a two-flop synchronizer, and the core copies the holding register,
-which stays still until the request falls. A fetch takes about three
-``ring_clk`` cycles.
+which stays still until the request falls. From the request to the load of
+the copy a fetch takes 22 to 25 ``clk`` cycles, about three ``ring_clk``
+cycles.
 
 The core fetches after its own reset, before ``disp_ready`` and ``st_ready``
 first rise, and after a write to ``COMMIT``. A commit sets a flag in the ring
@@ -249,9 +377,31 @@ domain, which reaches the core through a two-flop synchronizer. From the cycle
 the core sees it, dispatch is held. The fetch starts once the dispatch queue,
 the range check, the generator, the address buffer and every bank queue are
 empty and every request credit has come back, and dispatch resumes when the
-fetch ends. The core takes a fetch as ended only once the acknowledge has
-fallen again, by which time the cleared commit flag has passed its
-synchronizer, so one commit starts one fetch.
+fetch ends. ``disp_ready`` falls about 3.6 ns after the commit flag rises.
+Idle is registered once, so the fetch starts at least two cycles after
+dispatch is held. The core takes a fetch as ended only once the acknowledge
+has fallen again, by which time the cleared commit flag has passed its
+synchronizer, so one commit starts one fetch. When it ends, the copy is
+loaded and dispatch and store data are enabled in the same cycle.
+
+.. list-table:: Commits and resets during a fetch
+   :header-rows: 1
+
+   * - Case
+     - What the core does
+   * - Commit seen while dispatch is held and the fetch has not started
+     - Nothing more. The coming fetch takes the new values.
+   * - Commit seen while the fetch is requesting or finishing
+     - Another fetch after this one, with dispatch still held. Without it the
+       core would keep values older than the last commit.
+   * - Commit written in the cycle the ring takes its snapshot
+     - Sets the flag again, so one more fetch follows.
+   * - Core reset during a fetch
+     - The request is dropped. The first fetch after the reset starts only
+       once the acknowledge is low, so the answer to the cut fetch is never
+       taken.
+
+The copy registers have no reset and are unknown until the first fetch.
 
 While the ring domain is in reset, the acknowledge stays low and the core keeps
 its copy. A fetch that meets a ring reset is answered after the reset ends,
@@ -277,14 +427,15 @@ Clock-domain crossings
      - Two-flop synchronizer on a level
    * - Error counts (2 x 16 bits)
      - core to ring
-     - Holding register and a free-running handshake, at most 10 ``ring_clk``
-       cycles old
+     - Holding register and a free-running handshake, refreshed at least
+       every 6 ``ring_clk`` cycles and at most 10 cycles old
    * - BIST mode, BIST start
      - TAP to core
      - Two-flop synchronizer on a level
    * - BIST done, fail bits
      - core to TAP
-     - Two-flop synchronizer on done, result bits still once done is set
+     - Toggle on completion, with its two-flop synchronizer inside the TAP on
+       flops cleared by ``trst_n``. Result bits still once done is set
    * - Scan mode
      - TAP to both domains
      - Static while a scan test runs, set by case analysis. It drives the
@@ -329,9 +480,12 @@ Update-IR.
 While either mode is on, the core domain sets a test hold, which keeps its
 functional logic in reset with every ready low. BIST mode reaches the hold
 through a synchronizer and scan mode directly, since scan mode is static while
-it matters. A core reset clears the hold only after the mode flop has been
-cleared, so you must load another instruction before the reset. The memory is
-reset with ``rst_n`` as in functional use.
+it matters. The hold rises three ``clk`` cycles after BIST mode is set (two
+synchronizer stages and the hold flop). The readies can still be high in that
+window, and work taken then is dropped with the rest. A core reset clears the
+hold only after the mode flop has been cleared, so you must load another
+instruction before the reset. The memory is reset with ``rst_n`` as in
+functional use.
 
 In scan mode each domain's synchronous reset is taken straight from its port.
 The exit releases ``ring_rst_n`` first so that the ring registers hold their
@@ -358,15 +512,47 @@ the test enable tied to ``scan_en``. They gate register groups that load as a
 whole, such as a range-table entry, a write-buffer entry and the drain output
 register.
 
-A March C- engine on ``clk`` tests all 14 register files in parallel and takes
-about 700 cycles. It drives each group of macros through a register stage next
-to the group and compares the read data there, so the at-speed paths stay
-local. The engine is started and read through the 16-bit BIST data register of
-the TAP.
+A March C- engine on ``clk`` tests all 14 register files in parallel with
+all-0 and all-1 words. The 32-entry files skip the upper 32 addresses. A run
+keeps the engine busy for 643 cycles (one clear cycle, 640 March operations
+and the drain) and ends 647 ``clk`` cycles after Update-DR. The engine drives
+each group of macros through a register stage next to the group and compares
+the read data there, so the at-speed paths stay local. The engine is started
+and read through the 16-bit BIST data register of the TAP.
+
+.. list-table:: BIST register behaviour
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - After a core reset
+     - Done reads 0 until a run started under the test hold has ended.
+   * - Bits 15:1
+     - Read zero unless done is set.
+   * - Bit 0 written as 1 in BIST mode
+     - Starts a new run, every time.
+   * - Bit 0 written as 1 outside BIST mode
+     - Dropped.
+   * - BIST mode left during a run
+     - The run goes on to its end. Only a core reset stops it.
 
 The TAP is IEEE 1149.1 style with IDCODE, SCAN, BIST and BYPASS, and sits on
 the chip's JTAG chain. TDO changes on the falling edge of ``tck``. Its codes
 and registers are in the Adhafera-VMU interface.
+
+.. list-table:: TAP details
+   :header-rows: 1
+
+   * - Point
+     - Behaviour
+   * - Update-IR, Update-DR
+     - Act on the rising ``tck`` edge that leaves the Update state.
+   * - Test-Logic-Reset reached through TMS
+     - Selects IDCODE and clears both test modes, as ``trst_n`` does.
+   * - ``tdo`` outside the Shift states
+     - Driven 0.
+   * - Data registers
+     - IDCODE, BIST and bypass share one 32-bit shift register.
 
 Test procedures
 ~~~~~~~~~~~~~~~
@@ -612,6 +798,25 @@ four responses to one destination in one cycle. The buffer can never overflow,
 because the memory holds at most D credits for it and the pipeline ahead of it
 never stalls.
 
+A buffer never holds more than four elements. Five left over after a write
+would need all six credits at the write stage at once. No element can then
+have been written in the cycle before, since its credit would not yet be back,
+so the buffer was empty and six arrived in one cycle, which four channels
+cannot carry. With the unit bench's memory holding fewer credits per
+destination, the measured rate is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credits per destination
+     - Elements per cycle
+   * - 6
+     - 4.00
+   * - 4
+     - 4.00
+   * - 3
+     - 3.00
+
 Request credit loop
 ~~~~~~~~~~~~~~~~~~~
 
@@ -666,9 +871,12 @@ spend by design.
    * - 5
      - Beat valid on ``vrf_``
 
-This holds only because the write buffer writes the head element first. The
-bench prints the worst count seen while ``vrf_ready`` is high as ``FIGURE
-head_latency_cycles``, which must be 7 or less in every run.
+This holds only because the write buffer writes the head element first. When
+four single-element loads in slots 0, 4, 8 and 12 reach register file 0 in one
+cycle with the head on the last channel, the head takes 5 cycles and the
+others 6, 7 and 8. The bench prints the worst count seen while ``vrf_ready``
+is high as ``FIGURE head_latency_cycles``, which must be 7 or less in every
+run.
 
 Throughput
 ~~~~~~~~~~
@@ -927,16 +1135,108 @@ the Adhafera-VMU interface. The bench runs are:
    * - ``+test=random``
      - Random mixes of all of the above
 
-The ordering rules of the memory link and of the issue pipeline are
-model-checked in Murphi at the smallest size at which requests collide.
-``murphi/vmu_link.m`` models the response credits and write buffers, and
-``murphi/vmu_issue.m`` the range check, store order, request credits, slot
-ownership and the drain. Between them they also check that a configuration
-commit applies under a sustained stream and changes nothing under traffic.
-
 On the final netlist the scan shift simulation runs through every chain and the
 memory BIST simulation runs on all 14 macros. A short four-state simulation
 checks that no control output is unknown after reset, with ``tck`` stopped.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Three Murphi models check the ordering rules at the smallest size at which
+requests collide. ``make model`` builds and runs all three on four threads in
+about two minutes. It fails if a property fails, a cover is not hit or a model
+runs longer than five minutes. ``make model-faults`` switches on each seeded
+fault named below in turn and fails unless the model then fails. The
+properties are given in Ordering models, section Properties, and the full
+sizes in section Sizes and what is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it holds
+     - What it leaves out
+     - States
+     - Time
+   * - ``murphi/vmu_issue.m``
+     - The issue pipeline cycle by cycle, from the dispatch queue to the
+       drain, with three words on two banks, two table entries and programs
+       of three instructions
+     - Address wrap and the whole-space range, store data ahead of its store,
+       loads longer than one group, the address buffer (the generator writes
+       the bank queues), response latency, credit-return delay, check bits,
+       resets and the configuration
+     - 1,330,613
+     - 80 s
+   * - ``murphi/vmu_link.m``
+     - The memory link as messages, with per-destination response credits,
+       write buffers of two, slots and the drain
+     - Latency and rate (its rules interleave freely), store order across
+       ports, the store data queue, the range table and beats
+     - 6,657,328
+     - about 30 s
+   * - ``murphi/vmu_config.m``
+     - The commit and the four-phase fetch between the domains, with traffic,
+       a core reset and a ring reset
+     - Synchronizer delay, the range check, the generator and the drain
+     - 126,592
+     - about 1 s
+
+The issue model holds the rules in Rules beyond the interface, section Issue
+pipeline, and the configuration model those in section Configuration fetch.
+The models' memory returns a request credit when it takes the request from its
+port buffer, which holds the configured number of credits. A load at the head
+of a memory port that has no response credit for its destination holds the
+port, because the port runs in order. This cannot deadlock, because the write
+buffers always empty.
+
+.. list-table:: What the models found
+   :header-rows: 1
+
+   * - Case the model found
+     - Rule that prevents it
+     - Seeded fault
+   * - A store entered in the table when it is accepted deadlocks store,
+       load, store to one word within six cycles while the store data
+       trickles in.
+     - A store enters at the check.
+     - ``BUG_ENTER_AT_ACCEPT``
+   * - With the range ends swapped for a negative stride, a load at base
+       word 1 with stride -1 and ``vl`` 2 passes the check over an unsent
+       store to word 0.
+     - The range from ``d`` as in the interface.
+     - ``BUG_RANGE_SIGN``
+   * - A load of words 0 and 1, then a store to them with port 0 out of
+       credit, sends the store's second element before its first.
+     - The second-oldest store element goes only with the oldest.
+     - ``BUG_LONE_SECOND``
+   * - Three single-element loads to destination 0 overflow a write buffer of
+       two when credits are per channel, or when a credit returns as soon as
+       its response arrives.
+     - Per-destination credits, returned after the register-file write.
+     - ``BUG_CHANNEL_CREDITS``, ``BUG_CREDIT_ON_ARRIVAL``
+   * - A fetch that does not wait for idle reloads a credit count while a
+       credit is out, and its return lifts the count above the configured
+       value.
+     - The fetch waits for idle.
+     - ``BUG_FETCH_BUSY``
+   * - A commit seen after the ring has answered a fetch, if dropped, leaves
+       the core on values older than the last commit (ten steps).
+     - Another fetch follows.
+     - ``BUG_COMMIT_IN_FETCH``
+   * - A first fetch after a core reset that does not wait for the
+       acknowledge to fall takes the answer of the fetch the reset cut (a
+       write, a commit, and a core reset during the fetch).
+     - The first fetch waits for the acknowledge to be low.
+     - ``BUG_STALE_ACK``
+
+In this design the range table does not keep load and store data in order.
+With the load check removed, the issue model still passes (1,606,203 states).
+A word always hashes to one bank, the bank queues send in order, the memory
+runs each port in order and the hash never changes under traffic, and these
+alone keep the order. The table stays because the statement of work requires
+it. Its only effects are stalls, and the deadlock above if a store entered it
+before the check.
 
 RTL freeze
 ----------
