@@ -1,0 +1,29 @@
+{
+  "top": "vmu",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "vmu_tb",
+    "files": ["model/vmu_model_pkg.sv", "tb/*.sv"],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vmu_model_pkg.sv",
+  "macros": ["fakeregfile_32x46", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_load_elems_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
