@@ -1,0 +1,31 @@
+# Adhafera-VMU build
+
+SHELL := /bin/bash
+CONFIG := signoff/vmu.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci bench early signoff clean
+
+all: flow-place
+
+include tools/tools.mk
+include flow/flow.mk
+include murphi/model.mk
+
+# Bench, design description and lock, on the sources alone
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps of the placed design
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Checks of every landing
+ci: bench flow-check equiv-place early
+
+# Whole sign-off of the level
+signoff:
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/vmu
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,58 @@
+# Adhafera-VMU layout settings
+
+export DESIGN_NAME     = vmu
+export DESIGN_NICKNAME = vmu
+export PLATFORM        = asap7
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export FLOORPLAN_UTILIZATION    = 0.54
+
+# Placement adds 8% to the cell area of the scan netlist (tie cells, port
+# buffers, the scan enable tree and repair), as the first full pass showed
+export FLOORPLAN_CELL_GROWTH    = 1.08
+export FLOORPLAN_CORE_MARGIN    = 1.08
+export KEEPOUT_SIZE             = 24 18
+export KEEPOUT_NORTH_GAP        = 20
+export KEEPOUT_HALO             = 1
+export PIN_TRACKS_PER_PIN       = 4
+export PRE_FLOORPLAN_TCL        = $(FLOW_SCRIPTS)/pre_floorplan.tcl
+export FOOTPRINT_TCL            = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/post_floorplan.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL      = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PIN_CHANNEL        = 5
+export MACRO_PLACE_HALO         = 1 1
+export MACRO_ROWS_HALO_X        = 1
+export MACRO_ROWS_HALO_Y        = 1
+
+# Taps and power grid
+export TAPCELL_TCL              = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE             = 25
+export PDN_TCL                  = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL             = $(FLOW_SCRIPTS)/check_grid.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON   = 0.20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS              = 24
+export SCAN_CHAIN_SPREAD        = 8
+export SCAN_ENABLE_FANOUT       = 24
+export SCAN_CHAIN_FILE          = $(WORK_HOME)/vmu_scan_chains.csv
+export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/connect_supplies.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+export PRE_FINAL_REPORT_TCL     = $(FLOW_SCRIPTS)/layer_rc.tcl

@@ -1,0 +1,3 @@
+# Supply pins of cells added since the grid
+
+global_connect

@@ -1,0 +1,49 @@
+# Die size from the synthesized area
+
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] scan_rules.tcl]
+
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[is_macro $inst]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+
+  # Count the scan flop that replaces it after the floorplan
+  set twin_name [scan_master_name [$master getName]]
+  if {$twin_name ne "" && ![scan_excluded $inst]} {
+    set twin [$db findMaster $twin_name]
+    set scan_growth [expr {$scan_growth + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+  }
+}
+
+# Solve the 2:1 die for the utilization over the core less the keep-out.
+# With the die H high and 2H wide, (2H - 2m)(H - 2m) is the core area.
+lassign $::env(KEEPOUT_SIZE) keepout_width keepout_height
+set halo $::env(KEEPOUT_HALO)
+set keepout_area [expr {($keepout_width + 2 * $halo) * ($keepout_height + 2 * $halo)}]
+set placed_area [expr {($cell_area + $scan_growth) * $::env(FLOORPLAN_CELL_GROWTH) + $macro_area}]
+set core_area [expr {$placed_area / $::env(FLOORPLAN_UTILIZATION) + $keepout_area}]
+set margin $::env(FLOORPLAN_CORE_MARGIN)
+set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))) / 4}]
+
+# Snap the height to rows so that the width lands on sites
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    set row_height [um [$site getHeight]]
+  }
+}
+set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
+set width [expr {2 * $height}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+puts [format "Floorplan: cells %.1f um2 (scan swap adds %.1f), macros %.1f um2, die %.3f x %.3f um" \
+  $cell_area $scan_growth $macro_area $width $height]

@@ -1,0 +1,72 @@
+# Layout flow through placement
+
+FLOW_WORK      := $(abspath build/flow)
+FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/vmu/base
+FLOW_NETLIST   ?= build/synth/vmu.v
+FLOW_SDC       ?= $(firstword $(wildcard constraints/flow.sdc) $(FLOW_WORK)/minimal.sdc)
+FLOW_THREADS   ?= 4
+FLOW_SETTINGS  := flow/config.mk $(wildcard flow/*.tcl)
+PLACED_DEF     ?= $(FLOW_WORK)/vmu_placed.def
+PLACED_SDC     ?= $(FLOW_SDC)
+PLACED_NETLIST ?= $(FLOW_WORK)/3_place.v
+PLACED_PICTURE ?= doc/images/vmu_placed.png
+POWER_SOURCES  ?= $(FLOW_WORK)/vmu_power_sources.toml
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-floorplan flow-place flow-ci flow-check flow-picture flow-sources flow-timing
+
+# Take the netlist and constraints in. The constraints source their parts
+# from their own folder, so they are read where they are.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(wildcard constraints/*.sdc) $(FLOW_SDC) $(FLOW_SETTINGS)
+	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set"; exit 1; }
+	mkdir -p $(FLOW_RESULTS)
+	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_NETLIST) $@
+
+# Floorplan, pins, keep-out, scan flops, macros, taps and grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# Global placement, scan chains, repair and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_MAKE) do-place
+
+flow-place: $(FLOW_RESULTS)/3_place.odb
+
+# Constraints, placement and supplies of the placed design, with its DEF
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb scripts/check_placed.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) RUN_LOG_NAME_STEM=3_check \
+	  PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_SDC=$(abspath $(PLACED_SDC)) \
+	  PLACED_DEF=$(abspath $(PLACED_DEF)) PLACED_NETLIST=$(abspath $(PLACED_NETLIST))
+
+# Floorplan and scan targets of the placed design
+flow-check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --chains $(FLOW_WORK)/vmu_scan_chains.csv
+
+flow-ci: flow-check flow-sources
+
+# Layout picture, cut to 16 colours to keep it small
+flow-picture: $(PLACED_DEF)
+	mkdir -p $(dir $(PLACED_PICTURE))
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(FLOW_WORK)/vmu_placed_full.png \
+	  LAYOUT_WIDTH=1000 openroad -no_splash -exit scripts/layout_image.tcl
+	magick $(FLOW_WORK)/vmu_placed_full.png -colors 16 PNG8:$(PLACED_PICTURE)
+
+# Bump landings for the drop analysis
+flow-sources: $(PLACED_DEF)
+	python3 scripts/bump_sources.py --def $(PLACED_DEF) --output $(POWER_SOURCES)
+	python3 scripts/check_bump_sources.py --def $(PLACED_DEF) --sources $(POWER_SOURCES)
+
+# Placed timing in the functional mode
+TIMING_SDC ?= constraints/func.sdc
+flow-timing: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/report_placed_timing.tcl) RUN_LOG_NAME_STEM=3_timing \
+	  PLACED_ODB=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=$(abspath $(TIMING_SDC))
