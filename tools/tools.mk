@@ -1,0 +1,36 @@
+# Tools and their make rules
+
+SYNTH_EXE ?= /usr/local/bin/gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= /usr/local/bin/poppy
+EQUIV_EXE ?= /usr/local/bin/eqcheck
+
+TOOL_THREADS ?= 4
+RANGE_ENTRIES ?=
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC ?= constraints/flow.sdc
+SYNTH_DIR ?= build/synth
+EQUIV_DIR ?= build/equiv
+PLACED_NETLIST ?= build/flow/3_place.v
+
+# Synthesis
+.PHONY: synth
+synth: $(SYNTH_DIR)/vmu.v
+
+$(SYNTH_DIR)/vmu.v: $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_THREADS=$(TOOL_THREADS) RANGE_ENTRIES=$(RANGE_ENTRIES) \
+	$(SYNTH_EXE) tools/synth.tcl
+
+# Equivalence of a netlist against the RTL
+EQUIV_ARGS = --stages $(SYNTH_DIR)/stages --sources $(RTL_SOURCES) --threads $(TOOL_THREADS) \
+	--synth-exe $(SYNTH_EXE) --equiv-exe $(EQUIV_EXE) \
+	$(if $(RANGE_ENTRIES),--parameter RANGE_ENTRIES=$(RANGE_ENTRIES))
+
+.PHONY: equiv-synth equiv-place
+equiv-synth: $(SYNTH_DIR)/vmu.v
+	python3 tools/equiv/check.py --netlist $(SYNTH_DIR)/vmu.v --work $(EQUIV_DIR)/synth $(EQUIV_ARGS)
+
+equiv-place: $(PLACED_NETLIST)
+	python3 tools/equiv/check.py --netlist $(PLACED_NETLIST) --work $(EQUIV_DIR)/place $(EQUIV_ARGS)
