@@ -1,0 +1,22 @@
+# Memory BIST mode
+
+set constraints [file dirname [info script]]
+
+set core_period 1250
+source $constraints/clocks.sdc
+
+set scan_mode 0
+set bist_mode 1
+set scan_enable 0
+source $constraints/modes.sdc
+
+source $constraints/derates.sdc
+
+set ring_domain_clock ring_clk
+set north_budget 650
+set south_budget 450
+set scan_budget 450
+source $constraints/ports.sdc
+
+source $constraints/resets.sdc
+source $constraints/crossings.sdc
