@@ -23,7 +23,7 @@
   "model": "model/vmu_model_pkg.sv",
   "macros": ["fakeregfile_32x46", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_load_elems_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -198,7 +198,7 @@ Units and sizing
      -
    * - Range check and pending-store range table
      - ``vmu_range_check``, ``vmu_range_table``
-     - ``RANGE_ENTRIES`` = 16 (8 to 24)
+     - ``RANGE_ENTRIES`` = 24 (8 to 24)
      - 7,500
      -
    * - Bank queues and issue
@@ -261,10 +261,12 @@ Units and sizing
 The response side came out about 4,000 cells above its estimate, mostly in the
 write buffers, and the ring, configuration and test units about 1,700 below.
 
-``RANGE_ENTRIES`` is the sizing parameter. Each entry costs about 450 cells, so
-the accepted range of 8 to 24 entries moves the total by about 3,600 cells
-either way. It starts at 16 and is set after the first synthesis to bring the
-placed cell count nearest 48,000.
+``RANGE_ENTRIES`` is the sizing parameter. The plan took about 450 cells an
+entry, but synthesis gives about 190, so the accepted range of 8 to 24 entries
+moves the total by about 1,500 cells either way. It started at 16 and was set
+to 24 after the first synthesis, because the placed count is below 48,000 at
+every setting and 24 comes nearest (the trial placements are in the run
+record of the first synthesis).
 
 The macros are the kit's ``fakeregfile_32x46`` (eight, bank queues) and
 ``fakeregfile_64x64`` (four for the load data queue, two for the store data
@@ -943,9 +945,9 @@ Queue depths
      - At two elements per cycle, 64 cycles from a datum's arrival to its
        request, which is the time a full bank queue takes to empty.
    * - Range table
-     - ``RANGE_ENTRIES`` = 16 (8 to 24)
+     - ``RANGE_ENTRIES`` = 24 (8 to 24)
      - A store holds its entry until its last element is sent. The bank queues
-       hold at most 256 elements, so stores of 16 elements or more fill the
+       hold at most 256 elements, so stores of 11 elements or more fill the
        queues before the table. Only shorter stores can find the table full.
    * - Write buffer
      - D = 6 per destination

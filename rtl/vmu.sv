@@ -1,7 +1,7 @@
 // Adhafera-VMU top
 
 module vmu #(
-  parameter int RANGE_ENTRIES = 16
+  parameter int RANGE_ENTRIES = 24
 ) (
   // Core clock and reset
   input  logic          clk,

@@ -252,7 +252,10 @@ def overlaps(a, b):
 
 
 def covers(outer, inner):
-    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+    # Allow half a database unit, because the box is computed in floating point
+    slack = 0.0005
+    return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack
+            and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
 
 
 def keepout_box(die, settings, halo):
