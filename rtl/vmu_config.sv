@@ -77,7 +77,10 @@ module vmu_config (
       idle_registered <= 1'b0;
     end else begin
       config_load <= take_copy;
-      idle_registered <= idle;
+
+      // Sample idle only once dispatch is held, because an instruction taken
+      // at the edge that drops dispatch_enable shows in idle a cycle later
+      idle_registered <= idle & ~dispatch_enable;
       case (state)
         FETCH: begin
           if (take_copy) begin
