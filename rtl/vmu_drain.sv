@@ -13,6 +13,7 @@ module vmu_drain (
   input  logic             head_last,
   output logic [3:0]       drain_lanes,
   output logic             drain_advance,
+  output logic             group_release,
   output logic [3:0]       ldq_rf_read_enable,
   output logic [3:0][5:0]  ldq_rf_read_address,
   input  logic [3:0][63:0] ldq_rf_read_data,
@@ -42,6 +43,8 @@ module vmu_drain (
   logic [7:0] read_tag;
   logic [5:0] read_index;
   logic       read_last;
+  logic       read_complete;
+  logic       output_complete;
 
   logic [3:0] lane_select;
 
@@ -96,8 +99,20 @@ module vmu_drain (
       read_tag <= head_tag;
       read_index <= head_index;
       read_last <= head_last & complete;
+      read_complete <= complete;
     end
   end
+
+  // Free a group when the beat that completes it leaves on vrf_
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_complete <= 1'b0;
+    end else if (output_enable) begin
+      output_complete <= read_complete & read_valid;
+    end
+  end
+
+  assign group_release = vrf_valid & vrf_ready & output_complete;
 
   // Zero the output registers while no beat is offered
   always_ff @(posedge clk) begin

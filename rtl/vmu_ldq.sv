@@ -16,6 +16,7 @@ module vmu_ldq (
   input  logic [3:0]      write_error,
   input  logic [3:0]      drain_lanes,
   input  logic            drain_advance,
+  input  logic            group_release,
   output logic [6:0]      head_sequence,
   output logic [3:0]      head_arrived,
   output logic [3:0]      head_error,
@@ -39,10 +40,10 @@ module vmu_ldq (
   logic [63:0][3:0] group_mask;
   logic [63:0]      group_last;
 
-  // Give groups in order and free them as the drain completes them
+  // Give groups in order, and free each once its last beat has left
   assign allocate = group_alloc_valid & group_alloc_ready;
   assign group_alloc_group = tail_sequence[5:0];
-  assign occupancy_next = occupancy + 7'(allocate) - 7'(drain_advance);
+  assign occupancy_next = occupancy + 7'(allocate) - 7'(group_release);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -53,6 +53,7 @@ module vmu_response_path (
   logic       head_last;
   logic [3:0] drain_lanes;
   logic       drain_advance;
+  logic       group_release;
   logic [3:0] write_error;
   logic [3:0] corrected_events;
   logic [3:0] uncorrectable_events;
@@ -91,6 +92,7 @@ module vmu_response_path (
     .write_error       (write_error),
     .drain_lanes       (drain_lanes),
     .drain_advance     (drain_advance),
+    .group_release     (group_release),
     .head_sequence     (head_sequence),
     .head_arrived      (head_arrived),
     .head_error        (head_error),
@@ -113,6 +115,7 @@ module vmu_response_path (
     .head_last           (head_last),
     .drain_lanes         (drain_lanes),
     .drain_advance       (drain_advance),
+    .group_release       (group_release),
     .ldq_rf_read_enable  (ldq_rf_read_enable),
     .ldq_rf_read_address (ldq_rf_read_address),
     .ldq_rf_read_data    (ldq_rf_read_data),
