@@ -72,8 +72,8 @@ module vmu #(
   // Test modes from the TAP
   logic scan_mode;
   logic bist_mode;
-  logic bist_start_toggle;
-  logic bist_completed_toggle;
+  logic bist_request;
+  logic bist_acknowledge;
   logic [13:0] bist_fail;
 
   vmu_tap u_tap (
@@ -84,8 +84,8 @@ module vmu #(
     .tdo                   (tdo),
     .scan_mode             (scan_mode),
     .bist_mode             (bist_mode),
-    .bist_start_toggle     (bist_start_toggle),
-    .bist_completed_toggle (bist_completed_toggle),
+    .bist_request          (bist_request),
+    .bist_acknowledge      (bist_acknowledge),
     .bist_fail             (bist_fail)
   );
 
@@ -334,8 +334,8 @@ module vmu #(
     .clk              (clk),
     .core_reset_n     (core_reset_sync_n),
     .test_hold        (test_hold),
-    .start_toggle     (bist_start_toggle),
-    .completed_toggle (bist_completed_toggle),
+    .request          (bist_request),
+    .acknowledge      (bist_acknowledge),
     .fail             (bist_fail),
     .bist_enable      (bist_enable),
     .bist_write       (bist_write),

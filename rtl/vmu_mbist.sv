@@ -6,8 +6,8 @@ module vmu_mbist (
   input  logic        test_hold,
 
   // TAP handshake
-  input  logic        start_toggle,
-  output logic        completed_toggle,
+  input  logic        request,
+  output logic        acknowledge,
   output logic [13:0] fail,
 
   // Collar broadcast
@@ -32,8 +32,7 @@ module vmu_mbist (
   } state_t;
 
   state_t      state;
-  logic        start_synchronized;
-  logic        started_toggle;
+  logic        request_synchronized;
   logic        start;
   logic [2:0]  element;
   logic [5:0]  address;
@@ -47,14 +46,16 @@ module vmu_mbist (
   logic        last_address;
   logic        last_operation;
 
-  vmu_sync u_start_sync (
+  vmu_sync u_request_sync (
     .clk      (clk),
-    .data_in  (start_toggle),
-    .data_out (start_synchronized)
+    .data_in  (request),
+    .data_out (request_synchronized)
   );
 
-  // Start on a new toggle, only while the functional logic is held
-  assign start = (start_synchronized != started_toggle) & test_hold;
+  // Start on a request not yet acknowledged, only while the functional logic
+  // is held. A core reset drops the acknowledge, so a request still up then
+  // runs again.
+  assign start = request_synchronized & ~acknowledge & test_hold;
 
   // Decode the March C- element
   always_comb begin
@@ -71,21 +72,24 @@ module vmu_mbist (
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       state <= IDLE;
-      started_toggle <= start_synchronized;
-      completed_toggle <= ~start_synchronized;
+      acknowledge <= 1'b0;
       element <= 3'd0;
       address <= 6'd0;
       second_operation <= 1'b0;
       drain_count <= 2'd0;
+    end else if (!request_synchronized) begin
+      // Abandon a run whose request has fallen, so that a restart never
+      // collects the acknowledge of the run before it
+      state <= IDLE;
+      acknowledge <= 1'b0;
+      element <= 3'd0;
+      address <= 6'd0;
+      second_operation <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
             state <= CLEAR;
-            started_toggle <= start_synchronized;
-            completed_toggle <= ~start_synchronized;
-          end else if (!test_hold) begin
-            started_toggle <= start_synchronized;
           end
           element <= 3'd0;
           address <= 6'd0;
@@ -114,7 +118,7 @@ module vmu_mbist (
           drain_count <= drain_count + 2'd1;
           if (drain_count == 2'(DRAIN_CYCLES - 1)) begin
             state <= IDLE;
-            completed_toggle <= started_toggle;
+            acknowledge <= 1'b1;
           end
         end
         default: begin

@@ -12,8 +12,8 @@ module vmu_tap (
   output logic        bist_mode,
 
   // BIST handshake
-  output logic        bist_start_toggle,
-  input  logic        bist_completed_toggle,
+  output logic        bist_request,
+  input  logic        bist_acknowledge,
   input  logic [13:0] bist_fail
 );
 
@@ -48,10 +48,10 @@ module vmu_tap (
   logic [3:0]  instruction;
   logic [31:0] data_shift;
   logic [31:0] data_capture;
-  logic        completed_first_stage;
-  logic        completed_synchronized;
+  logic        acknowledge_first_stage;
+  logic        acknowledge_synchronized;
   logic        bist_done;
-  logic        bist_waiting;
+  logic        start_pending;
   logic        scan_mode_flop;
   logic        bist_mode_flop;
   logic        select_idcode;
@@ -127,33 +127,37 @@ module vmu_tap (
     .Y (bist_mode)
   );
 
-  // Synchronize the engine's completion toggle
+  // Synchronize the engine's acknowledge
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      completed_first_stage <= 1'b0;
-      completed_synchronized <= 1'b0;
+      acknowledge_first_stage <= 1'b0;
+      acknowledge_synchronized <= 1'b0;
     end else begin
-      completed_first_stage <= bist_completed_toggle;
-      completed_synchronized <= completed_first_stage;
+      acknowledge_first_stage <= bist_acknowledge;
+      acknowledge_synchronized <= acknowledge_first_stage;
     end
   end
 
-  // Take the fail flags only once the run asked for last has completed, and
-  // the engine holds them from then until the next start. The engine keeps
-  // its completion toggle unequal to the start toggle while a run goes, but
-  // after a core reset the two may already match the next start, so wait
-  // for the engine to show the mismatch first.
+  // Request a run with a four-phase handshake. A start while a request is up
+  // drops it first and raises it again once the acknowledge has fallen. Only
+  // levels cross, so the handshake works at any tck rate, with tck stopped
+  // during the run too.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      bist_waiting <= 1'b0;
+      bist_request <= 1'b0;
+      start_pending <= 1'b0;
     end else if (start_run) begin
-      bist_waiting <= 1'b1;
-    end else if (completed_synchronized != bist_start_toggle) begin
-      bist_waiting <= 1'b0;
+      bist_request <= 1'b0;
+      start_pending <= 1'b1;
+    end else if (start_pending && !bist_request && !acknowledge_synchronized) begin
+      bist_request <= 1'b1;
+      start_pending <= 1'b0;
     end
   end
 
-  assign bist_done = ~bist_waiting & (completed_synchronized == bist_start_toggle);
+  // Take the fail flags once the engine acknowledges the request; it holds
+  // them from then until the next run starts
+  assign bist_done = bist_request & acknowledge_synchronized;
 
   assign select_idcode = (instruction == IDCODE);
   assign select_bist = (instruction == BIST);
@@ -188,14 +192,6 @@ module vmu_tap (
 
   // Start a run on Update-DR with bit 0 set
   assign start_run = (state == UPDATE_DR) & select_bist & data_shift[0];
-
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      bist_start_toggle <= 1'b0;
-    end else if (start_run) begin
-      bist_start_toggle <= ~bist_start_toggle;
-    end
-  end
 
   // Change tdo on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin

@@ -81,14 +81,14 @@ reason = "the TAP's flops are cleared directly by trst_n, so the TAP is in Test-
 # Handshakes between the core, ring and TAP domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.fetch_request", "u_config.status_request", "u_mbist.completed_toggle", "u_ring.commit_pending", "u_ring.fetch_acknowledge", "u_ring.status_acknowledge", "u_tap.bist_start_toggle"]
-reason = "request and acknowledge levels of the configuration fetch, the status copy, the ring commit and the BIST start and completion"
+from = ["u_config.fetch_request", "u_config.status_request", "u_mbist.acknowledge", "u_ring.commit_pending", "u_ring.fetch_acknowledge", "u_ring.status_acknowledge", "u_tap.bist_request"]
+reason = "request and acknowledge levels of the configuration fetch, the status copy, the ring commit and the BIST request and acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["g_bank[*].u_bank_rf.bist_fail", "g_ldq[*].u_ldq_rf.bist_fail", "g_sdq[*].u_sdq_rf.bist_fail"]
 to = ["u_tap.data_shift"]
-reason = "the fail flags hold still from the engine's completion toggle on, and the TAP captures them only once that toggle is synchronized"
+reason = "the fail flags hold still from the engine's acknowledge on, and the TAP captures them only once that acknowledge is synchronized"
 
 [[crossing]]
 scheme = "qualified"
