@@ -1,0 +1,2 @@
+-nospecify
+--timescale 1ns/1ps
