@@ -1,0 +1,74 @@
+// Unit under test
+
+logic          clk;
+logic          rst_n;
+logic          disp_valid;
+logic          disp_ready;
+logic          disp_store;
+logic [39:0]   disp_base;
+logic [36:0]   disp_stride;
+logic [8:0]    disp_vl;
+logic [7:0]    disp_tag;
+logic          st_valid;
+logic          st_ready;
+logic [127:0]  st_data;
+logic [1:0]    st_mask;
+logic          vrf_valid;
+logic          vrf_ready;
+logic [255:0]  vrf_data;
+logic [3:0]    vrf_mask;
+logic [3:0]    vrf_error;
+logic [7:0]    vrf_tag;
+logic [5:0]    vrf_index;
+logic          vrf_last;
+logic [7:0]    mreq_valid;
+logic [7:0]    mreq_write;
+logic [295:0]  mreq_addr;
+logic [63:0]   mreq_tag;
+logic [511:0]  mreq_wdata;
+logic [63:0]   mreq_wcheck;
+logic [7:0]    mreq_credit;
+logic [3:0]    mrsp_valid;
+logic [31:0]   mrsp_tag;
+logic [255:0]  mrsp_data;
+logic [31:0]   mrsp_check;
+logic [3:0]    mrsp_credit;
+logic          ring_clk;
+logic          ring_rst_n;
+logic          ring_in_valid;
+logic [7:0]    ring_in_data;
+logic          ring_out_valid;
+logic [7:0]    ring_out_data;
+logic          tck;
+logic          trst_n;
+logic          tms;
+logic          tdi;
+logic          tdo;
+logic          scan_en;
+logic [23:0]   scan_in;
+logic [23:0]   scan_out;
+
+vmu dut (.*);
+
+// Hold every functional input quiet
+task automatic quiet_inputs();
+  disp_valid = 1'b0;
+  disp_store = 1'b0;
+  disp_base = '0;
+  disp_stride = '0;
+  disp_vl = '0;
+  disp_tag = '0;
+  st_valid = 1'b0;
+  st_data = '0;
+  st_mask = '0;
+  vrf_ready = 1'b0;
+  mreq_credit = '0;
+  mrsp_valid = '0;
+  mrsp_tag = '0;
+  mrsp_data = '0;
+  mrsp_check = '0;
+  ring_in_valid = 1'b0;
+  ring_in_data = '0;
+  scan_en = 1'b0;
+  scan_in = '0;
+endtask

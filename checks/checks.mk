@@ -1,0 +1,120 @@
+# Project checks beyond the sign-off command
+
+CHECK_WORK       ?= build/checks
+CHECK_LOGS       ?= $(CHECK_WORK)/logs
+CHECK_NETLIST    ?= build/flow/3_place.v
+CHECK_DEF        ?= build/flow/vmu_placed.def
+CHECK_CHAINS     ?= build/flow/vmu_scan_chains.csv
+CHECK_FLOW_CONFIG ?= flow/config.mk
+CHECK_RTL        ?= $(sort $(wildcard rtl/*.sv))
+CHECK_MACROS     ?= $(sort $(wildcard rtl/macro_models/*.sv))
+CHECK_TIMEOUT    ?= 600
+export CHECK_TIMEOUT
+
+CELL_MODEL_DIR   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LEF_DIR      ?= $(FLOW_HOME)/platforms/asap7/lef
+CELL_MODEL_LIST  := $(CHECK_WORK)/cells/cells.f
+SIM_OPTIONS      ?= tools/sim_options.f
+
+# Layout and scan targets
+SLVT_SHARE_PCT   ?= 25
+HOLD_AREA_PCT    ?= 8
+SCAN_CHAIN_COUNT ?= 24
+SCAN_CHAIN_SPREAD_LIMIT ?= 8
+
+# Register file given a stuck cell, and the BIST register bits it must raise
+STUCK_MODEL      ?= rtl/macro_models/fakeregfile_32x46.sv
+STUCK_MACRO      ?= g_bank[5].u_bank_rf.u_macro
+STUCK_FAIL_BITS  ?= 0080
+BIST_PLUSARGS    ?=
+
+CHECK_SIM = $(SIM_EXE) sim -f $(SIM_OPTIONS) -f $(CELL_MODEL_LIST) -I checks
+RUN_CHECK = checks/run_check.sh
+
+# Fail early on a missing tool, file or model
+define require
+	@for item in $(1); do test -e "$$item" || { echo "$@: missing $$item"; exit 1; }; done
+endef
+
+define require_simulator
+	@test -n "$(SIM_EXE)" && command -v $(SIM_EXE) >/dev/null || { echo "$@: no simulator (SIM_EXE '$(SIM_EXE)')"; exit 1; }
+	@test -f $(SIM_OPTIONS) || { echo "$@: missing $(SIM_OPTIONS)"; exit 1; }
+endef
+
+.PHONY: own-checks own-checks-bad check-scan check-bist check-reset check-targets
+
+own-checks: check-reset check-scan check-bist check-targets
+
+# Cell models for every threshold
+$(CELL_MODEL_LIST): checks/cell_models.py $(wildcard $(CELL_MODEL_DIR)/*.v)
+	python3 checks/cell_models.py --kit $(CELL_MODEL_DIR) --out $(CHECK_WORK)/cells
+
+# Shift a pattern through every chain in scan mode
+check-scan: $(CELL_MODEL_LIST)
+	$(call require_simulator)
+	$(call require,$(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_MACROS))
+	python3 checks/scan_chains.py --chains $(CHECK_CHAINS) --kit $(CELL_MODEL_DIR) --out $(CHECK_WORK)/scan/chains.svh
+	$(RUN_CHECK) $(CHECK_LOGS)/scan.log "scan: PASS" -- \
+	  $(CHECK_SIM) -I $(CHECK_WORK)/scan $(CHECK_MACROS) $(CHECK_NETLIST) checks/scan_shift_tb.sv --top scan_shift_tb
+
+# Run the memory BIST through the TAP, then again with one stuck cell
+check-bist: $(CELL_MODEL_LIST)
+	$(call require_simulator)
+	$(call require,$(CHECK_NETLIST) $(CHECK_MACROS))
+	$(RUN_CHECK) $(CHECK_LOGS)/bist.log "bist: PASS" -- \
+	  $(CHECK_SIM) $(CHECK_MACROS) $(CHECK_NETLIST) checks/bist_tb.sv --top bist_tb $(BIST_PLUSARGS)
+	python3 checks/stuck_model.py --model $(STUCK_MODEL) --out $(CHECK_WORK)/bist/$(notdir $(STUCK_MODEL))
+	$(RUN_CHECK) $(CHECK_LOGS)/bist_stuck.log "bist: PASS" -- \
+	  $(CHECK_SIM) $(CHECK_WORK)/bist/$(notdir $(STUCK_MODEL)) $(filter-out $(STUCK_MODEL),$(CHECK_MACROS)) \
+	  $(CHECK_NETLIST) checks/bist_tb.sv --top bist_tb '+stuck_macro=$(STUCK_MACRO)' +expect_fail=$(STUCK_FAIL_BITS) $(BIST_PLUSARGS)
+
+# Reset every domain from an unknown start, on the RTL and on the netlist
+check-reset: $(CELL_MODEL_LIST)
+	$(call require_simulator)
+	$(call require,$(CHECK_NETLIST) $(CHECK_MACROS) $(CHECK_RTL))
+	$(RUN_CHECK) $(CHECK_LOGS)/reset_rtl.log "reset: PASS" -- \
+	  $(CHECK_SIM) $(CHECK_MACROS) $(CHECK_RTL) checks/reset_x_tb.sv --top reset_x_tb
+	$(RUN_CHECK) $(CHECK_LOGS)/reset_netlist.log "reset: PASS" -- \
+	  $(CHECK_SIM) $(CHECK_MACROS) $(CHECK_NETLIST) checks/reset_x_tb.sv --top reset_x_tb
+
+# Hold the layout to the floorplan, threshold, hold-buffer and scan targets
+check-targets:
+	$(call require,$(CHECK_DEF) $(CHECK_CHAINS) $(CHECK_FLOW_CONFIG) $(KIT_LEF_DIR))
+	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config $(CHECK_FLOW_CONFIG) --chains $(CHECK_CHAINS); \
+	floorplan=$$?; \
+	python3 checks/check_targets.py --def $(CHECK_DEF) --lef-dir $(KIT_LEF_DIR) --config $(CHECK_FLOW_CONFIG) \
+	  --slvt-share $(SLVT_SHARE_PCT) --hold-share $(HOLD_AREA_PCT) \
+	  --chains $(SCAN_CHAIN_COUNT) --chain-spread $(SCAN_CHAIN_SPREAD_LIMIT); \
+	targets=$$?; \
+	test $$floorplan -eq 0 -a $$targets -eq 0
+
+# Each check must fail on its bad input
+BAD_WORK := $(CHECK_WORK)/bad
+BAD_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_LOGS=$(BAD_WORK)/logs
+
+own-checks-bad: $(CELL_MODEL_LIST)
+	@mkdir -p $(BAD_WORK)
+	@echo "bad input: scan flop cut off its scan enable"
+	python3 tests/cases/check_scan/cut_scan_enable.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --out $(BAD_WORK)/scan_enable_cut.v
+	! $(BAD_MAKE) check-scan CHECK_NETLIST=$(BAD_WORK)/scan_enable_cut.v
+	grep -q "^scan: chain 7 .*FAILED" $(BAD_WORK)/logs/scan.log
+	@echo "bad input: scan chains file missing"
+	! $(BAD_MAKE) check-scan CHECK_CHAINS=$(BAD_WORK)/no_such_chains.csv
+	@echo "bad input: stuck register-file cell where a clean run is expected"
+	python3 checks/stuck_model.py --model $(STUCK_MODEL) --out $(BAD_WORK)/$(notdir $(STUCK_MODEL))
+	! $(RUN_CHECK) $(BAD_WORK)/logs/bist.log "bist: PASS" -- \
+	  $(CHECK_SIM) $(BAD_WORK)/$(notdir $(STUCK_MODEL)) $(filter-out $(STUCK_MODEL),$(CHECK_MACROS)) \
+	  $(CHECK_NETLIST) checks/bist_tb.sv --top bist_tb '+stuck_macro=$(STUCK_MACRO)'
+	grep -q "^bist: register .*, expected 0000000000000001" $(BAD_WORK)/logs/bist.log
+	@echo "bad input: TAP modes reset only on a tck edge"
+	patch --quiet -o - rtl/vmu_tap.sv tests/cases/check_reset/tap_modes_sync_reset.patch > $(BAD_WORK)/vmu_tap.sv
+	! $(BAD_MAKE) check-reset CHECK_RTL="$(filter-out rtl/vmu_tap.sv,$(CHECK_RTL)) $(BAD_WORK)/vmu_tap.sv"
+	grep -q "^reset: .*unknown at" $(BAD_WORK)/logs/reset_rtl.log
+	@echo "bad input: SLVT share, hold buffers and scan settings over their targets"
+	! $(RUN_CHECK) $(BAD_WORK)/logs/targets.log "targets: PASS" -- \
+	  python3 checks/check_targets.py --def tests/cases/check_targets/slvt_and_hold.def --lef-dir $(KIT_LEF_DIR) \
+	  --config tests/cases/check_targets/scan_settings.mk --slvt-share $(SLVT_SHARE_PCT) --hold-share $(HOLD_AREA_PCT) \
+	  --chains $(SCAN_CHAIN_COUNT) --chain-spread $(SCAN_CHAIN_SPREAD_LIMIT)
+	grep -q "^targets: FAIL, 4 failures" $(BAD_WORK)/logs/targets.log
+	@echo "own-checks-bad: every check failed on its bad input"
