@@ -13,6 +13,12 @@ SYNTH_DIR ?= build/synth
 EQUIV_DIR ?= build/equiv
 PLACED_NETLIST ?= build/flow/3_place.v
 
+# Simulation of a bench: $(call simulate,SOURCES,TOP,PLUSARGS)
+SIM_OPTIONS ?= tools/sim_options.f
+simulate = $(SIM_EXE) sim -f $(SIM_OPTIONS) $(1) --top $(2) $(3)
+sim_file_list = -f $(1)
+sim_include = -I $(1)
+
 # Synthesis
 .PHONY: synth
 synth: $(SYNTH_DIR)/vmu.v
