@@ -11,6 +11,7 @@ all: flow-place
 include tools/tools.mk
 include flow/flow.mk
 include murphi/model.mk
+include checks/checks.mk
 
 # Bench, design description and lock, on the sources alone
 bench:
@@ -21,11 +22,12 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Checks of every landing
-ci: bench flow-check equiv-place early
+ci: bench flow-check equiv-place early own-checks
 
 # Whole sign-off of the level
 signoff:
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/vmu
+	$(MAKE) own-checks
 
 clean:
 	rm -rf build/*

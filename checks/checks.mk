@@ -14,7 +14,6 @@ export CHECK_TIMEOUT
 CELL_MODEL_DIR   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEF_DIR      ?= $(FLOW_HOME)/platforms/asap7/lef
 CELL_MODEL_LIST  := $(CHECK_WORK)/cells/cells.f
-SIM_OPTIONS      ?= tools/sim_options.f
 
 # Layout and scan targets
 SLVT_SHARE_PCT   ?= 25
@@ -28,7 +27,7 @@ STUCK_MACRO      ?= g_bank[5].u_bank_rf.u_macro
 STUCK_FAIL_BITS  ?= 0080
 BIST_PLUSARGS    ?=
 
-CHECK_SIM = $(SIM_EXE) sim -f $(SIM_OPTIONS) -f $(CELL_MODEL_LIST) -I checks
+CHECK_SOURCES = $(call sim_file_list,$(CELL_MODEL_LIST)) $(call sim_include,checks)
 RUN_CHECK = checks/run_check.sh
 
 # Fail early on a missing tool, file or model
@@ -38,7 +37,7 @@ endef
 
 define require_simulator
 	@test -n "$(SIM_EXE)" && command -v $(SIM_EXE) >/dev/null || { echo "$@: no simulator (SIM_EXE '$(SIM_EXE)')"; exit 1; }
-	@test -f $(SIM_OPTIONS) || { echo "$@: missing $(SIM_OPTIONS)"; exit 1; }
+	@test -f $(SIM_OPTIONS) || { echo "$@: missing the simulator's options"; exit 1; }
 endef
 
 .PHONY: own-checks own-checks-bad check-scan check-bist check-reset check-targets
@@ -55,27 +54,27 @@ check-scan: $(CELL_MODEL_LIST)
 	$(call require,$(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_MACROS))
 	python3 checks/scan_chains.py --chains $(CHECK_CHAINS) --kit $(CELL_MODEL_DIR) --out $(CHECK_WORK)/scan/chains.svh
 	$(RUN_CHECK) $(CHECK_LOGS)/scan.log "scan: PASS" -- \
-	  $(CHECK_SIM) -I $(CHECK_WORK)/scan $(CHECK_MACROS) $(CHECK_NETLIST) checks/scan_shift_tb.sv --top scan_shift_tb
+	  $(call simulate,$(CHECK_SOURCES) $(call sim_include,$(CHECK_WORK)/scan) $(CHECK_MACROS) $(CHECK_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb)
 
 # Run the memory BIST through the TAP, then again with one stuck cell
 check-bist: $(CELL_MODEL_LIST)
 	$(call require_simulator)
 	$(call require,$(CHECK_NETLIST) $(CHECK_MACROS))
 	$(RUN_CHECK) $(CHECK_LOGS)/bist.log "bist: PASS" -- \
-	  $(CHECK_SIM) $(CHECK_MACROS) $(CHECK_NETLIST) checks/bist_tb.sv --top bist_tb $(BIST_PLUSARGS)
+	  $(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_NETLIST) checks/bist_tb.sv,bist_tb,$(BIST_PLUSARGS))
 	python3 checks/stuck_model.py --model $(STUCK_MODEL) --out $(CHECK_WORK)/bist/$(notdir $(STUCK_MODEL))
 	$(RUN_CHECK) $(CHECK_LOGS)/bist_stuck.log "bist: PASS" -- \
-	  $(CHECK_SIM) $(CHECK_WORK)/bist/$(notdir $(STUCK_MODEL)) $(filter-out $(STUCK_MODEL),$(CHECK_MACROS)) \
-	  $(CHECK_NETLIST) checks/bist_tb.sv --top bist_tb '+stuck_macro=$(STUCK_MACRO)' +expect_fail=$(STUCK_FAIL_BITS) $(BIST_PLUSARGS)
+	  $(call simulate,$(CHECK_SOURCES) $(CHECK_WORK)/bist/$(notdir $(STUCK_MODEL)) $(filter-out $(STUCK_MODEL),$(CHECK_MACROS)) \
+	  $(CHECK_NETLIST) checks/bist_tb.sv,bist_tb,'+stuck_macro=$(STUCK_MACRO)' +expect_fail=$(STUCK_FAIL_BITS) $(BIST_PLUSARGS))
 
 # Reset every domain from an unknown start, on the RTL and on the netlist
 check-reset: $(CELL_MODEL_LIST)
 	$(call require_simulator)
 	$(call require,$(CHECK_NETLIST) $(CHECK_MACROS) $(CHECK_RTL))
 	$(RUN_CHECK) $(CHECK_LOGS)/reset_rtl.log "reset: PASS" -- \
-	  $(CHECK_SIM) $(CHECK_MACROS) $(CHECK_RTL) checks/reset_x_tb.sv --top reset_x_tb
+	  $(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_RTL) checks/reset_x_tb.sv,reset_x_tb)
 	$(RUN_CHECK) $(CHECK_LOGS)/reset_netlist.log "reset: PASS" -- \
-	  $(CHECK_SIM) $(CHECK_MACROS) $(CHECK_NETLIST) checks/reset_x_tb.sv --top reset_x_tb
+	  $(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_NETLIST) checks/reset_x_tb.sv,reset_x_tb)
 
 # Hold the layout to the floorplan, threshold, hold-buffer and scan targets
 check-targets:
@@ -104,8 +103,8 @@ own-checks-bad: $(CELL_MODEL_LIST)
 	@echo "bad input: stuck register-file cell where a clean run is expected"
 	python3 checks/stuck_model.py --model $(STUCK_MODEL) --out $(BAD_WORK)/$(notdir $(STUCK_MODEL))
 	! $(RUN_CHECK) $(BAD_WORK)/logs/bist.log "bist: PASS" -- \
-	  $(CHECK_SIM) $(BAD_WORK)/$(notdir $(STUCK_MODEL)) $(filter-out $(STUCK_MODEL),$(CHECK_MACROS)) \
-	  $(CHECK_NETLIST) checks/bist_tb.sv --top bist_tb '+stuck_macro=$(STUCK_MACRO)'
+	  $(call simulate,$(CHECK_SOURCES) $(BAD_WORK)/$(notdir $(STUCK_MODEL)) $(filter-out $(STUCK_MODEL),$(CHECK_MACROS)) \
+	  $(CHECK_NETLIST) checks/bist_tb.sv,bist_tb,'+stuck_macro=$(STUCK_MACRO)')
 	grep -q "^bist: register .*, expected 0000000000000001" $(BAD_WORK)/logs/bist.log
 	@echo "bad input: TAP modes reset only on a tck edge"
 	patch --quiet -o - rtl/vmu_tap.sv tests/cases/check_reset/tap_modes_sync_reset.patch > $(BAD_WORK)/vmu_tap.sv
