@@ -363,8 +363,10 @@ Store data
 
 ``st_`` carries the data of all store elements in program order, two per
 transfer, without regard to where one store ends and the next begins. The
-queue holds 128 elements and may run ahead of, or behind, the stores'
-dispatch. ``st_ready`` is high while at least two entries are free.
+queue holds 128 elements in its register files and four more in the
+prefetched heads, and may run ahead of, or behind, the stores' dispatch. An
+entry is free again in the cycle after its element is sent on ``mreq_``.
+``st_ready`` is high while at least two entries are free.
 
 Outcomes where requests meet
 ----------------------------
@@ -519,7 +521,12 @@ Resets and test modes
        modes off. Functional traffic is not affected.
 
 Hold each reset for at least four cycles of its clock, with the clock
-running, so that the synchronous parts of the domain are reset.
+running, so that the synchronous parts of the domain are reset. The core and
+ring resets are released through two-stage synchronizers, so each domain
+leaves reset on the second rising edge of its clock after the port rises. The
+ring node takes no byte before then, so start the first frame in the third
+``ring_clk`` cycle after ``ring_rst_n`` rises. The core's readies stay low
+until its configuration fetch ends.
 
 Test access port
 ~~~~~~~~~~~~~~~~
