@@ -40,9 +40,9 @@ define require_simulator
 	@test -f $(SIM_OPTIONS) || { echo "$@: missing the simulator's options"; exit 1; }
 endef
 
-.PHONY: own-checks own-checks-bad check-scan check-bist check-reset check-targets
+.PHONY: own-checks own-checks-bad check-scan check-bist check-reset check-targets check-modes
 
-own-checks: check-reset check-scan check-bist check-targets
+own-checks: check-reset check-scan check-bist check-targets check-modes
 
 # Cell models for every threshold
 $(CELL_MODEL_LIST): checks/cell_models.py $(wildcard $(CELL_MODEL_DIR)/*.v)
@@ -76,6 +76,11 @@ check-reset: $(CELL_MODEL_LIST)
 	$(RUN_CHECK) $(CHECK_LOGS)/reset_netlist.log "reset: PASS" -- \
 	  $(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_NETLIST) checks/reset_x_tb.sv,reset_x_tb)
 
+# Drive each test mode buffer from its own tck flop, so that a decode never glitches it
+check-modes:
+	$(call require,$(CHECK_NETLIST))
+	python3 checks/check_mode_buffers.py --netlist $(CHECK_NETLIST)
+
 # Hold the layout to the floorplan, threshold, hold-buffer and scan targets
 check-targets:
 	$(call require,$(CHECK_DEF) $(CHECK_CHAINS) $(CHECK_FLOW_CONFIG) $(KIT_LEF_DIR))
@@ -93,6 +98,8 @@ BAD_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_L
 
 own-checks-bad: $(CELL_MODEL_LIST)
 	@mkdir -p $(BAD_WORK)
+	@echo "bad input: scan mode buffer fed from the instruction decode"
+	! python3 checks/check_mode_buffers.py --netlist tests/cases/check_modes/decoded_mode.v
 	@echo "bad input: scan flop cut off its scan enable"
 	python3 tests/cases/check_scan/cut_scan_enable.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	  --out $(BAD_WORK)/scan_enable_cut.v
