@@ -55,20 +55,28 @@ below are relative to the checkout. ``RESULTS`` stands for
      - ``make flow-power``
      - Built from the routed DEF, see `Supply and bumps`_
    * - LEF abstract
-     -
-     -
-     - Still to come
+     - ``build/handoff/vmu.lef``
+     - ``make handoff``
+     - Built, with the M1 to M7 obstruction over the keep-out and its halo
+       put back after the finishing step
    * - Liberty, slow and fast corners
-     -
-     -
-     - Still to come. Timing of every path through a register file is an
-       estimate, because the register files have a typical Liberty only.
+     - ``build/handoff/vmu_slow.lib``, ``vmu_fast.lib``
+     - ``make handoff``
+     - Built, each in a session with only its corner loaded, from the
+       functional mode without driving cells. Timing of every path through a
+       register file is an estimate, because the register files have a
+       typical Liberty only. Exceptions with ``-to`` (the crossing bounds)
+       are left out of the models.
    * - SDC for each mode (``func``, ``shift``, ``capture``, ``bist``)
-     -
-     -
-     - Still to come. The block's own mode files in ``constraints/`` count
-       the port budgets from the block's clock tree and are not meant to be
-       read at chip level.
+     - ``build/handoff/vmu_MODE.sdc``
+     - ``make handoff``
+     - Built. Each stands alone: the port budgets that the block's own mode
+       files count from its mean clock arrival are resolved on the routed
+       layout into reference pins, so the files change with every layout.
+   * - GDS, netlist and SPEF copies
+     - ``build/handoff/vmu.gds``, ``vmu.v``, ``vmu.spef``
+     - ``make handoff``
+     - Copies of the routed results, checked to name one design
 
 ``RESULTS/6_final.sdc`` is the all-mode constraint set that the layout was
 built with, not a mode of its own.
