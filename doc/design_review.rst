@@ -57,7 +57,7 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
      - Response credits are per destination, the write buffers hold D = 6,
        which the credit loop confirms, and each writes the element nearest the
        drain head first.
-     - ``+test=xbar``, ``FIGURE head_latency_cycles`` at most 7 in every run,
+     - ``+test=head_latency``, ``FIGURE head_latency_cycles`` at most 7 in every run,
        4.00 elements per cycle in ``+test=workload``, and ``make model``
        (``murphi/vmu_link.m``, no overflow, no deadlock with D credits)
    * - R4
@@ -94,7 +94,7 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
        by ``trst_n``. BIST mode holds the core domain's functional logic in
        reset with every ready low, and only a core reset leaves the mode.
      - The four-state reset simulation with ``tck`` stopped,
-       ``+test=tap_bist`` (BIST loaded in mid-traffic, no transfer until a
+       ``+test=tap`` (BIST loaded in mid-traffic, no transfer until a
        core reset), and the memory BIST simulation on the final netlist
    * - R7
      - The ring domain's flops cannot fill a chain, so a chain crossed from
@@ -155,7 +155,7 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
      - medium
      - The test procedure asserts ``ring_rst_n`` and ``rst_n`` together and
        releases ``ring_rst_n`` first. The specification states the procedure.
-     - ``+test=tap_bist``, and the scan shift simulation on the final netlist
+     - ``+test=tap``, and the scan shift simulation on the final netlist
    * - R13
      - Scan and BIST modes decoded combinationally from the instruction could
        glitch at Update-IR. A pass from IDCODE to BYPASS could pulse BIST
@@ -163,7 +163,7 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
      - high
      - Each mode is a ``tck`` flop loaded at Update-IR and cleared by
        ``trst_n``, which drives its named buffer.
-     - ``+test=tap_bist``, and the four-state reset simulation
+     - ``+test=tap``, and the four-state reset simulation
 
 These budgets were recomputed and held: the macro area of 2,221.6 um2, the pin
 counts of 1,288 north, 512 south and 74 west and their fit on M5 at two tracks

@@ -526,7 +526,9 @@ ring resets are released through two-stage synchronizers, so each domain
 leaves reset on the second rising edge of its clock after the port rises. The
 ring node takes no byte before then, so start the first frame in the third
 ``ring_clk`` cycle after ``ring_rst_n`` rises. The core's readies stay low
-until its configuration fetch ends.
+until its configuration fetch ends. With ``ring_clk`` at 10 ns and the ring
+out of reset, ``disp_ready`` and ``st_ready`` rise 22 to 29 ``clk`` cycles
+after ``rst_n`` rises, depending on the phase of the two clocks.
 
 Test access port
 ~~~~~~~~~~~~~~~~

@@ -369,9 +369,12 @@ core starts. The request crosses into the ring domain through a two-flop
 synchronizer. The ring domain then loads the registers into a holding register,
 raises the acknowledge and clears its commit flag. The acknowledge crosses back
 through a two-flop synchronizer, and the core copies the holding register,
-which stays still until the request falls. From the request to the load of
-the copy a fetch takes 22 to 25 ``clk`` cycles, about three ``ring_clk``
-cycles.
+which stays still until the request falls. With ``ring_clk`` at 10 ns a
+fetch after a core reset takes two ``clk`` edges to leave reset, one to raise
+the request, up to two ``ring_clk`` cycles in the ring, two edges of the
+acknowledge synchronizer and one to load the copy, so ``disp_ready`` rises 22
+to 29 ``clk`` cycles after ``rst_n`` rises, depending on the phase of the two
+clocks.
 
 The core fetches after its own reset, before ``disp_ready`` and ``st_ready``
 first rise, and after a write to ``COMMIT``. A commit sets a flag in the ring
@@ -431,13 +434,15 @@ Clock-domain crossings
      - core to ring
      - Holding register and a free-running handshake, refreshed at least
        every 6 ``ring_clk`` cycles and at most 10 cycles old
-   * - BIST mode, BIST start
+   * - BIST mode, BIST request
      - TAP to core
-     - Two-flop synchronizer on a level
-   * - BIST done, fail bits
+     - Two-flop synchronizer on a level. The request is the first half of a
+       four-phase handshake, so it works at any ``tck`` rate and with ``tck``
+       stopped during a run
+   * - BIST acknowledge, fail bits
      - core to TAP
-     - Toggle on completion, with its two-flop synchronizer inside the TAP on
-       flops cleared by ``trst_n``. Result bits still once done is set
+     - Acknowledge level, with its two-flop synchronizer inside the TAP on
+       flops cleared by ``trst_n``. Result bits still once it is seen
    * - Scan mode
      - TAP to both domains
      - Static while a scan test runs, set by case analysis. It drives the
@@ -532,11 +537,13 @@ and read through the 16-bit BIST data register of the TAP.
    * - Bits 15:1
      - Read zero unless done is set.
    * - Bit 0 written as 1 in BIST mode
-     - Starts a new run, every time.
+     - Starts a new run, every time. A run still going is abandoned, and the
+       new one starts once the engine has dropped its acknowledge.
    * - Bit 0 written as 1 outside BIST mode
-     - Dropped.
+     - The request waits, and no run starts until BIST mode is on.
    * - BIST mode left during a run
-     - The run goes on to its end. Only a core reset stops it.
+     - The run goes on to its end. A core reset, ``trst_n`` or a new start
+       stops it.
 
 The TAP is IEEE 1149.1 style with IDCODE, SCAN, BIST and BYPASS, and sits on
 the chip's JTAG chain. TDO changes on the falling edge of ``tck``. Its codes
@@ -1125,17 +1132,17 @@ the Adhafera-VMU interface. The bench runs are:
      - Stalls on ``vrf_ready``, ``st_`` and both kinds of credit
    * - ``+test=ring``
      - Ring frames, registers, commit under traffic, a programmed hash
-   * - ``+test=xbar``
+   * - ``+test=head_latency``
      - Responses that meet on one destination, head last
    * - ``+test=stores``
      - Two store elements per cycle
    * - ``+test=resets``
      - Each reset alone in mid-traffic, and a transfer in the first cycle
        after each
-   * - ``+test=tap_bist``
+   * - ``+test=tap``
      - TAP instructions, BIST, scan-mode entry and exit
    * - ``+test=random``
-     - Random mixes of all of the above
+     - Random mixes of all of the above, two seeds
 
 On the final netlist the scan shift simulation runs through every chain and the
 memory BIST simulation runs on all 14 macros. A short four-state simulation

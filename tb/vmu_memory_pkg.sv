@@ -24,6 +24,7 @@ package vmu_memory_pkg;
 
   typedef struct {
     int ready;
+    logic [36:0] address;
     logic [7:0] tag;
     logic [63:0] data;
     logic [7:0] check;
@@ -62,6 +63,9 @@ package vmu_memory_pkg;
     int gather_wait;
     int single_permille;
     int double_permille;
+
+    // Bits to invert in the next response from a given word
+    int forced_errors[logic [36:0]];
 
     // Random numbers, own generator so that the run repeats anywhere
     logic [63:0] state;
@@ -153,6 +157,7 @@ package vmu_memory_pkg;
             checks[r.address] = r.check;
           end else begin
             p.ready = cycle + pick(response_delay_min, response_delay_max);
+            p.address = r.address;
             p.tag = r.tag;
             p.data = read_word(r.address);
             p.check = read_check(r.address);
@@ -255,6 +260,10 @@ package vmu_memory_pkg;
         s.errors = 0;
         if (pick(0, 999) < double_permille) s.errors = 2;
         else if (pick(0, 999) < single_permille) s.errors = 1;
+        if (forced_errors.exists(p.address)) begin
+          s.errors = forced_errors[p.address];
+          forced_errors.delete(p.address);
+        end
         if (s.errors > 0) inject(s.data, s.check, s.errors);
         destination_credits[int'(p.tag[1:0])]--;
         sent.push_back(s);

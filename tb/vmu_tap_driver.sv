@@ -12,6 +12,9 @@ module vmu_tap_driver
   input  logic tdo
 );
 
+  // Core cycle of the last Capture-DR
+  int capture_cycle = 0;
+
   initial begin
     tms = 1;
     tdi = 0;
@@ -69,10 +72,11 @@ module vmu_tap_driver
     logic out;
     captured = '0;
 
-    // Walk to Shift-DR
+    // Walk to Shift-DR, capturing on the edge that leaves Capture-DR
     step(1'b1, 1'b0, out);
     step(1'b0, 1'b0, out);
     step(1'b0, 1'b0, out);
+    capture_cycle = env.cycle;
 
     // Shift, bit 0 first
     for (int b = 0; b < length; b++) begin

@@ -247,6 +247,33 @@ module vmu_tb;
     if (offered && !drive.disp_valid) env.fail("no dispatch offered in the first cycle after the core reset");
   endtask
 
+  // Earliest disp_ready after rst_n rises: two edges to leave reset, one to raise
+  // the fetch request, two ring_clk cycles through the request synchronizer and
+  // the ring's acknowledge, two edges through the acknowledge synchronizer and one
+  // to load the copy. A request that just misses a ring_clk edge takes seven more.
+  localparam int READY_EDGES_MIN = 2 + 1 + 16 + 2 + 1;
+
+  // Release the core reset the given number of clk edges after a ring_clk edge, and
+  // count the clk edges from the release until disp_ready is seen high
+  task automatic reset_to_ready(input int phase, output int edges);
+    cycles(40);
+    @(posedge clk);
+    #(period * 0.3);
+    rst_n = 0;
+    cycles(6);
+    @(posedge ring_clk);
+    cycles(phase);
+    #(period * 0.3);
+    rst_n = 1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+      #0.01;
+    end while (!disp_ready && edges < 200);
+  endtask
+
   task automatic ring_reset(input int length = 5);
     @(posedge ring_clk);
     #3;
@@ -522,9 +549,49 @@ module vmu_tb;
              env.paired_store_cycles, env.shared_destination_cycles);
     if (env.paired_store_cycles == 0 || env.shared_destination_cycles == 0)
       env.fail("no paired store requests or shared-destination responses seen");
+
+    // Start a pair at every table position with twelve pairs, a lone store and twelve more pairs
+    $display("hazards: two stores leave the range table in one cycle");
+    for (int pair = 0; pair < 24; pair++) begin
+      if (pair == 12) begin
+        env.push_store(40'hA_F000, 37'd1, 1, 8'h50);
+        wait_idle();
+      end
+      paired_stores(40'hA_0000 + 40'(pair * 256));
+    end
+  endtask
+
+  // Two one-element stores on two banks take their data in one transfer, so both
+  // leave the table in one cycle. A load behind each waits for it and then goes.
+  task automatic paired_stores(input logic [39:0] base);
+    vmu_instr first;
+    vmu_instr second;
+    vmu_instr loads[2];
+    int start;
+    env.st_limit = env.st_planned;
+    first = env.store(base, 37'd1, 1, 8'h51);
+    second = env.store(base + 40'h8, 37'd1, 1, 8'h52);
+    loads[0] = env.load(base + 40'h8, 37'd1, 1, 8'h53);
+    loads[1] = env.load(base, 37'd1, 1, 8'h54);
+    start = env.cycle;
+    while (env.dispatch.size() > 0 && env.cycle - start < 200) @(posedge clk);
+    cycles(12);
+    if (loads[0].sent != 0 || loads[1].sent != 0) env.fail($sformatf("load at %h passed a store without data", base));
+    env.st_limit = -1;
+    start = env.cycle;
+    while ((loads[0].drained < 1 || loads[1].drained < 1) && env.cycle - start < 300) @(posedge clk);
+    if (loads[0].drained < 1 || loads[1].drained < 1)
+      env.fail($sformatf("loads behind the stores at %h and %h did not finish", base, base + 40'h8));
+    else if (first.last_sent_cycle != second.last_sent_cycle)
+      env.fail($sformatf("stores at %h and %h with data on one transfer were sent in cycles %0d and %0d", base,
+                         base + 40'h8, first.last_sent_cycle, second.last_sent_cycle));
+    wait_idle();
   endtask
 
   task automatic test_ecc();
+    vmu_instr held;
+    vmu_instr clean;
+    int start;
     $display("ecc: single and double errors");
     env.memory.single_permille = 150;
     env.memory.double_permille = 60;
@@ -535,6 +602,38 @@ module vmu_tb;
     wait_idle();
     env.memory.single_permille = 0;
     env.memory.double_permille = 0;
+
+    // Uncorrectable elements wait undrained while clean responses reach the same lanes
+    $display("ecc: uncorrectable elements held while their lanes take clean responses");
+    env.memory.order = ORDER_OLDEST;
+    env.vrf_low_until = env.cycle + 100000;
+    held = env.load(40'h9_8000, 37'd1, 8, 8'h70);
+    for (int n = 4; n < 8; n++) env.memory.forced_errors[element_address(40'h9_8000, 37'd1, n)] = 2;
+    clean = env.load(40'h9_9000, 37'd1, 8, 8'h71);
+    cycles(80);
+    if (env.memory.forced_errors.size() != 0 || clean.sent < clean.vl || clean.response_cycle[7] < 0)
+      env.fail("responses of the held loads did not all arrive");
+    env.vrf_low_until = env.cycle;
+    wait_idle();
+
+    // Hold an uncorrectable element in every slot while the drain is stalled. The
+    // second round starts one group later, so the first round's head slot is held too.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        env.push_load(40'h9_A000, 37'd1, 1, 8'h72);
+        wait_idle();
+      end
+      env.vrf_low_until = env.cycle + 100000;
+      held = env.load(40'h9_C000 + 40'(round * 4096), 37'd1, 256, 8'h73);
+      for (int n = 0; n < 256; n++) env.memory.forced_errors[element_address(held.base, 37'd1, n)] = 2;
+      start = env.cycle;
+      while (env.memory.forced_errors.size() != 0 && env.cycle - start < 2000) @(posedge clk);
+      if (env.memory.forced_errors.size() != 0) env.fail("responses of the stalled load did not all arrive");
+      cycles(10);
+      env.vrf_low_until = env.cycle;
+      wait_idle();
+    end
+
     check_status();
     if (env.corrected == 0 || env.uncorrectable == 0) env.fail("no errors were injected");
 
@@ -642,6 +741,8 @@ module vmu_tb;
     int start;
     int resumed;
     real rate;
+    vmu_instr held;
+    vmu_instr waiting;
 
     ring_registers();
 
@@ -694,6 +795,40 @@ module vmu_tb;
     $display("FIGURE unaligned_load_elems_per_cycle %0.2f", rate);
     if (rate < 3.995) env.fail($sformatf("unaligned loads drain %0.3f elements per cycle, need 4.00", rate));
     wait_idle();
+
+    // Instructions taken before a commit keep the old hash while they wait at the range check
+    $display("ring: commit while a load waits at the range check behind a store");
+    write_configuration(2, 32'h8888_8888, 37'h02, 37'h04, 37'h01);
+    env.st_limit = env.st_planned;
+    held = env.store(40'h1A_0010, 37'd1, 4, 8'h60);
+    waiting = env.load(40'h1A_0000, 37'd1, 256, 8'h61);
+    env.push_load(40'h1A_1000, 37'd1, 64, 8'h62);
+    start = env.cycle;
+    while (env.dispatch.size() > 0 && env.cycle - start < 200) @(posedge clk);
+    commit(0);
+    cycles(60);
+    if (waiting.sent != 0) env.fail("load sent before the overlapping store had its data");
+    env.st_limit = -1;
+    wait_idle(40000);
+    if (env.commit_applied_cycle < env.commit_cycle) env.fail("commit behind a held store was not fetched");
+
+    // The same while a load waits in the generator for a load data queue group
+    $display("ring: commit while a load waits for a load data queue group");
+    write_configuration(2, 32'h8888_8888, 37'd1, 37'd2, 37'd4);
+    env.vrf_low_until = env.cycle + 100000;
+    held = env.load(40'h1B_0000, 37'd1, 256, 8'h63);
+    waiting = env.load(40'h1B_1000, 37'd1, 256, 8'h64);
+    env.push_load(40'h1B_2000, 37'd1, 64, 8'h65);
+    env.push_load(40'h1B_3000, 37'd1, 64, 8'h66);
+    start = env.cycle;
+    while ((env.dispatch.size() > 0 || held.sent < held.vl || !env.credits_home()) && env.cycle - start < 2000)
+      @(posedge clk);
+    commit(0);
+    cycles(100);
+    if (waiting.sent != 0) env.fail("load sent while all load data queue groups were taken");
+    env.vrf_low_until = env.cycle;
+    wait_idle(40000);
+    if (env.commit_applied_cycle < env.commit_cycle) env.fail("commit behind a waiting load was not fetched");
   endtask
 
   task automatic test_head_latency();
@@ -745,6 +880,17 @@ module vmu_tb;
     int first;
     ring_byte_t stream[$];
     logic out;
+
+    // Release the core reset at each clk edge of a ring cycle
+    $display("resets: readies after a core reset released at each phase of ring_clk");
+    for (int phase = 0; phase < 8; phase++) begin
+      int edges;
+      reset_to_ready(phase, edges);
+      $display("  phase %0d: disp_ready high after clk edge %0d", phase, edges);
+      if (edges < READY_EDGES_MIN || edges > READY_EDGES_MIN + 7)
+        env.fail($sformatf("disp_ready rose %0d clk edges after rst_n, expected %0d to %0d", edges, READY_EDGES_MIN,
+                           READY_EDGES_MIN + 7));
+    end
 
     $display("resets: core reset alone in mid-traffic, non-default configuration");
     configure(3, 32'h5A5A_5A5A, 37'h0_0000_0013, 37'h0_0000_0026, 37'h0_0000_004C);
@@ -864,12 +1010,18 @@ module vmu_tb;
     start = env.cycle;
     tap.shift_data(64'd0, 16, value);
     if (value[0]) env.fail($sformatf("BIST reports done %0d cycles after its start", env.cycle - start));
-    do begin
-      tap.idle(8);
-      tap.shift_data(64'd0, 16, value);
-    end while (!value[0] && env.cycle - start < 5000);
-    $display("  BIST register %h after %0d cycles", value[15:0], env.cycle - start);
-    if (!value[0]) env.fail("BIST did not finish");
+
+    // The run ends 647 cycles after Update-DR, and has ended 60 tck cycles after it
+    tap.idle(13);
+    tap.shift_data(64'd0, 16, value);
+    $display("  BIST register %h captured %0d cycles after Update-DR", value[15:0], tap.capture_cycle - start);
+    if (value[0] || tap.capture_cycle - start >= 647)
+      env.fail($sformatf("BIST reports done %b at capture %0d cycles after Update-DR, the run takes 647", value[0],
+                         tap.capture_cycle - start));
+    tap.idle(2);
+    tap.shift_data(64'd0, 16, value);
+    $display("  BIST register %h captured %0d cycles after Update-DR", value[15:0], tap.capture_cycle - start);
+    if (!value[0]) env.fail("BIST did not finish within 60 tck cycles");
     if (value[15:1] != 0) env.fail($sformatf("BIST failed: register %h", value[15:0]));
 
     // Leaving the TAP does not release the hold

@@ -359,11 +359,14 @@ package vmu_tb_pkg;
       return memory.pending_requests() == 0 && memory.pool.size() == 0;
     endfunction
 
-    // Nothing queued in the core and every request credit home
-    function bit requests_idle();
-      if (pending_elements > 0) return 0;
+    function bit credits_home();
       for (int k = 0; k < BANKS; k++) if (outstanding[k] > 0) return 0;
       return 1;
+    endfunction
+
+    // Nothing queued in the core and every request credit home
+    function bit requests_idle();
+      return pending_elements == 0 && credits_home();
     endfunction
 
     // Ring side: register writes and resets
@@ -885,15 +888,17 @@ package vmu_tb_pkg;
         return d;
       end
 
+      // Take the ring's values when dispatch reopens after a commit, so that later ring writes wait for the next one
+      if (commit_pending && cycle > commit_cycle && commit_applied_cycle >= commit_cycle && s.disp_ready) begin
+        epochs.push_back(ring);
+        epoch = epochs.size() - 1;
+        commit_pending = 0;
+        if (verbose) $display("  configuration of commit at cycle %0d used from cycle %0d", commit_cycle, cycle);
+      end
+
       // Dispatch and store data transfers
       if (current.disp_valid && s.disp_ready) begin
         vmu_instr i;
-        if (commit_pending && cycle > commit_cycle && commit_applied_cycle >= commit_cycle) begin
-          epochs.push_back(ring);
-          epoch = epochs.size() - 1;
-          commit_pending = 0;
-          if (verbose) $display("  configuration of commit at cycle %0d used from cycle %0d", commit_cycle, cycle);
-        end
         i = dispatch.pop_front();
         dispatch_offered = 0;
         accept(i);
