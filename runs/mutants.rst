@@ -1,0 +1,53 @@
+Mutants and coverage
+====================
+
+The first mutant run on the passing bench (``signoff run signoff/vmu.toml
+--only mutants,coverage``, commit ``f327e33``) caught 26 of 30 mutants over all
+modules and 17 of 20 in control logic, which passes the bars of 26 and 14, and
+left seven survivors. Each got a better test in the bench (commit
+``1ef76d9``), and the run on that bench caught 29 of 30 and 19 of 20. Line
+coverage is 98.7% and branch coverage 94.0%.
+
+.. list-table:: Survivors of the first run
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - Now
+   * - 8
+     - second free pointer of the range table stuck
+     - caught by ``hazards``: two stores leave the table in one cycle at
+       every table position, each with a load waiting behind it
+   * - 21
+     - ``idle`` ignores the dispatch queue, range check and generator
+     - caught by ``ring``: a commit while a 256-element load waits in the
+       generator with the bank queues empty; its requests must use the old
+       hash
+   * - 22
+     - clock gate of a response input register always on
+     - proved to change no output in the second run
+   * - 26
+     - core reset synchronizer one stage short
+     - caught by ``resets``: ``disp_ready`` rises 22 to 29 ``clk`` cycles
+       after ``rst_n``, released at each phase of ``ring_clk``
+   * - 92
+     - every slot's error bit written on each response
+     - caught by ``ecc``: uncorrectable elements held in every slot while
+       clean responses arrive
+   * - 97
+     - March element counter skipping elements
+     - caught by ``tap``: done must read 0 592 cycles after Update-DR
+   * - 103
+     - BIST write also on during reads
+     - survives, see below
+
+Two mutants survive the second run. Neither can change an output under the
+specification, so they are listed here and not answered by a test:
+
+* 103 writes back the expected background during a March read. A fault-free
+  register file is unchanged by it, and the bench has only fault-free models
+  and may not inject a fault inside the design.
+* 30 (``rtl/vmu_write_buffer.sv``, bit 0 of the group number of write-buffer
+  entry 5 of destination 2) needs six responses to one destination at the
+  write stage at once. With six credits that needs an empty buffer and six
+  arrivals in one cycle, which four channels cannot carry.
