@@ -10,12 +10,15 @@ all: flow-place
 
 include tools/tools.mk
 include flow/flow.mk
+include handoff/handoff.mk
 include murphi/model.mk
 include checks/checks.mk
 
-# Bench, design description and lock, on the sources alone
+# Lock, design description, bench, mutants and coverage, on the sources alone
+SIGNOFF_JOBS ?= 8
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps of the placed design
 early: $(PLACED_DEF)
