@@ -282,9 +282,10 @@ module vmu #(
     .sdq_rf_read_data      (sdq_rf_read_data)
   );
 
-  // Readies fall with the reset port, clock or not
-  assign disp_ready = disp_ready_raw & core_reset_sync_n & ~test_hold;
-  assign st_ready   = st_ready_raw & core_reset_sync_n & ~test_hold;
+  // Readies fall with the reset port, clock or not. Scan mode also drops them
+  // at once, because a scan load can leave any value in the ready registers.
+  assign disp_ready = disp_ready_raw & core_reset_sync_n & ~test_hold & ~scan_mode;
+  assign st_ready   = st_ready_raw & core_reset_sync_n & ~test_hold & ~scan_mode;
 
   // Response side
   vmu_response_path u_response_path (
