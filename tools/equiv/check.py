@@ -12,6 +12,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIB_DIR = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 CLOCKS = ["clk", "ring_clk", "tck"]
 SCAN_OUTPUTS = "scan_out"
+LOCKUP_PREFIX = "scan_lockup_"
 
 
 def libraries():
@@ -51,6 +52,23 @@ def prepare_netlist(source, target):
     if count:
         print(f"equiv: left out {count} tap, fill and decap cells")
     open(target, "w").write(text)
+    return text
+
+
+def check_lockups(text, source):
+    # Accept a lockup latch only where its output feeds scan inputs alone, since scan_en is held low
+    latches = re.findall(r"^\s*\w+\s+(" + LOCKUP_PREFIX + r"\w+)\s*\((.*?)\);", text, re.S | re.M)
+    for name, pins in latches:
+        output = re.search(r"\.Q\(\s*(\\\S+|[\w\[\]]+)\s*\)", pins)
+        if not output:
+            sys.exit(f"equiv: lockup latch {name} in {source} has no output Q")
+        net = re.escape(output.group(1))
+        uses = [pin.replace(" ", "") for pin in re.findall(r"(\.\w+\(\s*)?(?<![\w\\$.])" + net + r"(?![\w\[$])", text)]
+        loads = [pin for pin in uses if pin not in ("", ".Q(")]
+        if uses.count("") > 1 or uses.count(".Q(") != 1 or any(pin != ".SI(" for pin in loads):
+            sys.exit(f"equiv: lockup latch {name} in {source} drives {output.group(1)} off the scan path")
+    if latches:
+        print(f"equiv: {len(latches)} lockup latches feed scan inputs only")
 
 
 def main():
@@ -64,6 +82,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free",
                         help="dont_care only where an x of the RTL is known to be harmless")
+    parser.add_argument("--harmless-x", nargs="*", default=[], help="sources whose x may take any value")
     parser.add_argument("--synth-exe", default="gatesyn")
     parser.add_argument("--equiv-exe", default="eqcheck")
     args = parser.parse_args()
@@ -90,9 +109,17 @@ def main():
     unknowns = [line for line in findings if line.split(" ")[0] in ("x", "z", "undriven", "full_case", "parallel_case")]
     if unknowns:
         print(f"equiv: the reference holds {len(unknowns)} unknown values, see {inputs}/findings.txt")
+    # Stop where an x comes from a file whose x is not known to be harmless
+    for line in findings:
+        if line.startswith("warning ") and "gives x" in line:
+            place = line.split(" ")[1].rstrip(":")
+            print(f"equiv: x from {place}")
+            if args.golden_x == "dont_care" and os.path.basename(place.split(":")[0]) not in args.harmless_x:
+                sys.exit(f"equiv: {place} gives an x that is not listed as harmless")
 
     # Copy the netlist and the stages
-    prepare_netlist(args.netlist, os.path.join(inputs, "net.v"))
+    text = prepare_netlist(args.netlist, os.path.join(inputs, "net.v"))
+    check_lockups(text, args.netlist)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
     # Write the job
