@@ -487,8 +487,9 @@ Update-IR.
 While either mode is on, the core domain sets a test hold, which keeps its
 functional logic in reset with every ready low. BIST mode reaches the hold
 through a synchronizer and scan mode directly, since scan mode is static while
-it matters. The hold rises three ``clk`` cycles after BIST mode is set (two
-synchronizer stages and the hold flop). The readies can still be high in that
+it matters. Scan mode also drops the readies directly, because a scan load can
+leave any value in the ready registers. The hold rises three ``clk`` cycles
+after BIST mode is set (two synchronizer stages and the hold flop). The readies can still be high in that
 window, and work taken then is dropped with the rest. A core reset clears the
 hold only after the mode flop has been cleared, so you must load another
 instruction before the reset. The memory is reset with ``rst_n`` as in
@@ -502,8 +503,10 @@ reset values, not scan residue, when the core fetches the configuration after
 Test structures
 ---------------
 
-Every flop is a scan flop, except the reset synchronizers and the TAP's flops,
-which hold the test mode during shift and capture. The flops form 24 chains
+Every flop is a scan flop, except the reset synchronizers, the TAP's flops,
+which hold the test mode during shift and capture, and the test hold, which
+must stay set through a scan load so that the unit leaves scan mode only
+through a core reset. The flops form 24 chains
 whose lengths are within 8 flops of each other. The chains are stitched in
 placement order after the first global placement, so each chain stays within
 one region of the floorplan. Shift runs at 10 ns, so a load takes the longest
