@@ -15,6 +15,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Repair at the slow and the fast corner from the clock tree on. The
+# register files have a typical view only, which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan
 export FLOORPLAN_UTILIZATION    = 0.54
 
@@ -55,4 +61,23 @@ export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/connect_supplies.tcl
 # Routing layers
 export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
+
+# Clock trees. The skew limit covers what routing adds, as the tree
+# builder reserves it. Timing is repaired in the hook after the tree, once
+# the constraints are read again against it.
+export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/clock_tree.tcl
+export CTS_ARGS                 = -max_skew 30
+export MACRO_CLOCK_SKEW         = 30
+export SKIP_CTS_REPAIR_TIMING   = 1
+export POST_CTS_TCL             = $(FLOW_SCRIPTS)/post_clock_tree.tcl
+export LAYOUT_SDC              ?= $(SDC_FILE)
+
+# Timing repair
+export SETUP_SLACK_MARGIN       = 0
+export HOLD_SLACK_MARGIN        = 8
+
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/fill.tcl
+
+# Final report
 export PRE_FINAL_REPORT_TCL     = $(FLOW_SCRIPTS)/layer_rc.tcl

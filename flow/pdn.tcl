@@ -19,11 +19,14 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0
 add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 1.0 -pitch 8.4 -offset 2.0
 
 # Vias. M8 runs over M6 of its own net. The stacks between them are split
-# every 5.4 um, since one via along the whole overlap would fill M7.
+# every 5.4 um, since one via along the whole overlap would fill M7. The
+# wide power rule between M6 and M7 leaves M7 pads 32 nm tall, under the
+# deck's 44 nm (M7.W.5), so the plain rule is used there.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.08 -split_cuts {M7 5.4}
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.08 -split_cuts {M7 5.4} \
+  -dont_use_vias M7_M6widePWR1p152
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Feed the macros' M4 pins from M5 straps at a fifth of the core pitch,

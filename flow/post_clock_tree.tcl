@@ -1,0 +1,22 @@
+# After the clock trees
+
+# Time the design against the built trees. The port budgets count from the
+# registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+puts "Clock tree: skew and latency before repair"
+report_clock_skew
+report_clock_latency
+
+# Check that the register files hang on the register tree
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
