@@ -1,3 +1,18 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 first-synthesis-16,2026-12-20,3ca23e8,detailed placement,0.107,0.000,,,,7329,"RANGE_ENTRIES 16: 38,415 cells synthesized, 44,017 placed; ideal clocks, func at SS"
 first-synthesis-24,2026-12-20,3ca23e8,detailed placement,0.040,0.000,-0.011,,,7693,"RANGE_ENTRIES 24: 39,618 cells synthesized, 45,518 placed; ideal clocks, func at SS; chosen"
+cts-01,2026-12-20,7e2bd25,cts,-0.035,-0.472,-4.877,,,,register files hung on own buffers after the tree; macros 70 to 147 ps late; hold margin 15 ps: 8450 hold buffers
+cts-02,2026-12-20,3ca23e8,cts,0.016,0.000,-4.851,,,,register files left as tree sinks (within -1.6 and +10.5 ps of the registers); hold margin 8 ps: 4591 hold buffers
+grt-01,2026-12-20,3ca23e8,grt,0.022,0.000,-4.851,0,,,9 gcell edges over the adjusted capacity with free tracks; 938 more hold buffers
+route-01,2026-12-20,3ca23e8,final,0.037,0.000,-4.862,0,0,8235,router clean after 8 passes; sign-off slack 84 of 84 passed; electrical failed port_buffers on 5 inputs
+cts-03,2026-12-20,424643d,cts,-0.017,-0.112,-4.903,,,,every input buffer kept: ring_in_data to u_ring.frame_data missed in the flow constraints
+route-02,2026-12-20,424643d,final,0.028,0.000,-4.905,0,0,8207,bare inputs buffered and only buffers of kept cells kept; 5704 hold buffers (5.7% of cell area)
+signoff-layout-01,2026-12-20,3ca23e8,signoff,0.052,0.000,0.005,0,0,8235,route-01 layout: slack 84/84 clocks 38/38 sdc 40/40 passed; electrical port_buffers failed; skew 25 ps; clock slew 26.9 ps
+signoff-01,2026-12-20,424643d,signoff,0.047,0.000,0.004,0,514,8207,"route-02 layout, whole run: FAIL on gatesim (test=tap on the routed netlist), drc M7.W.5 (514 markers) and record; power 40.2 mW; IR 1.60% VDD, 1.29% VSS"
+route-03,2026-12-20,2a51ddf,final,0.050,0.000,-4.893,0,0,8215,"power-grid stacks between M6 and M8 without the wide M6 to M7 via rule; router clean; 5684 hold buffers (5.5% of cell area)"
+signoff-layout-02,2026-12-20,2a51ddf,signoff,0.057,0.000,0.002,0,0,8215,"route-03 layout, drc ir slack electrical routing: all passed; IR 1.90% VDD, 1.49% VSS"
+signoff-02,2026-12-20,2a51ddf,signoff,0.057,0.000,0.002,0,0,8215,"route-03 layout, whole run with --record: FAIL on gatesim only (test=tap on the routed netlist); power 40.3 mW; IR 1.90% VDD, 1.49% VSS"
+route-04,2026-12-20,b6029e9,final,0.026,0.000,-4.851,0,0,8251,"test-mode hold kept off the scan chains (10895 scan flops, 24 chains of 453 to 454); router clean; 5981 hold buffers (5.8% of cell area)"
+signoff-layout-03,2026-12-20,b6029e9,signoff,0.071,0.000,0.004,0,0,8251,"route-04 layout, gatesim slack electrical drc routing: all passed"
+route-05,2026-12-20,4a08748,final,0.006,0.000,-4.888,0,0,8220,"netlist with the readies gated by scan mode; scan rules as planned (10896 scan flops, 24 chains of 454); flow WNS on the ring-input path of the flow constraints, +58 ps on clk; 5905 hold buffers (5.8%)"
+signoff-03,2026-12-20,4a08748,signoff,0.060,0.000,0.005,0,0,8220,"route-05 layout, whole run with --record: SIGNOFF PASS (28 passed); power 40.3 mW; IR 1.83% VDD, 1.49% VSS; skew 33 ps"

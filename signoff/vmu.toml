@@ -104,9 +104,3 @@ scheme = "qualified"
 from = ["u_ring.fetch_hash_mask", "u_ring.fetch_credits", "u_ring.fetch_busy_time"]
 to = ["u_config.config_hash_mask", "u_config.config_credits", "u_config.config_busy_time"]
 reason = "the ring holds the fetched words from the request until the core has taken its acknowledge"
-
-# Activity for power: the load and store stream with all banks busy
-[power]
-workload = "test=workload"
-from_ns = "power_window_start_ns"
-to_ns = "power_window_end_ns"
