@@ -21,16 +21,21 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps of the placed design
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) flow-macro-libs
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Checks of every landing
 ci: bench flow-check equiv-place early own-checks
 
-# Whole sign-off of the level
-signoff:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/vmu
-	$(MAKE) own-checks
+# Whole sign-off of the level, then the project's own checks on the final
+# layout, which run even when the sign-off fails
+FINAL_CHECKS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_FLOORPLAN_ARGS=--routed
+
+signoff: flow-signoff-inputs handoff
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/vmu; \
+	  verdict=$$?; \
+	  $(MAKE) own-checks $(FINAL_CHECKS) || verdict=1; \
+	  exit $$verdict
 
 clean:
 	rm -rf build/*

@@ -9,6 +9,7 @@ CHECK_FLOW_CONFIG ?= flow/config.mk
 CHECK_RTL        ?= $(sort $(wildcard rtl/*.sv))
 CHECK_MACROS     ?= $(sort $(wildcard rtl/macro_models/*.sv))
 CHECK_TIMEOUT    ?= 600
+CHECK_FLOORPLAN_ARGS ?=
 export CHECK_TIMEOUT
 
 CELL_MODEL_DIR   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -84,7 +85,7 @@ check-modes:
 # Hold the layout to the floorplan, threshold, hold-buffer and scan targets
 check-targets:
 	$(call require,$(CHECK_DEF) $(CHECK_CHAINS) $(CHECK_FLOW_CONFIG) $(KIT_LEF_DIR))
-	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config $(CHECK_FLOW_CONFIG) --chains $(CHECK_CHAINS); \
+	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config $(CHECK_FLOW_CONFIG) --chains $(CHECK_CHAINS) $(CHECK_FLOORPLAN_ARGS); \
 	floorplan=$$?; \
 	python3 checks/check_targets.py --def $(CHECK_DEF) --lef-dir $(KIT_LEF_DIR) --config $(CHECK_FLOW_CONFIG) \
 	  --slvt-share $(SLVT_SHARE_PCT) --hold-share $(HOLD_AREA_PCT) \
@@ -98,6 +99,14 @@ BAD_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_L
 
 own-checks-bad: $(CELL_MODEL_LIST)
 	@mkdir -p $(BAD_WORK)
+	@echo "bad input: layouts that break the floorplan, one of them with a wire in the keep-out"
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --config $(CHECK_FLOW_CONFIG) \
+	  --chains tests/cases/floorplan_bad/chains.csv
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/routed.def --config $(CHECK_FLOW_CONFIG) \
+	  --chains tests/cases/floorplan_bad/chains.csv --routed > $(BAD_WORK)/floorplan_routed.log
+	grep -q "FAIL  no M1 to M7 shape in the keep-out or halo (2," $(BAD_WORK)/floorplan_routed.log
+	@echo "bad input: bumps phased on the die centre"
+	! python3 scripts/check_bump_sources.py --def tests/cases/bump_bad/die.def --sources tests/cases/bump_bad/sources.toml
 	@echo "bad input: scan mode buffer fed from the instruction decode"
 	! python3 checks/check_mode_buffers.py --netlist tests/cases/check_modes/decoded_mode.v
 	@echo "bad input: scan flop cut off its scan enable"

@@ -216,6 +216,17 @@ class Design:
                     continue
                 layer = tokens[0]
                 width = self.um(int(tokens[1])) if special and len(tokens) > 1 and tokens[1].isdigit() else 0.0
+
+                # Take a router patch, RECT ( dx1 dy1 dx2 dy2 ), relative to the point before it
+                if "RECT" in tokens:
+                    at = tokens.index("RECT")
+                    patch = [int(value) for value in tokens[at + 1:] if value.lstrip("-").isdigit()][:4]
+                    origin = points(tokens[:at])
+                    if origin and len(patch) == 4:
+                        x, y = origin[-1]
+                        shapes.append((net, layer, (self.um(x + patch[0]), self.um(y + patch[1]),
+                                                    self.um(x + patch[2]), self.um(y + patch[3]))))
+                    continue
                 path = points(tokens)
                 if not path:
                     continue
@@ -267,7 +278,7 @@ def keepout_box(die, settings, halo):
     return (x1 - grow, y2 - keepout_height - grow, x1 + keepout_width + grow, y2 + grow)
 
 
-def check_outline(design, settings, report, tolerance):
+def check_outline(design, settings, report, tolerance, routed):
     print("Outline and utilization")
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     report.check(abs(width - 2 * height) < 0.001, "die %.3f x %.3f um is 2:1 with the long edges north and south" % (width, height))
@@ -286,21 +297,32 @@ def check_outline(design, settings, report, tolerance):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - (halo[2] - halo[0]) * (halo[3] - halo[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
     target = 100.0 * float(settings["FLOORPLAN_UTILIZATION"])
-    report.check(abs(utilization - target) <= tolerance,
-                 "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2) within %.1f of %.0f%%"
-                 % (utilization, cell_area, macro_area, core_area, tolerance, target))
+    figures = "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" % (
+        utilization, cell_area, macro_area, core_area)
+
+    # The outline is sized for the target at placement. The clock tree and
+    # hold repair add cells after that, so a routed layout only reports it.
+    if routed:
+        print("  note  %s, routed; the %.0f%% target is held at placement" % (figures, target))
+    else:
+        report.check(abs(utilization - target) <= tolerance, "%s within %.1f of %.0f%%" % (figures, tolerance, target))
 
 
-def check_keepout(design, settings, report):
+def check_keepout(design, settings, report, routed):
     print("Monitor keep-out")
     box = keepout_box(design.die, settings, False)
     halo = keepout_box(design.die, settings, True)
     print("  keep-out %.3f %.3f %.3f %.3f um, with halo %.3f %.3f %.3f %.3f um" % (box + halo))
     report.check(any(covers(blockage, halo) for blockage in design.placement_blockages),
                  "a placement blockage covers the keep-out and its halo")
-    for layer in SIGNAL_LAYERS:
-        report.check(any(name == layer and covers(blockage, halo) for name, blockage in design.layer_blockages),
-                     "a routing blockage on %s covers the keep-out and its halo" % layer)
+    # The flow's last step deletes routing blockages, so a routed layout is
+    # held by its wires alone, below
+    if routed:
+        print("  note  routing blockages are not read on a routed layout")
+    else:
+        for layer in SIGNAL_LAYERS:
+            report.check(any(name == layer and covers(blockage, halo) for name, blockage in design.layer_blockages),
+                         "a routing blockage on %s covers the keep-out and its halo" % layer)
     inside = [name for name, component in design.components.items()
               if component["status"] and overlaps(component["box"], halo)]
     report.check(not inside, "no cell in the keep-out or halo%s" % (" (%s)" % ", ".join(inside[:5]) if inside else ""))
@@ -471,7 +493,8 @@ def check_layers(design, settings, limits, report):
     top_supply = max(supply_layers, key=LAYER_ORDER.index) if supply_layers else None
     report.check(top_supply == routing.get("top_supply_layer"),
                  "supply grid ends at %s (target %s)" % (top_supply, routing.get("top_supply_layer")))
-    stubs = [box for _, layer, box in design.special if layer == "M7" and (box[2] > box[0] or box[3] > box[1])]
+    # The via stacks leave pads and fill patches on M7 well under a micron long
+    stubs = [box for _, layer, box in design.special if layer == "M7" and max(box[2] - box[0], box[3] - box[1]) > 1.0]
     report.check(not stubs, "M7 holds only the grid's via stacks, no straps%s" % (" (%d straps)" % len(stubs) if stubs else ""))
     die_area = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
     for layer in ("M8", "M9"):
@@ -492,6 +515,7 @@ def main():
     parser.add_argument("--limits", default="signoff/vmu.limits.toml")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     parser.add_argument("--utilization-tolerance", type=float, default=1.5)
+    parser.add_argument("--routed", action="store_true", help="a routed layout: report the utilization, do not hold it")
     args = parser.parse_args()
 
     report = Report()
@@ -501,8 +525,8 @@ def main():
             limits = tomllib.load(handle)
         print("Reading %s" % args.def_path)
         design = Design(args.def_path, read_lef_masters(args.lef_dir))
-        check_outline(design, settings, report, args.utilization_tolerance)
-        check_keepout(design, settings, report)
+        check_outline(design, settings, report, args.utilization_tolerance, args.routed)
+        check_keepout(design, settings, report, args.routed)
         check_pins(design, settings, report)
         check_macros(design, settings, report)
         check_chains(design, settings, args.chains, report)
