@@ -12,7 +12,13 @@ Adhafera-VMU specification describe.
 Bench runs are named by their plusargs (``+test=NAME``). ``make model`` runs
 the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
 ``murphi/vmu_link.m`` (response credits and write buffers) and
-``murphi/vmu_config.m`` (configuration commit and fetch).
+``murphi/vmu_config.m`` (configuration commit and fetch). The project checks
+are the ``make`` targets ``check-scan`` (scan shift through every chain of a
+netlist), ``check-bist`` (memory BIST on a netlist), ``check-reset``
+(four-state simulation after each reset), ``check-modes`` and
+``check-targets``. Sign-off checks are named as the sign-off command names
+them (``ir``, ``slack``, ``gatesim``), and the final layout passed all of them
+in signoff-03.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +40,8 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
        open, and a range that leaves the 40-bit space covers all of it.
      - ``+test=hazards`` (negative stride against its first and last element,
        unit stride against its last word, a wrapping store, a stride of
-       2\ :sup:`36` words), and the reference model's range function on the
-       same cases
+       2\ :sup:`36` words), which also checks the reference model's range
+       function on the same cases
    * - R2
      - Store S1, load L2 and store S3 on one array. S3 entered the table when
        it was accepted, so once S1 left, L2 overlapped the younger S3, which
@@ -93,9 +99,9 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
      - The TAP state and instruction sit on asynchronous-reset flops cleared
        by ``trst_n``. BIST mode holds the core domain's functional logic in
        reset with every ready low, and only a core reset leaves the mode.
-     - The four-state reset simulation with ``tck`` stopped,
+     - ``make check-reset`` (``tck`` stopped while ``trst_n`` is asserted),
        ``+test=tap`` (BIST loaded in mid-traffic, no transfer until a
-       core reset), and the memory BIST simulation on the final netlist
+       core reset), and ``make check-bist`` on the final netlist
    * - R7
      - The ring domain's flops cannot fill a chain, so a chain crossed from
        ``clk`` to ``ring_clk``. With both clocks running apart in shift, the
@@ -104,9 +110,9 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
      - high
      - In scan mode a clock mux drives the ring domain from ``clk``, so shift
        and capture are timed with one clock across the lockup latches.
-     - The scan shift simulation through all 24 chains on the final netlist,
-       and sign-off timing of the lockup-latch paths in shift and capture at
-       SS and FF
+     - ``make check-scan`` through all 24 chains on the final netlist, and
+       the sign-off ``slack`` check, which times the lockup-latch paths in
+       shift and capture at SS and FF
    * - R8
      - A 50 um bump checkerboard with a bump at the die centre put three bumps
        on the 188 x 94 um outline, one rail on a single bump, and the drop
@@ -118,7 +124,7 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
        bump's current to via stacks outside the halo, and the sources are
        generated from the die size.
      - The sign-off ``ir`` check from the first routed layout on, with the
-       sources that the bump rule gives
+       sources that ``make flow-power`` places by the bump rule
    * - R9
      - With the synchronizer's second stage a scan flop with synchronous
        reset, the domain reset and the ready gates rose two clock edges after
@@ -128,7 +134,7 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
      - Both synchronizer stages are the kit's asynchronous-reset flops, off
        the chains, and every ready is gated by their output.
      - ``+test=resets`` (each reset asserted with a transfer offered in the
-       same cycle), and the four-state reset simulation
+       same cycle), and ``make check-reset``
    * - R10
      - A configuration commit did not stop dispatch. Under a sustained stream
        the unit was never idle and the commit never applied, or the hash could
@@ -155,7 +161,9 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
      - medium
      - The test procedure asserts ``ring_rst_n`` and ``rst_n`` together and
        releases ``ring_rst_n`` first. The specification states the procedure.
-     - ``+test=tap``, and the scan shift simulation on the final netlist
+     - ``+test=tap``, which leaves scan mode by the procedure and checks the
+       fetched configuration, also run on the routed netlist by the sign-off
+       ``gatesim`` check
    * - R13
      - Scan and BIST modes decoded combinationally from the instruction could
        glitch at Update-IR. A pass from IDCODE to BYPASS could pulse BIST
@@ -163,7 +171,8 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
      - high
      - Each mode is a ``tck`` flop loaded at Update-IR and cleared by
        ``trst_n``, which drives its named buffer.
-     - ``+test=tap``, and the four-state reset simulation
+     - ``make check-modes`` (each mode buffer driven by a ``tck`` flop),
+       ``+test=tap``, and ``make check-reset``
 
 These budgets were recomputed and held: the macro area of 2,221.6 um2, the pin
 counts of 1,288 north, 512 south and 74 west and their fit on M5 at two tracks
@@ -172,3 +181,5 @@ per pin on each side of the keep-out, the inside windows of 565 ps north and
 one-cycle issue loop at about 1.0 ns of 1.16 ns with 250 um of wire, the 2.4%
 drop limit at the stream's own power, and a hold-buffer share of about 7% with
 the write masks tied and the macro clocks on the register tree.
+In the final layout (route-05) the hold buffers take 5.8% of the cell area,
+under the 8% that ``make check-targets`` allows.

@@ -96,36 +96,46 @@ synthesized netlist at every run:
 * The die height ``H`` solves (2\ ``H`` - 2.16 um)(``H`` - 2.16 um) = core
   area and is rounded up to whole rows of 0.27 um. The width is 2\ ``H``.
 
-The die therefore moves with every change of the RTL until the RTL is frozen,
-when the outline is fixed and joins the sign-off limits. The current figures
-come from the placed run of the present RTL:
+The die therefore follows the netlist. The RTL is frozen, and the figures
+below are those of the frozen design:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
+     - Run
    * - Synthesized cell area
-     - 6,310.3 um2
+     - 6,315.6 um2
+     - route-05, floorplan
    * - Growth of the scan flops
-     - 794.4 um2
+     - 794.3 um2
+     - route-05, floorplan
    * - Register files
      - 2,221.6 um2
+     -
    * - Die
      - 197.64 x 98.82 um
+     - route-05
    * - Core
      - x 1.08 to 196.56 um, y 1.08 to 97.74 um
+     - route-05
    * - Utilization after placement
      - 54.0%
+     - first-synthesis-24
+   * - Cells after routing
+     - 52,639 (8,220 um2), utilization 55.9%
+     - signoff-03
 
 Pins
 ~~~~
 
 Every signal pin is a 0.024 x 0.084 um shape at the die edge, spread at four
 tracks per pin where the segment allows. The script takes the listed layers in
-turn and uses the second only when the first is full, so today the south edge
-uses M5 alone and the west edge M4 alone. The segments below are for the
-current die. They follow the die size, and the DEF is the reference.
+turn and uses the second only when the first is full, so on the die of
+route-05 the north edge uses M5 and M7, the south edge M5 alone and the west
+edge M4 alone. The segments below are those of route-05. They follow the die
+size, and the DEF is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +194,8 @@ Monitor keep-out
 
 The block leaves a 24 x 18 um site for the chip's process and voltage
 monitor. Its west edge lies one third of the die width from the block's west
-edge, and its north edge 20 um below the block's north edge. On the current
-die the site spans x 65.88 to 89.88 um and y 60.82 to 78.82 um, and with its
+edge, and its north edge 20 um below the block's north edge. On the die of
+route-05 the site spans x 65.88 to 89.88 um and y 60.82 to 78.82 um, and with its
 1 um halo x 64.88 to 90.88 um and y 59.82 to 79.82 um.
 
 The block places no cell in the site or its halo and routes nothing there on
@@ -214,9 +224,10 @@ wherever a 16 um square landing centred on the site lies on the die. The rails
 alternate along both rows and columns, and the site nearest the south-west
 corner is ``VDD``. Each bump lands on the M9 straps of its own net over that
 16 um square. The drop analysis takes its sources on those landings, and
-``make flow-power`` writes them again from every routed DEF.
+``make flow-power`` writes them again from every routed DEF into
+``signoff/vmu.power.toml``.
 
-.. list-table:: Bump sites on the current 197.64 x 98.82 um die
+.. list-table:: Bump sites on the die of route-05
    :header-rows: 1
 
    * - y
@@ -247,11 +258,13 @@ sustained load and store workload with all banks busy. Static drop is linear
 in current, so sign-off holds the block to 2.4% at the workload's own power.
 The block's drop is computed with ideal sources on the bump landings.
 
-In a hierarchy the limit is shared between the levels, because their drops
-add. Whatever the chip adds between its supply and the landings (the bumps,
-the package and any chip grid above M9) must therefore fit in what the block's
-drop leaves of the 3%. The estimate of the block's power and current per bump
-is in the Adhafera-VMU specification, section IR drop.
+In a hierarchy the limit is shared out between the levels, because their drops
+add. The 2.4% is the block's share. At the workload's 40.3 mW the block drops
+1.83% on ``VDD`` and 1.49% on ``VSS`` (signoff-03), which leaves 0.57 points
+of its share on ``VDD``. What the chip adds between its supply and the
+landings (the bumps, the package and any chip grid above M9) is not in these
+figures and must fit within the chip's own share. The block's current per rail
+and per bump is in the Adhafera-VMU specification, section IR drop.
 
 Clocks and port timing
 ----------------------
@@ -408,7 +421,8 @@ Test access port.
 
 The IDCODE reads ``32'h1ADA_F001``, whose manufacturer field (bits 11:1) is
 zero. You set the field. It is the constant ``ID_VALUE`` in ``vmu_tap`` and the
-block has no pins for it, so give the block its value before RTL freeze.
+block has no pins for it. The frozen RTL leaves the field zero, so your value
+is an RTL change after freeze and needs a new layout.
 
 Scan test
 ~~~~~~~~~
@@ -416,14 +430,14 @@ Scan test
 Every flop of the block is a scan flop on one of 24 chains, except the reset
 synchronizers and the TAP's flops. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` selects shift, and is also the test enable of
-every clock gate. The chains are balanced to within 8 flops. In the current
-placement they hold 454 to 455 flops, so a load takes 455 shift cycles.
+every clock gate. The chains are balanced to within 8 flops. In route-05
+every chain holds 454 flops, so a load takes 454 shift cycles.
 
 The chains are stitched in placement order after global placement, so they
 exist only in the layout netlist (``RESULTS/6_final.v``). The RTL ties
 ``scan_out`` low, and the synthesized netlist has no chains. A lockup latch
 (``DLLx1``, named ``scan_lockup_*``) sits wherever a chain passes between the
-``clk`` tree and the ring domain's tree, two in the current placement.
+``clk`` tree and the ring domain's tree, five in route-05.
 
 The flow writes the chain order to ``build/flow/vmu_scan_chains.csv``, with
 one row per chain element:

@@ -10,8 +10,8 @@ four elements per cycle of unit-stride loads.
 
 The unit is built flat in ASAP7 as one level named ``vmu`` (top module
 ``vmu``), at 800 MHz, with about 48,000 standard cells and 14 register-file
-macros. No partition is hardened, so this level owns the whole timing and
-IR-drop budget.
+macros. No partition inside it is hardened, so this one level owns the block's
+whole timing budget and its whole share of the IR-drop limit.
 
 What you see at the ports and in the registers is given in the Adhafera-VMU
 interface, and so is the outcome wherever two requests meet on one address or
@@ -503,11 +503,11 @@ reset values, not scan residue, when the core fetches the configuration after
 Test structures
 ---------------
 
-Every flop is a scan flop, except the reset synchronizers, the TAP's flops,
-which hold the test mode during shift and capture, and the test hold, which
-must stay set through a scan load so that the unit leaves scan mode only
-through a core reset. The flops form 24 chains
-whose lengths are within 8 flops of each other. The chains are stitched in
+Every flop is a scan flop, except the reset synchronizers and the TAP's flops,
+which hold the test mode during shift and capture. The test hold is on a chain
+like the other flops. A scan load may leave it clear, but scan mode drops the
+readies directly, and the exit procedure resets the core. The flops form 24
+chains whose lengths are within 8 flops of each other. The chains are stitched in
 placement order after the first global placement, so each chain stays within
 one region of the floorplan. Shift runs at 10 ns, so a load takes the longest
 chain's length times 10 ns.
@@ -593,36 +593,35 @@ To run a scan test:
 Floorplan
 ---------
 
-The die is a 2:1 rectangle of about 192 x 96 um with the long edges north and
-south, and the core is inset by 1.08 um (four rows) on each side. It is sized
-for 54% utilization, taken as standard-cell plus macro area over the core area
-less the keep-out and its halo. The floorplan script solves the outline from
-the synthesized cell area, with the growth of the scan flops, and rounds the
-height up to whole rows. The figures below are rounded for the estimate's die
-of 192.24 x 96.12 um (see Area and outline).
+The die is a 2:1 rectangle with the long edges north and south, and the core
+is inset by 1.08 um (four rows) on each side. The floorplan script sizes it at
+every run from the synthesized netlist, for 54% utilization taken as
+standard-cell plus macro area over the core area less the keep-out and its
+halo (section Area and outline). At RTL freeze the die is 197.64 x 98.82 um
+(route-05), and the coordinates below are those of that die.
 
 The process and voltage monitor keep-out is 24 x 18 um. Its west edge is one
-third of the die width from the west edge (x = 64 um), and its north edge is 20
-um below the north die edge, so it spans x 64 to 88 um and y 58 to 76 um, and
-with its 1 um halo x 63 to 89 um and y 57 to 77 um. No cell is placed in it and
-no wire on M1 to M7 enters it or its halo. Power straps on M8 and M9 may cross
-it.
+third of the die width from the west edge, and its north edge is 20 um below
+the north die edge. It spans x 65.88 to 89.88 um and y 60.82 to 78.82 um, and
+with its 1 um halo x 64.88 to 90.88 um and y 59.82 to 79.82 um. No cell is
+placed in it and no wire on M1 to M7 enters it or its halo. Power straps on M8
+and M9 may cross it.
 
 .. list-table:: Regions
    :header-rows: 1
 
    * - Region
      - Contents
-   * - North-west (x 2 to 62 um)
+   * - North-west, west of the keep-out
      - Request pins and port registers of ports 0 to 3, bank queues 0 to 3
    * - North, middle
      - Issue logic of all eight banks, around and below the keep-out. The
        20 um strip over the keep-out has no pins and holds only cells that
        serve the neighbouring regions
-   * - North, east of the keep-out (x 90 to 131 um)
+   * - North, east of the keep-out
      - Response pins and input registers, SEC-DED and crossbar, running south
        to the load data queue
-   * - North-east (x 131 to 190 um)
+   * - North-east
      - Request pins and port registers of ports 4 to 7, bank queues 4 to 7
    * - South-west
      - Store data queue macros, ``st_`` pins, store data fan-out towards both
@@ -649,21 +648,25 @@ positions.
      - Orientation
      - Width used
    * - Bank queues 0 to 3
-     - Under their request port's pins, top 12 um below the north edge
+     - Under their request port's pins, at y = 69.12 um
      - Mirrored, pins east
-     - 4 x (6.08 + 5) = 44.3 um of 60 um
+     - 4 x (6.08 + 5) = 44.3 um of 63.8 um
    * - Bank queues 4 to 7
-     - Under their request port's pins, top 12 um below the north edge
+     - Under their request port's pins, at y = 69.12 um
      - Pins west
-     - 44.3 um of 100 um
+     - 44.3 um of 104.7 um
    * - Store data queue 0 and 1
-     - Over their ``st_data`` pins, 6 um from the south edge
+     - Over their ``st_data`` pins, at y = 4.32 um
      - Mirrored, pins east
-     - 2 x (8.36 + 5) = 26.7 um
+     - 2 x (8.36 + 5) = 26.7 um of 97.7 um
    * - Load data queue 0 to 3
-     - Over their lanes of the ``vrf_data`` pins, 6 um from the south edge
+     - Over their lanes of the ``vrf_data`` pins, at y = 4.32 um
      - Pins west
-     - 4 x (8.36 + 5) = 53.4 um
+     - 4 x (8.36 + 5) = 53.4 um of 97.7 um
+
+The script aims the tops of the bank queues 12 um below the north edge and the
+data queues 6 um above the south edge, and then moves each macro down onto a
+2.16 um grid.
 
 Pins
 ~~~~
@@ -672,53 +675,64 @@ Pins
    :header-rows: 1
 
    * - Edge
-     - Segment
+     - Segment (um)
      - Ports
      - Pins
-     - Layers
+     - Layers used
+     - Slots used
    * - North
-     - x 2 to 62 um, a quarter for each port
+     - x 2.08 to 63.88, a quarter for each port
      - ``mreq_`` ports 0 to 3
      - 480
      - M5, M7
+     - 86%
    * - North
-     - x 90 to 131 um
+     - x 91.88 to 133.97
      - ``mrsp_``
      - 328
      - M5, M7
+     - 86%
    * - North
-     - x 131 to 190 um, a quarter for each port
+     - x 133.97 to 195.56, a quarter for each port
      - ``mreq_`` ports 4 to 7
      - 480
      - M5, M7
+     - 86%
    * - South
-     - x 2 to 58 um (30% of the width)
+     - x 2.08 to 69.17 (to 35% of the width)
      - ``st_``
      - 132
-     - M5, M7
+     - M5
+     - 38%
    * - South
-     - x 58 to 106 um (to 55%)
-     - ``disp_``, ``clk``, ``rst_n``
+     - x 69.17 to 128.47 (to 65%)
+     - ``disp_``, with ``clk`` and ``rst_n`` in the middle
      - 99
-     - M5, M7
+     - M5
+     - 32%
    * - South
-     - x 106 to 190 um
+     - x 128.47 to 195.56
      - ``vrf_``
      - 281
-     - M5, M7
+     - M5
+     - 81%
    * - West
-     - whole edge, from the south
+     - y 2.08 to 96.74, from the south
      - ``scan_``, TAP, ``ring_``
      - 74
-     - M4, M6
+     - M4
+     - 15%
 
 The segments end 1 um short of the core corners and 1 um short of the keep-out
 halo. The east part of the north edge is shared between the response channels
-and ports 4 to 7 in proportion to their pins. Within a segment the pins are
-spread at four tracks per pin over both layers, and closer only where four
-tracks do not fit. Each request port has 120 pins and each response channel 81,
-plus the four response credits, so the north edge carries 1,288 pins. The south
-edge carries 512 and the west edge 74.
+and ports 4 to 7 in proportion to their pins. The pin script gives every pin
+four tracks where it can. It takes the edge's layers in turn (M5 then M7 on
+the north and south edges, M4 then M6 on the west edge), opens the second layer
+only when the first is full, and gives fewer tracks only when both are full.
+The last column is the share of the slots at four tracks on the layers used,
+as the floorplan of route-05 reports it. Each request port has 120 pins and
+each response channel 81, plus the four response credits, so the north edge
+carries 1,288 pins. The south edge carries 512 and the west edge 74.
 
 Power grid and bumps
 --------------------
@@ -734,48 +748,62 @@ Signals and clocks route on M1 to M7. The grid uses these layers:
      - Rails along the cell rows, VDD and VSS alternating at the 0.27 um row
        pitch
    * - M4
-     - The macros' own supply pins, joined to M5
+     - The macros' own supply pins, joined to M5 straps over each macro at a
+       fifth of the core pitch (each net every 1.08 um), because one strap of
+       the core grid can cross a bank-queue macro
    * - M5, M6
      - Straps alternating VDD and VSS every 2.7 um (M5 0.12 um wide, M6
        0.288 um wide)
    * - M7
      - Via stacks between M6 and M8 only, split every 5.4 um
-   * - M8, M9
-     - Straps that only power uses, 1.6 um wide, alternating VDD and VSS every
-       2.7 um, so each rail has 30% of each layer (at least 15% is required)
+   * - M8
+     - Straps 1.6 um wide, alternating VDD and VSS every 2.7 um, so each rail
+       has 30% of the layer
+   * - M9
+     - The supply pins. Straps 3.2 um wide, one of each net every 8.4 um with
+       VDD and VSS 4.2 um apart, so each rail has 37 to 38% of the layer
+       (23 straps of each net across the die)
 
-The rails, the M5 and M6 straps and the via stacks through M7 stop at the
-keep-out halo.
+M8 and M9 carry only power, and each rail must have at least 15% of each. The
+rails, the M5 and M6 straps and the via stacks through M7 stop at the keep-out
+halo.
+
+The via stacks take the plain rule between M6 and M7, with one V6 and one V7
+cut every 5.4 um. The wide power rule left M7 pads 32 nm tall, under the
+deck's 44 nm (rule M7.W.5), and gave 514 markers on the layout of route-02
+(signoff-01). Route-03 dropped that rule, the markers went to zero, and the
+smaller cuts raised the drop by 0.3 points on each rail.
 
 The bumps form a 50 um checkerboard over the block, alternating VDD and VSS,
 with sites at x = W/2 ± (25 + 50i) and y = H/2 ± (25 + 50j) for a die of W x H
-and i, j = 0, 1, 2 and so on, as far as the die reaches. The die centre
-therefore falls between four bumps. The site nearest the south-west corner is
-VDD. Each bump lands on the M9 straps over a 16 um square, and the IR-drop
-sources are those landings, generated by script from the die size. The chip
-must place its bumps at these sites.
+and i, j = 0, 1, 2 and so on, wherever a 16 um landing centred on the site
+lies on the die. The die centre therefore falls between four bumps. The site
+nearest the south-west corner is VDD. Each bump lands on the M9 straps of its
+own net over that 16 um square. The IR-drop sources are those landings, which
+``make flow-power`` generates from the routed DEF and writes into
+``signoff/vmu.power.toml``. The chip must place its bumps at these sites.
 
-.. list-table:: Bump sites for a 192 x 96 um die
+.. list-table:: Bump sites on the die of route-05
    :header-rows: 1
 
    * - y
-     - x = 21 um
-     - x = 71 um
-     - x = 121 um
-     - x = 171 um
-   * - 73 um
+     - x = 23.82 um
+     - x = 73.82 um
+     - x = 123.82 um
+     - x = 173.82 um
+   * - 74.41 um
      - VSS
      - VDD
      - VSS
      - VDD
-   * - 23 um
+   * - 24.41 um
      - VDD
      - VSS
      - VDD
      - VSS
 
-The VDD bump at (71, 73) lies over the keep-out. Its current flows on the M8
-and M9 straps to via stacks outside the halo.
+The VDD bump at (73.82, 74.41) um lies over the keep-out. Its current flows on
+the M8 and M9 straps to via stacks outside the halo.
 
 Derivations
 -----------
@@ -995,6 +1023,8 @@ Issue loop and port budgets
 Area and outline
 ~~~~~~~~~~~~~~~~
 
+The first estimate of the outline came from the plan's cell count:
+
 .. list-table::
    :header-rows: 1
 
@@ -1020,98 +1050,113 @@ Area and outline
      - 17,860
 
 A 2:1 die whose core, inset by 1.08 um, holds 17,782 um2 is 95.91 um high.
-Rounded up to 356 rows of 0.27 um, it is 192.24 x 96.12 um, and the utilization
-is 9,321.6 / (17,860 - 520) = 53.8%.
+Rounded up to 356 rows of 0.27 um, the first estimate was 192.24 x 96.12 um,
+at a utilization of 9,321.6 / (17,860 - 520) = 53.8%.
+
+The floorplan script (``flow/die_size.tcl``) makes the same derivation from
+the synthesized netlist at every run. It adds to the synthesized cell area
+what the scan flops add when they replace the plain flops, multiplies the sum
+by 1.08 for the cells that placement adds (tie cells, port buffers, the scan
+enable tree and repair), and adds the macros. The core area is that at 54%
+plus the keep-out with its halo. The die height H solves
+(2H - 2.16 um)(H - 2.16 um) = core area, is rounded up to whole rows, and the
+width is 2H. At RTL freeze this gives:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - Synthesized cell area
+     - 6,315.6 um2
+     - route-05, floorplan
+   * - Growth of the scan flops
+     - 794.3 um2
+     - route-05, floorplan
+   * - Core needed
+     - 18,853.9 um2
+     - route-05, floorplan
+   * - Die, 366 rows
+     - 197.64 x 98.82 um
+     - route-05
+   * - Core
+     - 195.48 x 96.66 um, 18,895.1 um2
+     - route-05
+   * - Placed standard cells
+     - 7,693 um2, utilization 54.0%
+     - first-synthesis-24
+   * - Routed layout
+     - 52,639 cells, 8,220 um2, utilization 55.9%
+     - signoff-03
+
+The routed layout holds more cell area than the placed one because of the
+clock trees and 5,905 hold buffers (5.8% of the cell area, route-05).
 
 Pin fit
 ~~~~~~~
 
 ASAP7's technology LEF gives pitches of 48 nm on M4 and M5 and 64 nm on M6 and
-M7. At two tracks per pin, M4 and M5 take 10.4 pins per um and M6 and M7 take
-7.8. At four tracks per pin on both layers of a pair, an edge takes 9.1 pins
-per um.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Segment
-     - Length (um)
-     - Pins
-     - M5 (M4), two tracks
-     - M7 (M6), two tracks
-     - Both, four tracks
-   * - North, ports 0 to 3
-     - 59.9
-     - 480
-     - 624 (77%)
-     - 468 (103%)
-     - 546 (88%)
-   * - North, response channels
-     - 40.7
-     - 328
-     - 424 (77%)
-     - 318 (103%)
-     - 371 (89%)
-   * - North, ports 4 to 7
-     - 59.5
-     - 480
-     - 620 (77%)
-     - 465 (103%)
-     - 542 (89%)
-   * - South
-     - 188.1
-     - 512
-     - 1,959 (26%)
-     - 1,469 (35%)
-     - 1,714 (30%)
-   * - West
-     - 92.0
-     - 74
-     - 958 (8%)
-     - 718 (10%)
-     - 838 (9%)
-
-Every north segment fits at four tracks per pin over M5 and M7 with about 11%
-to spare, and would fit on M5 alone at two tracks with 23% to spare. M7 alone
-would not fit. The south and west edges fit easily.
+M7. At four tracks per pin, M4 and M5 take 5.2 pins per um and M6 and M7 take
+3.9, so a pair of layers takes 9.1. A request port's quarter of the north edge
+is about 15.4 um long, where M5 alone gives 80 slots, too few for the port, so
+the north edge opens M7. The densest south segment, the drain, needs
+4.2 pins per um and fits on M5 alone, and so do the west edge on M4 and the
+rest of the south edge. Every segment therefore keeps four tracks per pin, with
+the shares of slots given in section Pins.
 
 IR drop
 ~~~~~~~
 
 The statement of work limits static drop to 3% per rail at 1.25 times the power
 of a sustained load and store stream with all banks busy. Static drop is linear
-in current, so at the stream's own power the limit is 3 / 1.25 = 2.4%. The
-block is one flat level fed straight from the bumps, so it takes the whole
-budget.
+in current, so at the stream's own power the limit is 3 / 1.25 = 2.4% (16.8 mV
+at 0.70 V), and sign-off holds the block to that with ideal sources on the bump
+landings.
+
+In a hierarchy the statement of work shares the limit out between the levels,
+because their drops add. The 2.4% at the block's own power is this block's
+share. The drop of route-05 leaves 0.57 points of it on VDD and 0.91 on VSS.
+What the chip adds above the landings (the bumps, the package and any chip
+grid above M9) is not part of the block's figure and must fit within the
+chip's own share.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - Stream power (estimate)
-     - 50 to 60 mW, of which 27 mW in the register files
+     - First estimate
+     - Route-05 (signoff-03)
+   * - Stream power
+     - 50 to 60 mW
+     - 40.3 mW
+   * - Of it in the register files
+     - 27 mW
+     - 29.1 mW
    * - Power density
      - about 3.0 W/mm2
-   * - Supply at the typical corner
-     - 0.70 V
-   * - Current per rail at the stream's power
+     - about 2.1 W/mm2
+   * - Current per rail at the stream's power, at the typical corner
      - 71 to 86 mA
+     - 58 mA
    * - Current per rail at 1.25 times
      - 89 to 107 mA
-   * - Bumps per rail
-     - 4
-   * - Current per bump at the stream's power
+     - 72 mA
+   * - Current per bump at the stream's power, 4 bumps per rail
      - 18 to 21 mA
-   * - Limit at the stream's power
-     - 2.4%, 16.8 mV
+     - 14 mA
    * - Effective resistance from a bump to its farthest cell
      - below 0.78 ohm at 60 mW
+     -
+   * - Static drop
+     -
+     - 1.83% VDD (12.8 mV), 1.49% VSS (10.4 mV)
 
-The register-file power is the statement of work's figure (8 x 1.5 + 6 x 2.5
-mW). The cell power is an estimate until the workload run on the final netlist
-gives the activity. With four bumps per rail this is the hardest budget of the
-block after timing, so the drop is checked from the first routed layout on.
+The first estimate took the register files at the figures given in section
+Units and sizing and the cells at a guess. Sign-off takes the cell power from
+the workload run on the routed netlist. With four bumps per rail the drop is
+the hardest budget of the block after timing, so it is checked from the first
+routed layout on.
 
 Verification
 ------------
@@ -1147,8 +1192,9 @@ the Adhafera-VMU interface. The bench runs are:
    * - ``+test=random``
      - Random mixes of all of the above, two seeds
 
-On the final netlist the scan shift simulation runs through every chain and the
-memory BIST simulation runs on all 14 macros. A short four-state simulation
+On the final netlist the scan shift simulation runs through every chain
+(``make check-scan``) and the memory BIST simulation runs on all 14 macros
+(``make check-bist``). A short four-state simulation (``make check-reset``)
 checks that no control output is unknown after reset, with ``tck`` stopped.
 
 Model checking
@@ -1253,6 +1299,9 @@ before the check.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze, ``RANGE_ENTRIES`` and the outline are
-fixed from the first full pass and join the sign-off limits, and coverage is
-measured from then on.
+The RTL is frozen at commit ``06a6288``, with ``RANGE_ENTRIES`` = 24. Later
+RTL changes need a reason from a report, a review or a failing test, and
+coverage runs in every landing's checks from the freeze on.
+
+The outline at freeze is the die of route-05, sized as section Area and outline
+gives it, and the layout of route-05 passed the whole sign-off in signoff-03.
