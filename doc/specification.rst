@@ -1162,7 +1162,8 @@ Verification
 ------------
 
 The reference model and the self-checking bench are written from this page and
-the Adhafera-VMU interface. The bench runs are:
+the Adhafera-VMU interface. The block is one flat level, so sign-off times it
+flat and no timing across a hierarchy needs checking. The bench runs are:
 
 .. list-table::
    :header-rows: 1
