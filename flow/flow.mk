@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 FLOW_WORK      := $(abspath build/flow)
 FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/vmu/base

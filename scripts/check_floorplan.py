@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed DEF."""
+"""Floorplan and scan check of a placed or routed DEF."""
 
 import argparse
 import csv
