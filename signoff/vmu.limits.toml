@@ -106,3 +106,19 @@ min = 4.0
 [[goal]]
 figure = "bench_max_head_latency_cycles"
 max = 7
+
+# Unit-stride loads from an unaligned start, with a programmed hash, also sustain four elements per cycle
+[[goal]]
+figure = "bench_unaligned_load_elems_per_cycle"
+min = 4.0
+
+# The store data queue takes 128 bits, two elements, per cycle
+[[goal]]
+figure = "bench_store_elems_per_cycle"
+min = 2.0
+
+# Outline fixed at RTL freeze: the 2:1 die, 197.64 x 98.82 um, that gives the
+# frozen design's standard cells and register files 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19540
