@@ -39,6 +39,8 @@ module vmu_ring (
   localparam logic [2:0] ADDRESS_STATUS = 3'd6;
   localparam logic [2:0] ADDRESS_COMMIT = 3'd7;
 
+  logic             settled;
+  logic             in_valid;
   logic [3:0]       position;
   logic             first_byte;
   logic             take_frame;
@@ -71,14 +73,29 @@ module vmu_ring (
   logic [2:0]       write_hash;
   logic             write_credits;
 
+  // Wait for a gap between frames after reset
+  // A frame that passes through while this node is in reset is seen from its
+  // middle at the release. Bytes count only once ring_in_valid has been low,
+  // in the last reset cycle or later, and until then nothing is forwarded, so
+  // every frame leaves whole or not at all.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settled <= ~ring_in_valid;
+    end else begin
+      settled <= settled | ~ring_in_valid;
+    end
+  end
+
+  assign in_valid = ring_in_valid & settled;
+
   // Count the bytes of the current frame
-  assign first_byte = ring_in_valid & (position == 4'd0);
+  assign first_byte = in_valid & (position == 4'd0);
   assign take_frame = ~ring_in_data[7] & (ring_in_data[6:0] == 7'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       position <= 4'd0;
-    end else if (!ring_in_valid || position == 4'd9) begin
+    end else if (!in_valid || position == 4'd9) begin
       position <= 4'd0;
     end else begin
       position <= position + 4'd1;
@@ -90,7 +107,7 @@ module vmu_ring (
     if (first_byte) begin
       taken <= take_frame;
     end
-    if (ring_in_valid && position == 4'd1) begin
+    if (in_valid && position == 4'd1) begin
       frame_write <= ring_in_data[7];
       frame_in_range <= (ring_in_data[6:3] == 4'd0);
       frame_select <= ring_in_data[2:0];
@@ -117,19 +134,19 @@ module vmu_ring (
   // Hold the register value from byte 1, then gather any write data from bytes
   // 2 to 6. A write's response byte leaves at the edge that overwrites it, so
   // the response carries the value from before the write.
-  assign read_header = ring_in_valid & taken & (position == 4'd1);
+  assign read_header = in_valid & taken & (position == 4'd1);
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (read_header) begin
         frame_data[8 * lane +: 8] <= read_value[8 * lane +: 8];
-      end else if (ring_in_valid && taken && frame_write && position == 4'(lane + 2)) begin
+      end else if (in_valid && taken && frame_write && position == 4'(lane + 2)) begin
         frame_data[8 * lane +: 8] <= ring_in_data;
       end
     end
     if (read_header) begin
       frame_data[36:32] <= read_value[36:32];
-    end else if (ring_in_valid && taken && frame_write && position == 4'd6) begin
+    end else if (in_valid && taken && frame_write && position == 4'd6) begin
       frame_data[36:32] <= ring_in_data[4:0];
     end
   end
@@ -147,7 +164,7 @@ module vmu_ring (
 
   // Forward or answer each byte one cycle later
   always_ff @(posedge clk) begin
-    if (!reset_n || !ring_in_valid) begin
+    if (!reset_n || !in_valid) begin
       out_valid_registered <= 1'b0;
       out_data_registered <= 8'd0;
     end else if (position == 4'd0) begin
@@ -175,7 +192,7 @@ module vmu_ring (
   // their reset value by the write strobe rather than by reset_n, because
   // the gate latches its enable half a cycle before the flops sample, and
   // both must agree on the edge that releases the reset.
-  assign apply_write = ring_in_valid & taken & frame_write & frame_in_range & (position == 4'd9);
+  assign apply_write = in_valid & taken & frame_write & frame_in_range & (position == 4'd9);
 
   always_comb begin
     for (int field = 0; field < 8; field++) begin
