@@ -32,6 +32,10 @@ module vmu_range_table #(
   logic                          free_head;
   logic                          free_second;
   logic                          head_ends_first;
+  logic                          head_valid;
+  logic                          second_valid;
+  logic [7:0]                    head_last_sequence;
+  logic [7:0]                    second_last_sequence;
 
   function automatic logic [POINTER_WIDTH-1:0] step(input logic [POINTER_WIDTH-1:0] pointer);
     return (pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : pointer + 1'b1;
@@ -72,11 +76,31 @@ module vmu_range_table #(
   // Stores are sent in sequence order, so the elements of this cycle are
   // sent_sequence and, with two, sent_following.
   assign second = step(head);
-  assign head_ends_first = (last_sequence[head] == sent_sequence);
-  assign free_head = valid[head] & (store_sent != 2'd0)
-                   & (head_ends_first | (store_sent == 2'd2 & last_sequence[head] == sent_following));
+
+  // Select the head and second entries by comparison, so that a pointer
+  // value past the last entry reads an empty entry rather than the array's end
+  always_comb begin
+    head_valid = 1'b0;
+    second_valid = 1'b0;
+    head_last_sequence = '0;
+    second_last_sequence = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (head == POINTER_WIDTH'(entry)) begin
+        head_valid = valid[entry];
+        head_last_sequence = last_sequence[entry];
+      end
+      if (second == POINTER_WIDTH'(entry)) begin
+        second_valid = valid[entry];
+        second_last_sequence = last_sequence[entry];
+      end
+    end
+  end
+
+  assign head_ends_first = (head_last_sequence == sent_sequence);
+  assign free_head = head_valid & (store_sent != 2'd0)
+                   & (head_ends_first | (store_sent == 2'd2 & head_last_sequence == sent_following));
   assign free_second = free_head & head_ends_first & (store_sent == 2'd2)
-                     & valid[second] & (last_sequence[second] == sent_following);
+                     & second_valid & (second_last_sequence == sent_following);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
