@@ -411,6 +411,15 @@ frame is ten bytes on ten consecutive cycles with ``ring_in_valid`` high.
 Frames may follow each other without a gap. A cycle with ``ring_in_valid`` low
 ends any partial frame, which is then dropped.
 
+After its reset the node takes and forwards no byte until it has sampled
+``ring_in_valid`` low, in its last reset cycle or later. ``ring_out_valid``
+stays low until then. A frame that is passing through when the reset ends is
+therefore dropped whole, as are the frames that follow it without a gap, and
+no byte of them is decoded. The first frame after a cycle with
+``ring_in_valid`` low is taken or forwarded as usual. A ring master that
+resets one node must leave a gap of at least one cycle before the frames that
+node is to see.
+
 .. list-table:: Frame format
    :header-rows: 1
 
@@ -513,8 +522,8 @@ Resets and test modes
        afterwards. After release the core fetches the configuration, then
        raises its readies. The BIST and scan hold is cleared.
    * - ``ring_rst_n``
-     - The ring registers return to their reset values and a partial frame
-       is dropped. The core keeps its copy and traffic goes on, so the ring
+     - The ring registers return to their reset values. A frame in flight
+       when the reset is released is dropped whole (see Register ring). The core keeps its copy and traffic goes on, so the ring
        and the core differ until the next commit.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset, with IDCODE selected and both test
@@ -525,7 +534,9 @@ running, so that the synchronous parts of the domain are reset. The core and
 ring resets are released through two-stage synchronizers, so each domain
 leaves reset on the second rising edge of its clock after the port rises. The
 ring node takes no byte before then, so start the first frame in the third
-``ring_clk`` cycle after ``ring_rst_n`` rises. The core's readies stay low
+``ring_clk`` cycle after ``ring_rst_n`` rises or later. Where frames pass
+through during the reset, the node's first frame must follow a cycle with
+``ring_in_valid`` low. The core's readies stay low
 until its configuration fetch ends. With ``ring_clk`` at 10 ns and the ring
 out of reset, ``disp_ready`` and ``st_ready`` rise 22 to 29 ``clk`` cycles
 after ``rst_n`` rises, depending on the phase of the two clocks.
