@@ -594,11 +594,12 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle with the long edges north and south, and the core
-is inset by 1.08 um (four rows) on each side. The floorplan script sizes it at
-every run from the synthesized netlist, for 54% utilization taken as
-standard-cell plus macro area over the core area less the keep-out and its
-halo (section Area and outline). At RTL freeze the die is 197.64 x 98.82 um
-(route-05), and the coordinates below are those of that die.
+is inset by 1.08 um (four rows) on each side. The outline was derived at RTL
+freeze for 54% utilization, taken as standard-cell plus macro area over the
+core area less the keep-out and its halo (section Area and outline), and is now
+fixed at 197.64 x 98.82 um (19,530.8 um2) as the block's contract with the
+chip floorplan. The flow states it as fixed figures (``DIE_AREA`` and
+``CORE_AREA``), and the coordinates below are those of that die.
 
 The process and voltage monitor keep-out is 24 x 18 um. Its west edge is one
 third of the die width from the west edge, and its north edge is 20 um below
@@ -1053,8 +1054,10 @@ A 2:1 die whose core, inset by 1.08 um, holds 17,782 um2 is 95.91 um high.
 Rounded up to 356 rows of 0.27 um, the first estimate was 192.24 x 96.12 um,
 at a utilization of 9,321.6 / (17,860 - 520) = 53.8%.
 
-The floorplan script (``flow/die_size.tcl``) makes the same derivation from
-the synthesized netlist at every run. It adds to the synthesized cell area
+The floorplan stage (``flow/outline_derivation.tcl``) repeats this derivation
+from the synthesized netlist at every run and reports the die that the netlist
+would need next to the fixed one, with the placed utilization to expect. It no
+longer sets the outline. It adds to the synthesized cell area
 what the scan flops add when they replace the plain flops, multiplies the sum
 by 1.08 for the cells that placement adds (tie cells, port buffers, the scan
 enable tree and repair), and adds the macros. The core area is that at 54%

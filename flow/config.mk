@@ -21,11 +21,16 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan
-export FLOORPLAN_UTILIZATION    = 0.54
+# Outline, fixed at RTL freeze as the block's contract with the chip
+# floorplan. The core is inset by four rows on each side.
+export DIE_AREA                 = 0 0 197.64 98.82
+export CORE_AREA                = 1.08 1.08 196.56 97.74
 
-# Placement adds 8% to the cell area of the scan netlist (tie cells, port
-# buffers, the scan enable tree and repair), as the first full pass showed
+# Utilization that the outline was derived for. The floorplan stage reports
+# what the netlist would need, and the floorplan check holds the placed and
+# routed layouts to it. Placement adds 8% to the cell area of the scan
+# netlist (tie cells, port buffers, the scan enable tree and repair).
+export FLOORPLAN_UTILIZATION    = 0.54
 export FLOORPLAN_CELL_GROWTH    = 1.08
 export FLOORPLAN_CORE_MARGIN    = 1.08
 export KEEPOUT_SIZE             = 24 18

@@ -278,7 +278,7 @@ def keepout_box(die, settings, halo):
     return (x1 - grow, y2 - keepout_height - grow, x1 + keepout_width + grow, y2 + grow)
 
 
-def check_outline(design, settings, report, tolerance, routed):
+def check_outline(design, settings, report, tolerance, routed, routed_growth):
     print("Outline and utilization")
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     report.check(abs(width - 2 * height) < 0.001, "die %.3f x %.3f um is 2:1 with the long edges north and south" % (width, height))
@@ -300,10 +300,17 @@ def check_outline(design, settings, report, tolerance, routed):
     figures = "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" % (
         utilization, cell_area, macro_area, core_area)
 
-    # The outline is sized for the target at placement. The clock tree and
-    # hold repair add cells after that, so a routed layout only reports it.
+    # Hold the die to the fixed outline of the settings
+    fixed = [float(value) for value in settings["DIE_AREA"].split()]
+    report.check(all(abs(a - b) < 0.001 for a, b in zip(design.die, fixed)),
+                 "die %s um is the fixed outline %s" % (" ".join("%.3f" % value for value in design.die), settings["DIE_AREA"]))
+
+    # The outline is sized for the target at placement. The clock trees and
+    # hold buffers add cells after that, up to the 8% hold-buffer share and
+    # about 2% for the trees, which is 4.5 points of utilization at most.
     if routed:
-        print("  note  %s, routed; the %.0f%% target is held at placement" % (figures, target))
+        report.check(target - tolerance <= utilization <= target + routed_growth,
+                     "%s, routed, within %.1f below and %.1f above %.0f%%" % (figures, tolerance, routed_growth, target))
     else:
         report.check(abs(utilization - target) <= tolerance, "%s within %.1f of %.0f%%" % (figures, tolerance, target))
 
@@ -515,7 +522,8 @@ def main():
     parser.add_argument("--limits", default="signoff/vmu.limits.toml")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     parser.add_argument("--utilization-tolerance", type=float, default=1.5)
-    parser.add_argument("--routed", action="store_true", help="a routed layout: report the utilization, do not hold it")
+    parser.add_argument("--routed", action="store_true", help="a routed layout, with its clock trees and hold buffers")
+    parser.add_argument("--routed-growth", type=float, default=4.5, help="points of utilization that a routed layout may add")
     args = parser.parse_args()
 
     report = Report()
@@ -525,7 +533,7 @@ def main():
             limits = tomllib.load(handle)
         print("Reading %s" % args.def_path)
         design = Design(args.def_path, read_lef_masters(args.lef_dir))
-        check_outline(design, settings, report, args.utilization_tolerance, args.routed)
+        check_outline(design, settings, report, args.utilization_tolerance, args.routed, args.routed_growth)
         check_keepout(design, settings, report, args.routed)
         check_pins(design, settings, report)
         check_macros(design, settings, report)

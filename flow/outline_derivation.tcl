@@ -1,4 +1,4 @@
-# Die size from the synthesized area
+# Outline derivation from the synthesized area
 
 source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] scan_rules.tcl]
@@ -34,7 +34,7 @@ set core_area [expr {$placed_area / $::env(FLOORPLAN_UTILIZATION) + $keepout_are
 set margin $::env(FLOORPLAN_CORE_MARGIN)
 set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))) / 4}]
 
-# Snap the height to rows so that the width lands on sites
+# Snap the height to rows, and compare with the fixed outline
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -43,7 +43,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
 set width [expr {2 * $height}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-puts [format "Floorplan: cells %.1f um2 (scan swap adds %.1f), macros %.1f um2, die %.3f x %.3f um" \
-  $cell_area $scan_growth $macro_area $width $height]
+lassign $::env(CORE_AREA) core_x1 core_y1 core_x2 core_y2
+set fixed_core [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - $keepout_area}]
+puts [format "Outline: cells %.1f um2 (scan swap adds %.1f), macros %.1f um2" $cell_area $scan_growth $macro_area]
+puts [format "Outline: this netlist needs a die of %.3f x %.3f um for %.0f%%; the fixed die is %s" \
+  $width $height [expr {100 * $::env(FLOORPLAN_UTILIZATION)}] $::env(DIE_AREA)]
+puts [format "Outline: expected placed utilization %.1f%%" [expr {100 * $placed_area / $fixed_core}]]
