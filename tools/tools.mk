@@ -30,11 +30,7 @@ $(SYNTH_DIR)/vmu.v: $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	$(SYNTH_EXE) tools/synth.tcl
 
 # Equivalence of a netlist against the RTL
-# Let an x of the RTL take any value. The only x comes from the range table's reads past
-# its last entry, which the pointers never reach after reset, since they wrap at the last.
-EQUIV_GOLDEN_X ?= dont_care
-EQUIV_HARMLESS_X ?= vmu_range_table.sv
-EQUIV_ARGS = --golden-x $(EQUIV_GOLDEN_X) --harmless-x $(EQUIV_HARMLESS_X) --stages $(SYNTH_DIR)/stages --sources $(RTL_SOURCES) --threads $(TOOL_THREADS) \
+EQUIV_ARGS = --stages $(SYNTH_DIR)/stages --sources $(RTL_SOURCES) --threads $(TOOL_THREADS) \
 	--synth-exe $(SYNTH_EXE) --equiv-exe $(EQUIV_EXE) \
 	$(if $(RANGE_ENTRIES),--parameter RANGE_ENTRIES=$(RANGE_ENTRIES))
 

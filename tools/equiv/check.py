@@ -80,9 +80,6 @@ def main():
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of vmu")
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free",
-                        help="dont_care only where an x of the RTL is known to be harmless")
-    parser.add_argument("--harmless-x", nargs="*", default=[], help="sources whose x may take any value")
     parser.add_argument("--synth-exe", default="gatesyn")
     parser.add_argument("--equiv-exe", default="eqcheck")
     args = parser.parse_args()
@@ -109,13 +106,12 @@ def main():
     unknowns = [line for line in findings if line.split(" ")[0] in ("x", "z", "undriven", "full_case", "parallel_case")]
     if unknowns:
         print(f"equiv: the reference holds {len(unknowns)} unknown values, see {inputs}/findings.txt")
-    # Stop where an x comes from a file whose x is not known to be harmless
-    for line in findings:
-        if line.startswith("warning ") and "gives x" in line:
-            place = line.split(" ")[1].rstrip(":")
-            print(f"equiv: x from {place}")
-            if args.golden_x == "dont_care" and os.path.basename(place.split(":")[0]) not in args.harmless_x:
-                sys.exit(f"equiv: {place} gives an x that is not listed as harmless")
+    # Stop where the RTL gives an x, since the proof would let it take any value
+    x_sources = [line for line in findings if line.startswith("warning ") and "gives x" in line]
+    for line in x_sources:
+        print(f"equiv: x from {line.split(' ')[1].rstrip(':')}")
+    if x_sources:
+        sys.exit(f"equiv: the RTL gives x in {len(x_sources)} places, see {inputs}/findings.txt")
 
     # Copy the netlist and the stages
     text = prepare_netlist(args.netlist, os.path.join(inputs, "net.v"))
@@ -132,7 +128,7 @@ def main():
         "verilog_design2_top: 'vmu'",
         f"liberty_files: {quoted(libs)}",
         "mode: replace",
-        f"golden_x: {args.golden_x}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(CLOCKS)}",
         "control_rule: off",
