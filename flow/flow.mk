@@ -21,7 +21,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-floorplan flow-place flow-ci flow-check flow-picture flow-sources flow-timing \
+.PHONY: flow-floorplan flow-place flow-ci flow-check flow-picture flow-sources flow-timing flow-paths \
   flow-cts flow-grt flow-route flow-final flow-routed-picture flow-power flow-macro-libs flow-signoff-inputs flow-cells
 
 # Take the netlist and constraints in. The constraints source their parts
@@ -137,3 +137,17 @@ flow-signoff-inputs: flow-final flow-macro-libs flow-power
 # Threshold-voltage and hold-buffer shares of the routed design
 flow-cells: $(FLOW_RESULTS)/6_final.def
 	python3 scripts/check_cells.py --def $(FLOW_RESULTS)/6_final.def
+
+# Ten worst setup paths of a mode at the slow corner, the issue pick loop and
+# the head-latency path, on the routed netlist and its parasitics
+KIT_LIB_DIR    ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_KIT_LIBS  := $(foreach vt,RVT LVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
+PATHS_SPEF     ?= $(FLOW_RESULTS)/6_final.spef
+PATHS_SDC      ?= constraints/func.sdc
+PATHS_REPORT   ?= $(FLOW_WORK)/critical_paths.txt
+flow-paths: $(FLOW_RESULTS)/6_final.def flow-macro-libs scripts/report_critical_paths.tcl
+	TIMING_LIBS="$(SLOW_KIT_LIBS) $(MACRO_LIBS)" TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v \
+	  TIMING_SDC=$(PATHS_SDC) TIMING_SPEF=$(PATHS_SPEF) \
+	  sta -no_init -no_splash -exit scripts/report_critical_paths.tcl > $(PATHS_REPORT)
+	grep -A 40 'Critical paths: ten worst' $(PATHS_REPORT) | head -14
