@@ -5,7 +5,7 @@ The design plan was checked against the statement of work before design work
 began, by working concrete cases through it and recomputing its budgets. Each
 row below is a case that failed, with the fix that the design now carries and
 the test or run that covers it. Rows R1 to R9 were found in the first pass and
-rows R10 to R13 in a second pass over the revised plan. Every fault held for
+rows R10 to R15 in a second pass over the revised plan. Every fault held for
 the plan and is addressed in the design as the Adhafera-VMU interface and the
 Adhafera-VMU specification describe.
 
@@ -173,6 +173,42 @@ in signoff-03.
        ``trst_n``, which drives its named buffer.
      - ``make check-modes`` (each mode buffer driven by a ``tck`` flop),
        ``+test=tap``, and ``make check-reset``
+   * - R14
+     - BIST ended by ``trst_n`` alone, or by loading BYPASS, while six loads
+       for one destination are outstanding. If the end of BIST mode released
+       the test hold, the readies would rise over a core whose queues the
+       BIST run had left in reset, and the outstanding responses would meet
+       no entry.
+     - medium
+     - None needed. The test hold is cleared only by the core reset, after
+       the mode flop has been cleared, so the readies stay low until
+       ``rst_n`` is pulsed.
+     - ``+test=tap`` (six loads outstanding, BIST loaded, then ``trst_n``
+       alone, then BYPASS, and no ready until ``rst_n``)
+   * - R15
+     - Frames to other nodes pass through while this node's ``ring_rst_n``
+       alone is asserted. The node counted byte positions from the first
+       edge after reset with ``ring_in_valid`` high, so a payload byte of the
+       passing frame was taken as byte 0. A payload byte of 0x00 made the
+       node take the rest as its own frame, and a write with an address
+       below 8 was applied at position 9.
+     - high
+     - After reset the node neither decodes nor forwards a byte until it has
+       sampled ``ring_in_valid`` low, so every frame is taken or forwarded
+       whole or not at all (interface, Register ring). Changed after RTL
+       freeze, in ``rtl/vmu_ring.sv``.
+     - ``+test=resets`` (release at each of the ten byte positions of passing
+       frames, a release where the next bytes are 0x00 and a write header,
+       and a frame for this node in the first cycle it can take), which
+       fails with the guard removed
+
+Rows R14 and R15 are the fifth and sixth cases of the second pass. One more
+RTL change after freeze came from the equivalence proofs rather than a review
+case. With 24 entries the range table read its valid bits and last sequence
+numbers through 5-bit pointers, so the RTL had reads past the last entry that
+gave x, and the proofs needed x to be taken as don't-care. The table now
+selects its head and second entries by comparison, no read leaves the array,
+and the synthesized and final netlists are proved with x free.
 
 These budgets were recomputed and held: the macro area of 2,221.6 um2, the pin
 counts of 1,288 north, 512 south and 74 west and their fit on M5 at two tracks

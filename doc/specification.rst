@@ -505,8 +505,10 @@ Test structures
 
 Every flop is a scan flop, except the reset synchronizers and the TAP's flops,
 which hold the test mode during shift and capture. The test hold is on a chain
-like the other flops. A scan load may leave it clear, but scan mode drops the
-readies directly, and the exit procedure resets the core. The flops form 24
+by intent, like the other core flops, so that scan tests its set and clear
+logic. A scan load may leave it clear, but scan mode drops the readies
+directly, so no ready can rise during a scan test, and the exit procedure
+resets the core. The flops form 24
 chains whose lengths are within 8 flops of each other. The chains are stitched in
 placement order after the first global placement, so each chain stays within
 one region of the floorplan. Shift runs at 10 ns, so a load takes the longest
