@@ -76,6 +76,12 @@ export LAYOUT_SDC              ?= $(SDC_FILE)
 export SETUP_SLACK_MARGIN       = 0
 export HOLD_SLACK_MARGIN        = 8
 
+# ECO on the routed layout, timed in each sign-off mode at both corners
+export ECO_SETUP_MARGIN         = 5
+export ECO_HOLD_MARGIN          = 4
+export ECO_SLEW_MARGIN          = 0
+export ECO_CAP_MARGIN           = 0
+
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/fill.tcl
 

@@ -2,12 +2,14 @@
 
 FLOW_WORK      := $(abspath build/flow)
 FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/vmu/base
+FLOW_REPORTS   := $(FLOW_WORK)/reports/asap7/vmu/base
 FLOW_NETLIST   ?= build/synth/vmu.v
 FLOW_SDC       ?= $(firstword $(wildcard constraints/flow.sdc) $(FLOW_WORK)/minimal.sdc)
 FLOW_THREADS   ?= 4
 CTS_HOOKS      := flow/clock_tree.tcl flow/port_buffers.tcl flow/macro_clocks.tcl flow/post_clock_tree.tcl
 ROUTE_HOOKS    := flow/fill.tcl
-BACK_END_HOOKS := $(CTS_HOOKS) $(ROUTE_HOOKS)
+ECO_HOOKS      := flow/eco.tcl flow/eco_procs.tcl
+BACK_END_HOOKS := $(CTS_HOOKS) $(ROUTE_HOOKS) $(ECO_HOOKS)
 FLOW_SETTINGS  := flow/config.mk $(filter-out $(BACK_END_HOOKS),$(wildcard flow/*.tcl))
 PLACED_DEF     ?= $(FLOW_WORK)/vmu_placed.def
 PLACED_SDC     ?= $(FLOW_SDC)
@@ -22,7 +24,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-floorplan flow-place flow-ci flow-check flow-picture flow-sources flow-timing \
-  flow-cts flow-grt flow-route flow-final flow-routed-picture flow-power flow-macro-libs flow-signoff-inputs flow-cells
+  flow-cts flow-grt flow-route flow-eco flow-eco-bad flow-final flow-routed-picture flow-power flow-macro-libs flow-signoff-inputs flow-cells
 
 # Take the netlist and constraints in. The constraints source their parts
 # from their own folder, so they are read where they are.
@@ -89,10 +91,35 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Detailed routing and fill cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
+
+# ECO on the routed layout, timed in the sign-off modes, whose database
+# the finishing stages take as the routed one
+ECO_SDC     ?= constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
+ECO_TIMING  := $(FLOW_REPORTS)/5_4_eco_timing.csv
+ECO_CHANGES := $(FLOW_REPORTS)/5_4_eco_changes.txt
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_HOOKS) $(wildcard constraints/*.sdc) scripts/eco_table.py
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(ECO_TIMING) $(ECO_CHANGES)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb \
+	  ECO_SDC_FILES="$(abspath $(ECO_SDC))" ECO_TIMING=$(ECO_TIMING) ECO_CHANGES=$(ECO_CHANGES)
+	python3 scripts/eco_table.py --timing $(ECO_TIMING) --changes $(ECO_CHANGES) \
+	  --output $(FLOW_REPORTS)/5_4_eco_table.rst
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+	$(FLOW_MAKE) do-5_route.sdc
 
 flow-route: $(FLOW_RESULTS)/5_route.odb
+
+flow-eco: $(FLOW_RESULTS)/5_route.odb
+
+# The ECO table must refuse a timing file that lacks the stage after
+flow-eco-bad:
+	mkdir -p $(FLOW_WORK)
+	! python3 scripts/eco_table.py --timing tests/cases/eco_bad/timing.csv --changes tests/cases/eco_bad/changes.txt \
+	  > $(FLOW_WORK)/eco_bad.log
+	grep -q "FAIL the table could not be made: .* before and after cover different" $(FLOW_WORK)/eco_bad.log
+	@echo "flow-eco-bad: the ECO table refused its bad input"
 
 # Final report, DEF and netlist, and the GDS merged with the cells' views
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
