@@ -72,9 +72,16 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(FLOW_SCRIPTS)/post_clock_tree.tcl
 export LAYOUT_SDC              ?= $(SDC_FILE)
 
-# Timing repair
+# Timing repair. With HOLD_REPAIR = eco, hold is left to the ECO on the
+# routed layout: the hook after the tree repairs setup alone, and the hold
+# margin of the global-route repair lies far below any slack.
 export SETUP_SLACK_MARGIN       = 0
+export HOLD_REPAIR             ?= tree
+ifeq ($(HOLD_REPAIR),eco)
+export HOLD_SLACK_MARGIN        = -100000
+else
 export HOLD_SLACK_MARGIN        = 8
+endif
 
 # ECO on the routed layout, timed in each sign-off mode at both corners
 export ECO_SETUP_MARGIN         = 5

@@ -12,8 +12,13 @@ report_clock_latency
 # Check that the register files hang on the register tree
 source [file join [file dirname [info script]] macro_clocks.tcl]
 
-# Repair setup and hold at both corners, then legalize
-repair_timing_helper
+# Repair setup and hold at both corners, then legalize. Hold is left to the
+# ECO where HOLD_REPAIR is eco.
+if {$::env(HOLD_REPAIR) eq "eco"} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
