@@ -59,23 +59,30 @@ remove_fillers
 set cells_before [eco_cells]
 set pins_before [eco_net_pins]
 
-# Repair at every scene at once. All four modes are loaded, so a hold
-# buffer that one mode asks for is checked against setup in the others,
-# and hold repair keeps each scene's setup slack above the setup margin.
-# Setup repair only sizes and buffers, to keep the routed logic as it is.
+# Repair in every scene at once. With the four modes loaded side by side, a
+# hold buffer that one mode asks for is timed against setup in all of them,
+# and hold repair keeps the setup margin in every scene. This avoids fixing
+# hold mode by mode, where each fix can take setup from another mode. Every
+# scene is timed again after the new wires are extracted.
 global_route -start_incremental
+
+# Estimate every net first, so that nets made by the repair are timed on
+# estimates, then put the extracted wires back on the routed nets
 estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-if {[dict exists $failing slew] || [dict exists $failing capacitance]} {
+
+# Size and buffer, keeping the routed logic and pins as they are. Setup
+# follows a slew repair, and hold follows any repair, because the buffers of
+# each step can take slack from the next.
+set limits [expr {[dict exists $failing slew] || [dict exists $failing capacitance]}]
+if {$limits} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
-if {[dict exists $failing setup]} {
+if {$limits || [dict exists $failing setup]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,vt_swap,buffer" \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 }
-if {[dict exists $failing hold]} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 eco_note "repaired"
 
 # Legalize the new, resized and moved cells alone. The others are locked
@@ -98,7 +105,7 @@ foreach inst $locked {
 check_placement -verbose
 eco_note "legalized"
 
-# List the changes
+# Note the cells and nets after the repair
 set cells_after [eco_cells]
 set pins_after [eco_net_pins]
 set touched [eco_touched_nets $cells_before $cells_after $pins_before $pins_after]
