@@ -72,11 +72,13 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(FLOW_SCRIPTS)/post_clock_tree.tcl
 export LAYOUT_SDC              ?= $(SDC_FILE)
 
-# Timing repair. With HOLD_REPAIR = eco, hold is left to the ECO on the
-# routed layout: the hook after the tree repairs setup alone, and the hold
-# margin of the global-route repair lies far below any slack.
+# Timing repair. Hold is left to the ECO on the routed layout, which times
+# the sign-off modes on extracted wires and needed a third fewer hold
+# buffers than repair after the tree (run eco-01). The hook after the tree
+# then repairs setup alone, and the hold margin of the global-route repair
+# lies far below any slack. HOLD_REPAIR = tree repairs hold there instead.
 export SETUP_SLACK_MARGIN       = 0
-export HOLD_REPAIR             ?= tree
+export HOLD_REPAIR             ?= eco
 ifeq ($(HOLD_REPAIR),eco)
 export HOLD_SLACK_MARGIN        = -100000
 else
