@@ -1,6 +1,6 @@
 # ECO timing, snapshots and reports
 
-# Progress with the time since the start
+# Print progress with the seconds since the start
 proc eco_note {message} {
   puts "ECO: $message ([expr {[clock seconds] - $::eco_started}] s)"
 }
@@ -12,7 +12,7 @@ proc eco_extract {spef} {
   read_spef $spef
 }
 
-# Worst setup, setup TNS, worst hold and limit violations of every scene
+# Measure worst setup, setup TNS, worst hold and limit violations in every scene
 proc eco_timing {} {
   set timing {}
   foreach scene [get_scenes *] {
@@ -30,7 +30,7 @@ proc eco_timing {} {
   return $timing
 }
 
-# Scenes that fail, by kind of check
+# Collect the failing scenes by kind of check
 proc eco_failing {timing} {
   set failing {}
   dict for {scene figures} $timing {
@@ -42,7 +42,7 @@ proc eco_failing {timing} {
   return $failing
 }
 
-# Slack in ps, or none where a scene has no such path
+# Format a slack in ps, or none where a scene has no such path
 proc eco_slack {value} {
   if {abs($value) > 1e9} {
     return none
@@ -74,12 +74,12 @@ proc eco_write_timing {path before after} {
   close $out
 }
 
-# Master and place of a cell
+# Return a cell's master and place
 proc eco_cell {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation]
 }
 
-# Every cell but fill, by name
+# Note every cell but fill, by name
 proc eco_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -90,7 +90,7 @@ proc eco_cells {} {
   return $cells
 }
 
-# Every signal net's pins, by net name
+# Note every signal net's pins, by net name
 proc eco_net_pins {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -106,7 +106,7 @@ proc eco_net_pins {} {
   return $nets
 }
 
-# Nets whose pins changed, and the nets of every new, resized or moved cell
+# Find the nets whose pins changed, and the nets of every new, resized or moved cell
 proc eco_touched_nets {cells_before cells_after pins_before pins_after} {
   set touched {}
   dict for {net pins} $pins_after {
@@ -129,7 +129,7 @@ proc eco_touched_nets {cells_before cells_after pins_before pins_after} {
   return [dict keys $touched]
 }
 
-# One line a change: resized, inserted, removed or moved cells
+# Write one line a change: resized, inserted, removed or moved cells
 proc eco_write_changes {path cells_before cells_after violations} {
   set block [ord::get_db_block]
   set counts [dict create resized 0 inserted 0 removed 0 moved 0]
