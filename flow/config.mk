@@ -77,9 +77,24 @@ export SKIP_CTS_REPAIR_TIMING   = 1
 export POST_CTS_TCL             = $(FLOW_SCRIPTS)/post_clock_tree.tcl
 export LAYOUT_SDC              ?= $(SDC_FILE)
 
-# Timing repair
+# Timing repair. Hold is left to the ECO on the routed layout, which times
+# the sign-off modes on extracted wires and needed a third fewer hold
+# buffers than repair after the tree (run eco-01). The hook after the tree
+# then repairs setup alone, and the hold margin of the global-route repair
+# lies far below any slack. HOLD_REPAIR = tree repairs hold there instead.
 export SETUP_SLACK_MARGIN       = 0
+export HOLD_REPAIR             ?= eco
+ifeq ($(HOLD_REPAIR),eco)
+export HOLD_SLACK_MARGIN        = -100000
+else
 export HOLD_SLACK_MARGIN        = 8
+endif
+
+# ECO on the routed layout, timed in each sign-off mode at both corners
+export ECO_SETUP_MARGIN         = 5
+export ECO_HOLD_MARGIN          = 4
+export ECO_SLEW_MARGIN          = 0
+export ECO_CAP_MARGIN           = 0
 
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/fill.tcl
