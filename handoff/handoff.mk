@@ -16,12 +16,34 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/vmu.gds $(HANDOFF_DIR)/vmu.lef $(HANDOFF_LIBS) \
 HANDOFF_STAMPS := $(HANDOFF_CHECKED)/lef $(HANDOFF_CORNERS:%=$(HANDOFF_CHECKED)/liberty_%) \
   $(HANDOFF_CHECKED)/design $(HANDOFF_CHECKED)/sdc
 
-.PHONY: handoff
+# Views that integration reads as text, each with a header line, and the
+# folder that holds their committed copies
+HANDOFF_TEXT      := vmu.lef $(HANDOFF_CORNERS:%=vmu_%.lib) $(HANDOFF_MODES:%=vmu_%.sdc)
+HANDOFF_HEADED    := $(HANDOFF_TEXT:%=$(HANDOFF_DIR)/views/%)
+HANDOFF_COMMITTED := views
+
+.PHONY: handoff handoff-views handoff-repeat handoff-bad
 .SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/standalone/%.sdc) $(HANDOFF_DIR)/func_model.sdc $(HANDOFF_LIBS)
 
 # Write and check every view, then check that all are present
-handoff: flow-final $(HANDOFF_VIEWS) $(HANDOFF_STAMPS)
-	$(HANDOFF_CHECK) views $(HANDOFF_VIEWS)
+handoff: flow-final $(HANDOFF_VIEWS) $(HANDOFF_STAMPS) $(HANDOFF_HEADED)
+	$(HANDOFF_CHECK) views $(HANDOFF_VIEWS) $(HANDOFF_HEADED)
+
+# Add the header, leaving out what would differ between two builds
+$(HANDOFF_DIR)/views/%: $(HANDOFF_DIR)/% scripts/handoff_views.py
+	python3 scripts/handoff_views.py header --input $< --output $@
+
+# Copy the text views into the committed folder
+handoff-views: handoff
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_HEADED) $(HANDOFF_COMMITTED)/
+
+# Write the text views again from the same layout, and compare
+HANDOFF_REPEAT := build/handoff_repeat
+handoff-repeat: $(HANDOFF_HEADED)
+	rm -rf $(HANDOFF_REPEAT)
+	$(MAKE) --no-print-directory HANDOFF_DIR=$(HANDOFF_REPEAT) $(HANDOFF_TEXT:%=$(HANDOFF_REPEAT)/views/%)
+	python3 scripts/handoff_views.py compare --first $(HANDOFF_DIR)/views --second $(HANDOFF_REPEAT)/views $(HANDOFF_TEXT)
 
 # Copy the merged GDS, the netlist and the parasitics
 $(HANDOFF_DIR)/vmu.gds: $(FLOW_RESULTS)/6_final.gds
@@ -82,3 +104,27 @@ $(HANDOFF_CHECKED)/liberty_%: $(HANDOFF_DIR)/vmu_%.lib $(HANDOFF_DIR)/vmu.v scri
 	$(HANDOFF_CHECK) liberty --liberty $< --netlist $(HANDOFF_DIR)/vmu.v
 	mkdir -p $(dir $@)
 	touch $@
+
+# The abstract check and the header writer must fail on their bad inputs
+HANDOFF_BAD := build/handoff_bad
+handoff-bad: $(HANDOFF_DIR)/vmu.lef $(HANDOFF_DIR)/vmu.v $(HANDOFF_HEADED)
+	mkdir -p $(HANDOFF_BAD)/views
+	@echo "bad input: abstract with one pin moved, one on M8 and no M3 obstruction"
+	python3 tests/cases/handoff_lef/damage_lef.py --input $(HANDOFF_DIR)/vmu.lef --output $(HANDOFF_BAD)/vmu.lef
+	set -o pipefail; ! $(HANDOFF_CHECK) lef --lef $(HANDOFF_BAD)/vmu.lef --def $(HANDOFF_FINAL) \
+	  --netlist $(HANDOFF_DIR)/vmu.v | tee $(HANDOFF_BAD)/lef.log
+	grep -q "FAIL 3 pin shapes differ from the DEF" $(HANDOFF_BAD)/lef.log
+	grep -q "FAIL M3 leaves part of the keep-out" $(HANDOFF_BAD)/lef.log
+	grep -q "FAIL 1 signal pins on M8 or M9" $(HANDOFF_BAD)/lef.log
+	@echo "bad input: Liberty with a date in its header, which the header writer drops"
+	{ echo '/* written 2026-12-20 10:33:12 */'; cat $(HANDOFF_DIR)/vmu_slow.lib; } > $(HANDOFF_BAD)/dated.lib
+	python3 scripts/handoff_views.py header --input $(HANDOFF_BAD)/dated.lib --output $(HANDOFF_BAD)/views/undated.lib
+	! grep -q 2026-12-20 $(HANDOFF_BAD)/views/undated.lib
+	@echo "bad input: Liberty with a date after its first statement"
+	{ cat $(HANDOFF_DIR)/vmu_slow.lib; echo '/* written 2026-12-20 10:33:12 */'; } > $(HANDOFF_BAD)/dated_body.lib
+	! python3 scripts/handoff_views.py header --input $(HANDOFF_BAD)/dated_body.lib --output $(HANDOFF_BAD)/views/dated.lib
+	@echo "bad input: a second build whose SDC differs"
+	cp $(HANDOFF_HEADED) $(HANDOFF_BAD)/views/
+	sed -i 's/-period 10000/-period 10001/' $(HANDOFF_BAD)/views/vmu_func.sdc
+	! python3 scripts/handoff_views.py compare --first $(HANDOFF_DIR)/views --second $(HANDOFF_BAD)/views $(HANDOFF_TEXT)
+	@echo "handoff-bad: every hand-off check failed on its bad input"
