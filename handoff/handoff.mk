@@ -22,7 +22,7 @@ HANDOFF_TEXT      := vmu.lef $(HANDOFF_CORNERS:%=vmu_%.lib) $(HANDOFF_MODES:%=vm
 HANDOFF_HEADED    := $(HANDOFF_TEXT:%=$(HANDOFF_DIR)/views/%)
 HANDOFF_COMMITTED := views
 
-.PHONY: handoff handoff-views handoff-repeat handoff-bad
+.PHONY: handoff handoff-views handoff-repeat handoff-bad check-abstract check-abstract-bad
 .SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/standalone/%.sdc) $(HANDOFF_DIR)/func_model.sdc $(HANDOFF_LIBS)
 
 # Write and check every view, then check that all are present
@@ -104,6 +104,34 @@ $(HANDOFF_CHECKED)/liberty_%: $(HANDOFF_DIR)/vmu_%.lib $(HANDOFF_DIR)/vmu.v scri
 	$(HANDOFF_CHECK) liberty --liberty $< --netlist $(HANDOFF_DIR)/vmu.v
 	mkdir -p $(dir $@)
 	touch $@
+
+# Compare each corner's model with the flat timing of the routed block in the
+# mode that the models were written in
+STA_EXE        ?= sta
+ABSTRACT_WORK  ?= build/abstract
+ABSTRACT_SDC   ?= $(HANDOFF_DIR)/views/vmu_func.sdc
+ABSTRACT_INPUTS = $(HANDOFF_DIR)/vmu.v $(HANDOFF_DIR)/vmu.spef $(ABSTRACT_SDC) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/views/vmu_%.lib)
+abstract_libraries = "$(1)=$$($(FLOW_MAKE) print-$(2)_LIB_FILES | sed -n 's/^$(2)_LIB_FILES: //p')"
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --netlist $(HANDOFF_DIR)/vmu.v --spef $(HANDOFF_DIR)/vmu.spef \
+  --sdc $(ABSTRACT_SDC) --jobs $(TOOL_THREADS) --sta $(STA_EXE)
+
+check-abstract: $(ABSTRACT_INPUTS) scripts/check_abstract.py scripts/check_abstract.tcl
+	$(ABSTRACT_CHECK) --work $(ABSTRACT_WORK) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_DIR)/views/vmu_$(corner).lib) \
+	  --libraries $(call abstract_libraries,slow,SLOW) --libraries $(call abstract_libraries,fast,FAST)
+
+# The model check must fail on a slow model whose hold for disp_valid is
+# 50 ps short
+ABSTRACT_BAD := build/abstract_bad
+check-abstract-bad: $(ABSTRACT_INPUTS) scripts/check_abstract.py scripts/check_abstract.tcl
+	mkdir -p $(ABSTRACT_BAD)
+	python3 tests/cases/check_abstract/damage_liberty.py --input $(HANDOFF_DIR)/views/vmu_slow.lib \
+	  --output $(ABSTRACT_BAD)/vmu_slow.lib --pin disp_valid --timing hold_rising --shift -50
+	set -o pipefail; ! $(ABSTRACT_CHECK) --work $(ABSTRACT_BAD) --model slow=$(ABSTRACT_BAD)/vmu_slow.lib \
+	  --libraries $(call abstract_libraries,slow,SLOW) 2>&1 | tee $(ABSTRACT_BAD)/check.log
+	grep -q "^Abstract check: slow: disp_valid hold against clk is" $(ABSTRACT_BAD)/check.log
+	@echo "check-abstract-bad: the model check failed on the damaged model"
 
 # The abstract check and the header writer must fail on their bad inputs
 HANDOFF_BAD := build/handoff_bad
