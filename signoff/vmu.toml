@@ -10,6 +10,19 @@ synth = "build/synth/vmu.v"
 def = "build/flow/results/asap7/vmu/base/6_final.def"
 gds = "build/flow/results/asap7/vmu/base/6_final.gds"
 
+# Hand-off views for integration, committed in views/ by make handoff-views
+[[rebuilt]]
+committed = "views/vmu.lef"
+built = "build/handoff/views/vmu.lef"
+
+[[rebuilt]]
+committed = "views/vmu_*.lib"
+built = "build/handoff/views/vmu_*.lib"
+
+[[rebuilt]]
+committed = "views/vmu_*.sdc"
+built = "build/handoff/views/vmu_*.sdc"
+
 # Register files, with models written for their LEF pins
 [[macro]]
 name = "fakeregfile_32x46"
