@@ -16,27 +16,40 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/vmu.gds $(HANDOFF_DIR)/vmu.lef $(HANDOFF_LIBS) \
 HANDOFF_STAMPS := $(HANDOFF_CHECKED)/lef $(HANDOFF_CORNERS:%=$(HANDOFF_CHECKED)/liberty_%) \
   $(HANDOFF_CHECKED)/design $(HANDOFF_CHECKED)/sdc
 
+# Outline, pin and bump tables of the integration notes, and the folder of
+# their committed copies
+HANDOFF_TABLES   := $(addprefix $(HANDOFF_DIR)/doc/,outline.rst pins.rst bumps.rst)
+HANDOFF_DOC      := doc/layout
+KEEPOUT_HALO_UM  := $(shell sed -n 's/^export KEEPOUT_HALO *= *//p' flow/config.mk)
+
 # Views that integration reads as text, each with a header line, and the
 # folder that holds their committed copies
 HANDOFF_TEXT      := vmu.lef $(HANDOFF_CORNERS:%=vmu_%.lib) $(HANDOFF_MODES:%=vmu_%.sdc)
 HANDOFF_HEADED    := $(HANDOFF_TEXT:%=$(HANDOFF_DIR)/views/%)
 HANDOFF_COMMITTED := views
 
-.PHONY: handoff handoff-views handoff-repeat handoff-bad check-abstract check-abstract-bad
+.PHONY: handoff handoff-views handoff-repeat handoff-bad check-abstract check-abstract-bad integration-tables
 .SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/standalone/%.sdc) $(HANDOFF_DIR)/func_model.sdc $(HANDOFF_LIBS)
 
 # Write and check every view, then check that all are present
-handoff: flow-final $(HANDOFF_VIEWS) $(HANDOFF_STAMPS) $(HANDOFF_HEADED)
-	$(HANDOFF_CHECK) views $(HANDOFF_VIEWS) $(HANDOFF_HEADED)
+handoff: flow-final $(HANDOFF_VIEWS) $(HANDOFF_STAMPS) $(HANDOFF_HEADED) $(HANDOFF_TABLES)
+	$(HANDOFF_CHECK) views $(HANDOFF_VIEWS) $(HANDOFF_HEADED) $(HANDOFF_TABLES)
+
+# Write the integration notes' tables from the routed DEF
+$(HANDOFF_TABLES) &: $(HANDOFF_FINAL) scripts/integration_tables.py scripts/bump_sources.py scripts/handoff_check.py
+	python3 scripts/integration_tables.py --def $(HANDOFF_FINAL) --halo $(KEEPOUT_HALO_UM) --output $(HANDOFF_DIR)/doc
+
+integration-tables: $(HANDOFF_TABLES)
 
 # Add the header, leaving out what would differ between two builds
 $(HANDOFF_DIR)/views/%: $(HANDOFF_DIR)/% scripts/handoff_views.py
 	python3 scripts/handoff_views.py header --input $< --output $@
 
-# Copy the text views into the committed folder
+# Copy the text views and the tables into their committed folders
 handoff-views: handoff
-	mkdir -p $(HANDOFF_COMMITTED)
+	mkdir -p $(HANDOFF_COMMITTED) $(HANDOFF_DOC)
 	cp $(HANDOFF_HEADED) $(HANDOFF_COMMITTED)/
+	cp $(HANDOFF_TABLES) $(HANDOFF_DOC)/
 
 # Write the text views again from the same layout, and compare
 HANDOFF_REPEAT := build/handoff_repeat
@@ -133,9 +146,10 @@ check-abstract-bad: $(ABSTRACT_INPUTS) scripts/check_abstract.py scripts/check_a
 	grep -q "^Abstract check: slow: disp_valid hold against clk is" $(ABSTRACT_BAD)/check.log
 	@echo "check-abstract-bad: the model check failed on the damaged model"
 
-# The abstract check and the header writer must fail on their bad inputs
+# The abstract check, the header writer, the comparison of two builds and
+# the table writer must fail on their bad inputs
 HANDOFF_BAD := build/handoff_bad
-handoff-bad: $(HANDOFF_DIR)/vmu.lef $(HANDOFF_DIR)/vmu.v $(HANDOFF_HEADED)
+handoff-bad: $(HANDOFF_DIR)/vmu.lef $(HANDOFF_DIR)/vmu.v $(HANDOFF_HEADED) $(HANDOFF_FINAL)
 	mkdir -p $(HANDOFF_BAD)/views
 	@echo "bad input: abstract with one pin moved, one on M8 and no M3 obstruction"
 	python3 tests/cases/handoff_lef/damage_lef.py --input $(HANDOFF_DIR)/vmu.lef --output $(HANDOFF_BAD)/vmu.lef
@@ -155,4 +169,9 @@ handoff-bad: $(HANDOFF_DIR)/vmu.lef $(HANDOFF_DIR)/vmu.v $(HANDOFF_HEADED)
 	cp $(HANDOFF_HEADED) $(HANDOFF_BAD)/views/
 	sed -i 's/-period 10000/-period 10001/' $(HANDOFF_BAD)/views/vmu_func.sdc
 	! python3 scripts/handoff_views.py compare --first $(HANDOFF_DIR)/views --second $(HANDOFF_BAD)/views $(HANDOFF_TEXT)
+	@echo "bad input: a layout with a pin in no interface"
+	sed 's/^    - disp_valid + NET disp_valid /    - spare_valid + NET disp_valid /' $(HANDOFF_FINAL) > $(HANDOFF_BAD)/renamed.def
+	set -o pipefail; ! python3 scripts/integration_tables.py --def $(HANDOFF_BAD)/renamed.def --halo $(KEEPOUT_HALO_UM) \
+	  --output $(HANDOFF_BAD)/doc | tee $(HANDOFF_BAD)/tables.log
+	grep -q "buses in no interface: spare_valid" $(HANDOFF_BAD)/tables.log
 	@echo "handoff-bad: every hand-off check failed on its bad input"

@@ -10,7 +10,8 @@ synth = "build/synth/vmu.v"
 def = "build/flow/results/asap7/vmu/base/6_final.def"
 gds = "build/flow/results/asap7/vmu/base/6_final.gds"
 
-# Hand-off views for integration, committed in views/ by make handoff-views
+# Hand-off views and the integration notes' tables, committed by make
+# handoff-views
 [[rebuilt]]
 committed = "views/vmu.lef"
 built = "build/handoff/views/vmu.lef"
@@ -22,6 +23,10 @@ built = "build/handoff/views/vmu_*.lib"
 [[rebuilt]]
 committed = "views/vmu_*.sdc"
 built = "build/handoff/views/vmu_*.sdc"
+
+[[rebuilt]]
+committed = "doc/layout/*.rst"
+built = "build/handoff/doc/*.rst"
 
 # Register files, with models written for their LEF pins
 [[macro]]
