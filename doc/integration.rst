@@ -9,208 +9,126 @@ the register ring, the JTAG chain and the scan tester on its west edge. The
 ports and registers are described in the Adhafera-VMU interface, and the
 structure and budgets behind them in the Adhafera-VMU specification.
 
+Layout figures on this page come from run ``handoff-01``, a development layout
+of commit ``1f541d1`` built with ``make flow-final handoff`` at four threads.
+The final layout adds clock-tree and ECO changes, so every figure marked
+``handoff-01``, the committed views and the generated tables are refreshed from
+the final layout's run before release. Figures from earlier runs name their
+run.
+
 Views
 -----
 
-``make`` writes every view under ``build/`` in the block's checkout. The paths
-below are relative to the checkout. ``RESULTS`` stands for
-``build/flow/results/asap7/vmu/base``.
-
 .. list-table::
    :header-rows: 1
+   :widths: 22 30 48
 
    * - View
      - File
-     - Target
-     - State
-   * - GDS
-     - ``RESULTS/6_final.gds``
-     - ``make flow-final``
-     - Built. The register files are abstracts without layout, so their cells
-       are empty in the GDS.
-   * - Netlist, final
-     - ``RESULTS/6_final.v``
-     - ``make flow-final``
-     - Built, with scan chains, clock trees and repair buffers, without tap
-       and fill cells and without supply pins
-   * - Netlist, synthesized
-     - ``build/synth/vmu.v``
-     - ``make synth``
-     - Built, without scan chains
-   * - DEF
-     - ``RESULTS/6_final.def``
-     - ``make flow-final``
-     - Built. The finishing step removes the routing obstructions, so the
-       keep-out shows only as a placement blockage.
-   * - SPEF
-     - ``RESULTS/6_final.spef``
-     - ``make flow-final``
-     - Built, from the kit's one set of extraction rules
-   * - Scan chain file
-     - ``build/flow/vmu_scan_chains.csv``
-     - ``make flow-place``
-     - Built, see `Scan test`_
-   * - Bump landings
-     - ``build/flow/vmu_final_sources.toml``
-     - ``make flow-power``
-     - Built from the routed DEF, see `Supply and bumps`_
+     - Content
    * - LEF abstract
-     - ``build/handoff/vmu.lef``
-     - ``make handoff``
-     - Built, with the M1 to M7 obstruction over the keep-out and its halo
-       put back after the finishing step
-   * - Liberty, slow and fast corners
-     - ``build/handoff/vmu_slow.lib``, ``vmu_fast.lib``
-     - ``make handoff``
-     - Built, each in a session with only its corner loaded, from the
-       functional mode without driving cells. Timing of every path through a
-       register file is an estimate, because the register files have a
-       typical Liberty only. Exceptions with ``-to`` (the crossing bounds)
-       are left out of the models.
-   * - SDC for each mode (``func``, ``shift``, ``capture``, ``bist``)
-     - ``build/handoff/vmu_MODE.sdc``
-     - ``make handoff``
-     - Built. Each stands alone: the port budgets that the block's own mode
-       files count from its mean clock arrival are resolved on the routed
-       layout into reference pins, so the files change with every layout.
-   * - GDS, netlist and SPEF copies
-     - ``build/handoff/vmu.gds``, ``vmu.v``, ``vmu.spef``
-     - ``make handoff``
-     - Copies of the routed results, checked to name one design
+     - ``views/vmu.lef``
+     - Every pin with its layer and shape, the supply pins on M9, an
+       obstruction over the keep-out and its halo on M1 to M7, and
+       obstructions over the supply stripes on M8 and M9
+   * - Liberty, SS and FF
+     - ``views/vmu_slow.lib``, ``views/vmu_fast.lib``
+     - Timing models of the functional mode, see `Timing models`_
+   * - Constraints, one file per mode
+     - ``views/vmu_func.sdc``, ``vmu_shift.sdc``, ``vmu_capture.sdc``,
+       ``vmu_bist.sdc``
+     - The block's own modes as single files, with the reference registers
+       of the port budgets resolved on the layout
+   * - GDS
+     - ``build/handoff/vmu.gds``
+     - The merged layout. The register files are abstracts, so their cells
+       are empty.
+   * - Netlist
+     - ``build/handoff/vmu.v``
+     - The routed netlist with scan chains, clock trees and repair buffers,
+       without tap, fill and supply connections
+   * - Parasitics
+     - ``build/handoff/vmu.spef``
+     - The layout's SPEF, from the kit's one set of extraction rules
+   * - Scan chains
+     - ``build/flow/vmu_scan_chains.csv``
+     - The order of every chain, see `Scan test`_
+   * - Bump landings
+     - ``signoff/vmu.power.toml``
+     - The drop analysis's sources, written by ``make flow-power``
 
-``RESULTS/6_final.sdc`` is the all-mode constraint set that the layout was
-built with, not a mode of its own.
+``make handoff`` builds every view under ``build/handoff`` from the routed
+layout and checks it. The LEF check compares every pin's name, layer and shape
+with the DEF, proves the keep-out and its halo obstructed on M1 to M7, and
+fails on any signal pin or signal wire on M8 or M9. The Liberty check reads
+each model in the timer and compares its ports with the netlist.
+
+The views that you read as text, and the tables on this page, are committed.
+Each begins with a line that says it is generated and by which target.
+``make handoff-views`` copies them into ``views/`` and ``doc/layout/``, and
+sign-off's rebuilt check holds every committed copy equal to the one just built,
+the Liberty figures within 1% or 0.5 ps. After a new layout you therefore run
+``make handoff-views`` and commit the result.
+
+Two builds from one layout give identical views. The header writer drops the
+layout tool's stamp and stops on any date or absolute path, and
+``make handoff-repeat`` builds the text views a second time and compares them
+(all seven identical on ``handoff-01``). This holds for the four constraint
+files as well, so they are committed with the others. They change with every
+layout, because their port budgets count from a reference register that is
+resolved on the routed clock trees.
 
 Outline
 -------
 
-The block is a 2:1 rectangle with its long edges north and south. The core is
-inset by 1.08 um on every side. The floorplan script solves the die from the
-synthesized netlist at every run:
+The block is a 2:1 rectangle with its long edges north and south, and its
+core is inset by 1.08 um (four rows) on every side. The die's lower left
+corner is the origin of both the DEF and the LEF, and the LEF gives the die
+size. The floorplan script sizes the die from the synthesized netlist at every
+run, for 54% utilization taken over the core less the keep-out and its halo,
+as the Adhafera-VMU specification derives in section Area and outline.
 
-* The placed area is the cell area, plus the growth of the flops that become
-  scan flops, times 1.08 for the cells that placement adds, plus the area of
-  the 14 register files.
-* The core area is the placed area at 54% utilization, plus the keep-out with
-  its halo (26 x 20 um).
-* The die height ``H`` solves (2\ ``H`` - 2.16 um)(``H`` - 2.16 um) = core
-  area and is rounded up to whole rows of 0.27 um. The width is 2\ ``H``.
-
-The die therefore follows the netlist. The RTL is frozen, and the figures
-below are those of the frozen design:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-     - Run
-   * - Synthesized cell area
-     - 6,315.6 um2
-     - route-05, floorplan
-   * - Growth of the scan flops
-     - 794.3 um2
-     - route-05, floorplan
-   * - Register files
-     - 2,221.6 um2
-     -
-   * - Die
-     - 197.64 x 98.82 um
-     - route-05
-   * - Core
-     - x 1.08 to 196.56 um, y 1.08 to 97.74 um
-     - route-05
-   * - Utilization after placement
-     - 54.0%
-     - first-synthesis-24
-   * - Cells after routing
-     - 52,639 (8,220 um2), utilization 55.9%
-     - signoff-03
+.. include:: layout/outline.rst
 
 Pins
-~~~~
+----
 
-Every signal pin is a 0.024 x 0.084 um shape at the die edge, spread at four
-tracks per pin where the segment allows. The script takes the listed layers in
-turn and uses the second only when the first is full, so on the die of
-route-05 the north edge uses M5 and M7, the south edge M5 alone and the west
-edge M4 alone. The segments below are those of route-05. They follow the die
-size, and the DEF is the reference.
+Every signal pin is a small shape on the die edge, at four routing tracks per
+pin where the edge allows. The pin script takes the layers of an edge in turn
+(M5 then M7 on the north and south edges, M4 then M6 on the west edge) and
+opens the second layer only when the first is full. On the north edge the two
+layers alternate within a bus, so a bus that lists M5 and M7 has its bits on
+both. The tables give, for every bus or slice of a bus, its layers and the
+positions of the centres of its first and last bits along the edge. The LEF
+holds each bit's exact shape.
 
-.. list-table::
-   :header-rows: 1
+The north edge has no pins over the keep-out and its halo. The east edge has
+no pins.
 
-   * - Edge
-     - Segment (um)
-     - Ports
-     - Pins
-     - Layers
-   * - North
-     - x 2.08 to 63.88, a quarter for each port
-     - ``mreq_`` of ports 0 to 3
-     - 480
-     - M5, M7
-   * - North
-     - x 91.88 to 133.97
-     - ``mrsp_``
-     - 328
-     - M5, M7
-   * - North
-     - x 133.97 to 195.56, a quarter for each port
-     - ``mreq_`` of ports 4 to 7
-     - 480
-     - M5, M7
-   * - South
-     - x 2.08 to 69.17
-     - ``st_``
-     - 132
-     - M5
-   * - South
-     - x 69.17 to 128.47
-     - ``disp_``, with ``clk`` and ``rst_n`` in the middle
-     - 99
-     - M5
-   * - South
-     - x 128.47 to 195.56
-     - ``vrf_``
-     - 281
-     - M5
-   * - West
-     - y 2.08 to 96.74, from the south: scan, TAP, ring
-     - ``scan_en``, ``scan_in``, ``scan_out``, ``tck``, ``trst_n``,
-       ``tms``, ``tdi``, ``tdo``, ``ring_``
-     - 74
-     - M4
-   * - Top
-     - M9 straps, see `Supply and bumps`_
-     - ``VDD``, ``VSS``
-     - 2
-     - M9
-
-The north edge has no pins over the keep-out and its halo.
+.. include:: layout/pins.rst
 
 Monitor keep-out
-~~~~~~~~~~~~~~~~
+----------------
 
 The block leaves a 24 x 18 um site for the chip's process and voltage
-monitor. Its west edge lies one third of the die width from the block's west
-edge, and its north edge 20 um below the block's north edge. On the die of
-route-05 the site spans x 65.88 to 89.88 um and y 60.82 to 78.82 um, and with its
-1 um halo x 64.88 to 90.88 um and y 59.82 to 79.82 um.
+monitor, whose place is in `Outline`_. Its west edge lies one third of the die
+width from the block's west edge, and its north edge 20 um below the block's
+north edge. The halo is 1 um wide.
 
 The block places no cell in the site or its halo and routes nothing there on
-M1 to M7. Its cell rails, M5 and M6 straps and M7 via stacks stop at the halo.
-Its M8 and M9 straps cross the site, and you may take the monitor's supply
-from them. The block reserves no routing channel between the site and its
-edges, so agree any signal path of the monitor with the block.
+M1 to M7, and its LEF obstructs both on those layers. Its cell rails, M5 and
+M6 straps and M7 via stacks stop at the halo. Its M8 and M9 straps cross the
+site, and you may take the monitor's supply from them. The block reserves no
+routing channel between the site and its edges, so agree any signal path of
+the monitor with the block.
 
 Supply and bumps
 ----------------
 
-``VDD`` and ``VSS`` are pins on M9 only. They are vertical straps 3.2 um wide
-over the whole core height, one of each net every 8.4 um, with ``VDD`` and
-``VSS`` 4.2 um apart. The block's grid below them is described in the
-Adhafera-VMU specification, section Power grid and bumps.
+``VDD`` and ``VSS`` are pins on M9 only, vertical straps over the whole core
+height whose places are in `Outline`_. The M8 straps below them are
+obstructions in the LEF. The block's grid is described in the Adhafera-VMU
+specification, section Power grid and bumps.
 
 The block is fed only from bumps directly above it, and you must place the
 chip's bumps at its sites. The sites form a 50 um checkerboard phased so that
@@ -223,51 +141,27 @@ they lie at
 wherever a 16 um square landing centred on the site lies on the die. The rails
 alternate along both rows and columns, and the site nearest the south-west
 corner is ``VDD``. Each bump lands on the M9 straps of its own net over that
-16 um square. The drop analysis takes its sources on those landings, and
-``make flow-power`` writes them again from every routed DEF into
-``signoff/vmu.power.toml``.
+16 um square, and the drop analysis takes its sources on those landings.
 
-.. list-table:: Bump sites on the die of route-05
-   :header-rows: 1
+.. include:: layout/bumps.rst
 
-   * - y
-     - x = 23.82 um
-     - x = 73.82 um
-     - x = 123.82 um
-     - x = 173.82 um
-   * - 74.41 um
-     - ``VSS``
-     - ``VDD``
-     - ``VSS``
-     - ``VDD``
-   * - 24.41 um
-     - ``VDD``
-     - ``VSS``
-     - ``VDD``
-     - ``VSS``
-
-The ``VDD`` bump at (73.82, 74.41) um lies over the monitor site. Its current
-reaches the cells through the M8 and M9 straps and the via stacks outside the
-halo.
-
-IR-drop budget
-~~~~~~~~~~~~~~
+On a die of the size of ``handoff-01``, the ``VDD`` bump at (73.82, 74.41) um
+lies over the monitor site. Its current reaches the cells through the M8 and
+M9 straps and the via stacks outside the halo.
 
 The limit on static drop is 3% per rail at 1.25 times the power of the
-sustained load and store workload with all banks busy. Static drop is linear
-in current, so sign-off holds the block to 2.4% at the workload's own power.
-The block's drop is computed with ideal sources on the bump landings.
+sustained load and store workload with all banks busy. Drop is linear in
+current, so sign-off holds the block to 2.4% at the workload's own power. That
+2.4% is the block's share of the limit, because the drops of the levels add.
+At the workload's 40.3 mW the block dropped 1.83% on ``VDD`` and 1.49% on
+``VSS`` in run ``signoff-03``, which left 0.57 points of its share on ``VDD``.
+What the chip adds between its supply and the landings (the bumps, the package
+and any grid above M9) is not in these figures and must fit within the chip's
+own share. The current per rail and per bump is in the Adhafera-VMU
+specification, section IR drop.
 
-In a hierarchy the limit is shared out between the levels, because their drops
-add. The 2.4% is the block's share. At the workload's 40.3 mW the block drops
-1.83% on ``VDD`` and 1.49% on ``VSS`` (signoff-03), which leaves 0.57 points
-of its share on ``VDD``. What the chip adds between its supply and the
-landings (the bumps, the package and any chip grid above M9) is not in these
-figures and must fit within the chip's own share. The block's current per rail
-and per bump is in the Adhafera-VMU specification, section IR drop.
-
-Clocks and port timing
-----------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -293,48 +187,361 @@ The three clocks are asynchronous to each other, and the block needs no phase
 relation between them. In scan mode (shift and capture) the block's clock mux
 runs the ring domain from ``clk``, and ``ring_clk`` is not used.
 
-Each port is timed against one clock with a budget for the delay outside the
-block. The budget counts from the clock edge as it reaches the block's
-registers, at the mean insertion delay of the block's tree, so balance the
-block's ``clk`` pin in your tree against that insertion delay. Your side of
-each path must take no more than the budget and no less than zero.
+Each clock pin feeds a tree inside the block. The table gives the insertion
+delay of each tree from its port to the registers, in the functional mode with
+a ``BUFx4_ASAP7_75t_R`` driving the port and with the constraints' derates of
+5% (run ``handoff-01``, ``report_clock_latency`` in the timer on the routed
+netlist and its SPEF). The reference register is the one that the mode's
+constraint file names for the port budgets. Its insertion delay is the mean of
+the tree, and it is the delay that your tree must balance the block's clock
+pin against.
 
-.. list-table::
+.. list-table:: Insertion delay, rising edge, ps (handoff-01)
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Clock
-     - Budget outside the block
-   * - South
-     - ``disp_``, ``st_``, ``vrf_``
-     - ``clk``
-     - 450 ps
-   * - North
-     - ``mreq_``, ``mrsp_``
-     - ``clk``
-     - 650 ps
-   * - West
-     - ``ring_in_``, ``ring_out_``
-     - ``ring_clk``, and ``clk`` in capture
-     - 40% of the period
-   * - West
-     - ``tms``, ``tdi``, ``tdo``
-     - ``tck``
-     - 40% of the period
-   * - West
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``clk`` in shift
-     - 40% of the period
-   * - All
-     - every port during scan shift
-     - ``clk`` in shift
-     - 40% of the period
+   * - Clock
+     - Corner
+     - Earliest register
+     - Latest register
+     - Reference register, early and late
+   * - ``clk``
+     - SS
+     - 290.4
+     - 374.8
+     - 309.7, 357.8
+   * - ``clk``
+     - FF
+     - 151.5
+     - 198.2
+     - 163.3, 187.8
+   * - ``ring_clk``
+     - SS
+     - 233.4
+     - 309.0
+     - 254.3, 307.0
+   * - ``ring_clk``
+     - FF
+     - 117.2
+     - 153.4
+     - 126.2, 150.7
+   * - ``tck``
+     - SS
+     - 128.3
+     - 148.9
+     - 129.0, 148.3
+   * - ``tck``
+     - FF
+     - 69.0
+     - 81.8
+     - 70.5, 81.1
 
-The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input, the clocks
-included, and that every output drives 5 fF, or 10 fF on the north edge. A
-weaker driver or a larger load needs the port timed again with your figures.
-The asynchronous resets have no budget. They are bounded inside the block.
+Port timing
+-----------
+
+Each port is timed against one clock with a budget for the delay outside the
+block. The budget counts from the clock edge as it reaches the block's
+registers, at the mean insertion delay of the block's tree. Your side of each
+path must take no more than the budget and no less than zero.
+
+.. list-table:: Budget outside the block, ps, by mode
+   :header-rows: 1
+   :widths: 26 18 14 14 14 14
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``capture``
+     - ``shift``
+     - ``bist``
+   * - South: ``disp_``, ``st_``, ``vrf_``
+     - ``clk``
+     - 450
+     - 450
+     - 4,000
+     - 450
+   * - North: ``mreq_``, ``mrsp_``
+     - ``clk``
+     - 650
+     - 650
+     - 4,000
+     - 650
+   * - West: ``ring_in_``, ``ring_out_``
+     - ``ring_clk``, ``clk`` in scan mode
+     - 4,000
+     - 500
+     - 4,000
+     - 4,000
+   * - West: ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 8,000
+     - 8,000
+     - 8,000
+     - 8,000
+   * - West: ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 450
+     - 450
+     - 4,000
+     - 450
+
+The clock periods are those of `Clocks`_, with ``clk`` at 10 ns in shift. The
+west-edge budgets are 40% of their clock's period. ``scan_en`` is held
+constant by each mode, so its budget applies to no path. The budgets assume that a
+``BUFx4_ASAP7_75t_R`` drives every input, the clocks included, and that every
+output drives 5 fF, or 10 fF on the north edge. A weaker driver or a larger
+load needs the port timed again with your figures. The asynchronous resets
+have no budget, because they are bounded inside the block.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written in a session of its own with only its corner
+loaded, from the functional mode without driving cells, so the tables take
+your driver's slew. The models give setup and hold at every input and the
+clock-to-output of every output against the clock pin, together with each
+tree's insertion delay.
+
+* Setup and hold already hold the block's derates. The clock-to-output delays
+  and the insertion delays do not, so apply the block's derates (5% early and
+  late on cell and net delays) to the block's cell at the top, as the
+  block's own modes do.
+* Exceptions with ``-to`` are left out. The crossing bounds between the
+  clocks therefore do not appear, and an input whose register sits on another
+  clock's tree is modelled against that clock (``scan_in`` 5, 6, 10 and 11
+  against ``ring_clk`` on ``handoff-01``).
+* The register files have a typical view only, so every figure through them
+  is an estimate. The ``st_`` inputs and ``vrf_ready`` reach a register file.
+
+``make check-abstract`` holds the models to the block's own timing. It times
+the routed netlist with its SPEF and the functional mode in the open timer,
+and the models in the same constraints, with every port budget at zero and
+counted from each clock in turn, and compares setup, hold and the latest and
+earliest clock-to-output of every port. A model error is optimistic where the
+model asks less of your side than the block needs. The check fails where any
+port is more than 10 ps optimistic, which is the hold uncertainty that every
+mode holds back, or more than 20 ps pessimistic, where the error only costs
+margin. ``make check-abstract-bad`` shows it failing on a slow model whose
+``disp_valid`` hold is 50 ps short.
+
+.. list-table:: Worst figure per port group, block and model, ps (handoff-01, make check-abstract)
+   :header-rows: 1
+   :widths: 18 10 12 12 12 12 24
+
+   * - Group
+     - Figure
+     - SS block
+     - SS model
+     - FF block
+     - FF model
+     - Largest error, SS and FF
+   * - Dispatch
+     - setup
+     - 53.6
+     - 53.5
+     - 4.4
+     - 4.3
+     - 0.1, 0.1
+   * - Dispatch
+     - hold
+     - 241.3
+     - 241.3
+     - 137.5
+     - 137.4
+     - 0.1, 0.1
+   * - Dispatch
+     - latest out
+     - 665.2
+     - 672.3
+     - 340.0
+     - 343.5
+     - 7.1 pessimistic, 3.5 pessimistic
+   * - Dispatch
+     - earliest out
+     - 465.0
+     - 464.7
+     - 243.5
+     - 243.5
+     - 0.3, 0.0
+   * - Store data
+     - setup (estimate)
+     - 292.9
+     - 293.1
+     - 152.9
+     - 152.9
+     - 0.1, 0.1
+   * - Store data
+     - hold (estimate)
+     - 233.2
+     - 233.1
+     - 130.7
+     - 130.6
+     - 0.1, 0.1
+   * - Store data
+     - latest out
+     - 686.9
+     - 693.7
+     - 351.7
+     - 355.0
+     - 6.8 pessimistic, 3.3 pessimistic
+   * - Store data
+     - earliest out
+     - 512.4
+     - 512.4
+     - 268.3
+     - 268.4
+     - 0.0, 0.1
+   * - Register-file drain
+     - setup (estimate)
+     - 297.5
+     - 303.8
+     - 147.0
+     - 150.6
+     - 6.4 pessimistic, 3.6 pessimistic
+   * - Register-file drain
+     - hold (estimate)
+     - 188.3
+     - 195.2
+     - 113.5
+     - 113.6
+     - 6.9 pessimistic, 0.0
+   * - Register-file drain
+     - latest out
+     - 552.1
+     - 552.8
+     - 271.5
+     - 271.6
+     - 0.8, 0.3
+   * - Register-file drain
+     - earliest out
+     - 412.9
+     - 413.0
+     - 209.6
+     - 209.6
+     - 0.3, 0.2
+   * - Memory crossbar
+     - setup
+     - 45.4
+     - 45.4
+     - 18.5
+     - 18.6
+     - **11.8 optimistic** (``mreq_credit[6]``), 4.2 optimistic
+   * - Memory crossbar
+     - hold
+     - 279.4
+     - 279.4
+     - 147.1
+     - 147.1
+     - 0.2, 0.2
+   * - Memory crossbar
+     - latest out
+     - 663.3
+     - 664.0
+     - 329.6
+     - 329.9
+     - 1.0, 0.3
+   * - Memory crossbar
+     - earliest out
+     - 429.8
+     - 429.5
+     - 222.6
+     - 222.4
+     - 0.4, 0.3
+   * - Ring
+     - setup
+     - 178.5
+     - 178.4
+     - 96.1
+     - 96.0
+     - 4.3 pessimistic, 1.9 pessimistic
+   * - Ring
+     - hold
+     - 216.6
+     - 222.3
+     - 103.7
+     - 106.5
+     - 11.3 pessimistic (``ring_in_data[2]``), 4.6 pessimistic
+   * - Ring
+     - latest out
+     - 510.6
+     - 510.5
+     - 246.3
+     - 246.3
+     - 0.4, 0.1
+   * - Ring
+     - earliest out
+     - 407.7
+     - 407.8
+     - 202.5
+     - 202.5
+     - 0.1, 0.1
+   * - TAP
+     - setup
+     - 236.3
+     - 236.3
+     - 110.3
+     - 110.3
+     - 0.1, 0.1
+   * - TAP
+     - hold
+     - 18.7
+     - 18.6
+     - 17.5
+     - 17.5
+     - 0.1, 0.1
+   * - TAP
+     - latest out
+     - 249.0
+     - 249.0
+     - 123.7
+     - 123.7
+     - 0.0, 0.1
+   * - TAP
+     - earliest out
+     - 215.0
+     - 214.7
+     - 108.1
+     - 108.0
+     - 0.3, 0.1
+   * - Scan
+     - setup
+     - -78.9
+     - -78.7
+     - -51.9
+     - -51.9
+     - 0.2, 0.1
+   * - Scan
+     - hold
+     - 291.7
+     - 291.7
+     - 150.5
+     - 150.6
+     - 0.4, 0.2
+   * - Scan
+     - latest out
+     - 655.4
+     - 654.9
+     - 340.2
+     - 340.4
+     - 0.9, 0.6
+   * - Scan
+     - earliest out
+     - 450.3
+     - 449.7
+     - 231.5
+     - 231.3
+     - 0.6, 0.3
+
+Setup and hold count from the clock edge at the block's clock pin, and the
+clock-to-output figures from the launching edge there (the falling edge of
+``tck`` for ``tdo``). The TAP's figures are against ``tck``, the ring's against
+``ring_clk`` and all others against ``clk``. The check failed on
+``handoff-01``. The SS model asks 33.1 ps of setup at ``mreq_credit[6]``,
+where the block needs 44.8 ps, and the layout tool's own flat timing agrees
+with the open timer's there. Every other port was within 11.3 ps, and within
+7.1 ps outside the ring's hold, where the open timer gives one ``AO332x1``
+cell 14 ps more early delay than the layout tool does. The models' latest
+clock-to-output reads up to 7.1 ps later than the block's own at SS, which is
+pessimistic.
 
 Resets
 ------
@@ -361,15 +568,18 @@ Each clock domain has its own active-low reset, asserted asynchronously.
      - Clears the TAP without ``tck``
      - Keep ``tck`` still while you release it
 
-You must reset the memory side together with ``rst_n``, so that no response
-or credit of a request sent before the reset reaches the block after it. After
-``rst_n`` is released, the block fetches its configuration from the ring
-before ``disp_ready`` and ``st_ready`` first rise. What a reset of one domain
+At power-up you assert all three with the clocks running. Their release order
+is free, because a configuration fetch that meets a ring reset is answered
+once the ring reset ends. You must reset the memory side together with ``rst_n``, so that
+no response or credit of a request sent before the reset reaches the block
+after it. After ``rst_n`` is released, the block fetches its configuration
+from the ring before ``disp_ready`` and ``st_ready`` first rise, 22 to 29
+``clk`` cycles later with ``ring_clk`` at 10 ns. What a reset of one domain
 alone does is given in the Adhafera-VMU interface, section Resets and test
 modes.
 
-Each test mode is left only through a reset, after another instruction has
-been loaded into the TAP. From scan mode you assert ``ring_rst_n`` and
+A test mode is left only through a core reset, after another instruction has
+been loaded into the TAP. After scan mode you assert ``ring_rst_n`` and
 ``rst_n`` together and release ``ring_rst_n`` first, so that the core fetches
 the ring's reset values and not what the last scan load left there. The full
 sequences are under `Test procedures`_.
@@ -412,35 +622,89 @@ Test
 Test access port
 ~~~~~~~~~~~~~~~~
 
-The block's TAP is one member of the chip's JTAG chain. You connect ``tdi``
-and ``tdo`` to its neighbours in the chain, and drive ``tck``, ``tms`` and
-``trst_n`` as for the other members. ``tdo`` changes on the falling edge of ``tck``. The
-instructions are IDCODE (selected after a TAP reset), SCAN, BIST and BYPASS,
-and their codes and data registers are in the Adhafera-VMU interface, section
-Test access port.
+The block's TAP is one member of the chip's JTAG chain, and follows IEEE
+1149.1 with a 4-bit instruction register. You connect ``tdi`` and ``tdo`` to
+its neighbours in the chain, and drive ``tck``, ``tms`` and ``trst_n`` as for
+the other members. The TAP samples ``tms`` and ``tdi`` on the rising edge of
+``tck`` and changes ``tdo`` on the falling edge, so you sample ``tdo`` at the
+next rising edge. Outside the Shift states ``tdo`` is driven 0. ``tck`` runs at
+50 MHz at most.
 
-The IDCODE reads ``32'h1ADA_F001``, whose manufacturer field (bits 11:1) is
-zero. You set the field. It is the constant ``ID_VALUE`` in ``vmu_tap`` and the
-block has no pins for it. The frozen RTL leaves the field zero, so your value
-is an RTL change after freeze and needs a new layout.
+``trst_n`` low puts the TAP into Test-Logic-Reset at once, without ``tck``.
+Five ``tck`` cycles with ``tms`` high do the same from any state. Either way
+IDCODE is selected and both test modes are off. Update-IR and Update-DR act on
+the rising edge that leaves the Update state, so an instruction takes effect
+as the TAP returns to Run-Test/Idle.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code (``tdi`` order, first bit first)
+     - Name
+     - Data register
+     - Test modes after Update-IR
+   * - ``4'b0001`` (1, 0, 0, 0)
+     - IDCODE
+     - 32 bits, captures ``32'h1ADA_F001``
+     - both off
+   * - ``4'b0010`` (0, 1, 0, 0)
+     - SCAN
+     - bypass, 1 bit, captures 0
+     - scan mode on, BIST mode off
+   * - ``4'b0011`` (1, 1, 0, 0)
+     - BIST
+     - BIST register, 16 bits
+     - BIST mode on, scan mode off
+   * - ``4'b1111`` and every other code
+     - BYPASS
+     - bypass, 1 bit, captures 0
+     - both off
+
+Every scan below starts and ends in Run-Test/Idle. Bits go in on ``tdi`` and
+come out on ``tdo`` least significant bit first, and each row is one ``tck``
+cycle.
+
+.. list-table:: TAP sequences
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Sequence
+     - ``tms``, one value per cycle
+     - What happens
+   * - Reset by ``tms``
+     - 1, 1, 1, 1, 1, then 0
+     - Test-Logic-Reset, then Run-Test/Idle
+   * - Instruction scan of code ``c``
+     - 1, 1, 0, 0, then 0, 0, 0, 1 while ``tdi`` carries ``c[0]`` to
+       ``c[3]``, then 1, 0
+     - Select-DR, Select-IR, Capture-IR, Shift-IR. The shift cycles put out
+       the captured ``4'b0101`` (1, 0, 1, 0), and the last of them leaves for
+       Exit1-IR. Update-IR, then Run-Test/Idle, where the code takes effect.
+   * - Data scan of ``n`` bits
+     - 1, 0, 0, then ``n - 1`` zeros and a 1 while ``tdi`` carries bits 0 to
+       ``n - 1``, then 1, 0
+     - Select-DR, Capture-DR, Shift-DR. The shift cycles put out the captured
+       bits 0 to ``n - 1``. Update-DR, then Run-Test/Idle.
+
+To read the IDCODE, reset the TAP and make a 32-bit data scan. ``tdo`` gives
+``32'h1ADA_F001``, bit 0 (a 1) first. Its manufacturer field (bits 11:1) is
+zero until the chip sets it, which is the constant ``ID_VALUE`` in the TAP's
+RTL and needs a new layout. To check BYPASS, load ``4'b1111`` and make an
+``n + 1``-bit data scan. ``tdo`` gives a 0 and then your first ``n`` bits of
+``tdi``, one cycle late.
 
 Scan test
 ~~~~~~~~~
 
 Every flop of the block is a scan flop on one of 24 chains, except the reset
 synchronizers and the TAP's flops. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. ``scan_en`` selects shift, and is also the test enable of
-every clock gate. The chains are balanced to within 8 flops. In route-05
-every chain holds 454 flops, so a load takes 454 shift cycles.
+``scan_out[i]``. ``scan_en`` selects shift and is also the test enable of every
+clock gate. The chains are stitched in placement order after global placement,
+so they exist only in the routed netlist, and the synthesized netlist has none.
+A lockup latch (``DLLx1``, named ``scan_lockup_*``) sits wherever a chain
+passes between the ``clk`` tree and the ring domain's tree.
 
-The chains are stitched in placement order after global placement, so they
-exist only in the layout netlist (``RESULTS/6_final.v``). The RTL ties
-``scan_out`` low, and the synthesized netlist has no chains. A lockup latch
-(``DLLx1``, named ``scan_lockup_*``) sits wherever a chain passes between the
-``clk`` tree and the ring domain's tree, five in route-05.
-
-The flow writes the chain order to ``build/flow/vmu_scan_chains.csv``, with
-one row per chain element:
+The chains file lists every chain element in order, one row each.
 
 .. list-table::
    :header-rows: 1
@@ -453,39 +717,138 @@ one row per chain element:
      - Place in the chain, 0 for the ``scan_in`` port up to the
        ``scan_out`` port
    * - ``instance``
-     - Flop or lockup latch, as named in the layout netlist
+     - Flop or lockup latch, as named in the routed netlist
    * - ``cell``
      - Library cell, or ``port``
    * - ``clock``
      - ``clk`` or ``ring`` for the tree that clocks the element, empty for a
        port
 
+The scan flops (``SDFHx1`` to ``SDFHx3``) have only an inverted output, so each
+one inverts the bit that it passes on, and a chain with an odd number of flops
+inverts from ``scan_in`` to ``scan_out``. A lockup latch adds no shift cycle.
+
+.. list-table:: Chains of handoff-01
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+     - Lockup latches
+   * - 0 to 22
+     - 454
+     - true
+     - one each in chains 5, 6, 10 and 11
+   * - 23
+     - 455
+     - inverted
+     - none
+
+So a full load takes 455 shift cycles, 4.55 us at 100 MHz, on ``handoff-01``.
+The bit that you put on ``scan_in[i]`` before a rising edge of ``clk`` appears
+on ``scan_out[i]`` before the rising edge that comes a chain length later.
+Shorter chains take their first bits of a load as padding.
+
 Test procedures
 ~~~~~~~~~~~~~~~
 
-To run a scan test:
+To run a scan test on the tester:
 
-#. Load the SCAN instruction through the TAP. The ring domain is then clocked
-   from ``clk``.
-#. Hold ``rst_n`` and ``ring_rst_n`` high. In scan mode each domain takes its
-   reset straight from its port.
-#. Raise ``scan_en`` and shift each chain's load at 100 MHz on ``clk``.
-#. Lower ``scan_en`` and give the capture pulse at 800 MHz, then shift the
-   result out while the next load goes in.
-#. To return to functional use, load another instruction, assert ``rst_n``
-   and ``ring_rst_n`` together for at least four cycles of each clock with
-   both clocks running, and release ``ring_rst_n`` first, then ``rst_n``.
+#. Enter. Hold ``trst_n``, ``rst_n`` and ``ring_rst_n`` high, reset the TAP by
+   ``tms`` and load SCAN (``4'b0010``) with an instruction scan. From the
+   Update-IR edge on, the ring domain is clocked from ``clk``, each domain
+   takes its synchronous reset straight from its reset port, and the readies
+   are held low. Leave the TAP in Run-Test/Idle with ``tms`` low. ``tck`` may
+   then stop, and ``ring_clk`` is not used.
+#. Load. Raise ``scan_en`` and apply one bit to each ``scan_in`` per ``clk``
+   cycle, at 100 MHz at most (10 ns, the shift mode's period). Change the
+   inputs while ``clk`` is low. Keep ``rst_n`` and ``ring_rst_n`` high, since
+   a low reset port resets its domain in scan mode.
+#. Capture. Lower ``scan_en`` with ``clk`` low, at least one shift period
+   before the next rising edge, since the modes hold ``scan_en`` constant and
+   do not time its change. Apply the pattern's functional inputs, give the
+   capture pulses on ``clk`` at 800 MHz at most (1.25 ns, the capture mode's
+   period), and read the pattern's functional outputs.
+#. Unload. Raise ``scan_en`` again, with the same margin, and shift out while
+   the next load shifts in. Each ``scan_out`` shows the bit of the last flop of
+   its chain before each rising edge.
+#. Exit. Load another instruction, for example BYPASS (``4'b1111``), which
+   turns scan mode off. Then assert ``ring_rst_n`` and ``rst_n`` together for
+   at least four cycles of each clock with ``clk`` and ``ring_clk`` running,
+   reset the memory side with them, release ``ring_rst_n``, and release
+   ``rst_n`` at least three ``ring_clk`` cycles later. The block then fetches
+   the ring's reset configuration and raises its readies.
 
 To run the memory BIST, which applies March C- to all 14 register files at
-once:
+once with all-0 and all-1 words:
 
-#. Load the BIST instruction. The core domain stops accepting transfers.
-#. Shift a 1 into bit 0 of the BIST register and pass Update-DR. This starts
-   the run.
-#. Keep ``clk`` running at 800 MHz for at least 647 ``clk`` cycles after
-   Update-DR, then give at least two more ``tck`` cycles before Capture-DR, so
-   that the result crosses into the TAP.
-#. Capture and shift out the BIST register. Bit 0 reports that the run has
-   ended, bit 1 that a register file failed, and bits 15:2 which ones.
-#. Load another instruction, then pulse ``rst_n`` together with the memory
-   side's reset.
+#. Enter. With ``clk`` running at 800 MHz at most and every reset high, load
+   BIST (``4'b0011``). Three ``clk`` cycles after Update-IR the core domain
+   holds its functional logic in reset, lowers every ready and ignores every
+   input.
+#. Start. Make a 16-bit data scan with bit 0 set (``tdi`` 1, then fifteen 0s).
+   Update-DR starts the run.
+#. Wait. Stay in Run-Test/Idle with ``tms`` low for at least 60 ``tck``
+   cycles, with ``tck`` running and ``clk`` running at 800 MHz. The run ends
+   647 ``clk`` cycles after Update-DR, and the TAP takes the result two
+   ``tck`` edges later.
+#. Read. Make a 16-bit data scan with ``tdi`` held at 0, so that Update-DR
+   starts no new run. Bit 0 comes out first.
+#. Exit. Load another instruction, for example BYPASS (``4'b1111``), then
+   pulse ``rst_n`` for at least four ``clk`` cycles together with the memory
+   side's reset. A core reset while BIST is still loaded leaves the core held.
+
+.. list-table:: BIST register at Capture-DR
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 0
+     - Done: the last run has ended. Reads 0 after a core reset until a run
+       has ended.
+   * - 1
+     - Fail: some register file failed the last run
+   * - 9:2
+     - Bank queue register files 0 to 7 failed
+   * - 13:10
+     - Load data queue register files 0 to 3 failed
+   * - 15:14
+     - Store data queue register files 0 and 1 failed
+
+Bits 15:1 read 0 until done is set. A passing run reads ``16'h0001``. A 1 in
+bit 0 at any later Update-DR in BIST mode starts a new run and abandons one
+that is still going.
+
+Each procedure runs as a simulation of the routed netlist. The first two are
+project checks, which take the netlist as ``CHECK_NETLIST``, and the third is
+a bench test that sign-off's gatesim check runs on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Simulation
+     - What it runs
+     - Result on handoff-01
+   * - ``make check-scan``
+     - Resets the TAP, loads SCAN through the TAP pins, raises ``scan_en``
+       and shifts a different random sequence through each of the 24 chains
+       at 10 ns, comparing every ``scan_out`` with its input a chain length
+       later
+     - passed, 24 chains
+   * - ``make check-bist``
+     - Loads BIST, starts a run and polls the register, first with the
+       register-file models and then with one stuck cell in bank queue 5
+     - passed, ``16'h0001`` and then ``16'h0083``
+   * - ``+test=tap`` in sign-off's gatesim check
+     - Reads the IDCODE after a reset by ``tms``, loads IDCODE and BYPASS and
+       an unused code and shifts through them, runs BIST in mid-traffic and
+       reads done at 60 ``tck`` cycles, then enters scan mode, holds
+       ``scan_en`` high for 180 cycles and low for 20 with ``clk`` at
+       1.25 ns, and leaves through the ring and core resets
+     - not run on ``handoff-01``. Passed on the layout of ``release-01``.
+
+No simulation compares the values captured in capture mode, because the block
+has no test patterns. The bench's ``+test=tap`` runs the capture cycles and
+the exit, and checks that the block comes back with the ring's reset
+configuration.
