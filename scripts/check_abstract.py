@@ -383,7 +383,7 @@ def main():
             writer.writerows(rows)
         bounds = f"{arguments.optimistic:g} ps optimistic and {arguments.pessimistic:g} ps pessimistic"
         report(f"figures in ps; the errors are the largest over the group's ports, whose bounds are {bounds}; "
-               "'estimate' marks a worst port with a path through a register file")
+               "'estimate' marks a group whose worst port reaches a register file")
         if failures:
             report(f"FAIL {failures} group figures have a port beyond {bounds}")
             return 1
