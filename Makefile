@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/vmu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench early signoff clean
+.PHONY: all ci bench early signoff layout-checks-bad clean
 
 all: flow-place
 
@@ -35,7 +35,11 @@ signoff: flow-signoff-inputs handoff
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/vmu; \
 	  verdict=$$?; \
 	  $(MAKE) own-checks $(FINAL_CHECKS) || verdict=1; \
+	  $(MAKE) check-abstract || verdict=1; \
 	  exit $$verdict
+
+# Each check of the layout and its views, on its bad input
+layout-checks-bad: flow-eco-bad handoff-bad check-abstract-bad
 
 clean:
 	rm -rf build/*
