@@ -265,10 +265,11 @@ package vmu_model_pkg;
     logic [63:0] value;
   } ring_frame_t;
 
-  // Ring byte as driven, with the register write it completes
+  // Ring byte as driven, with the node's reset and the register write it completes
   typedef struct {
     logic valid;
     logic [7:0] data;
+    bit reset;
     bit apply;
     logic [6:0] address;
     logic [63:0] value;
@@ -278,6 +279,12 @@ package vmu_model_pkg;
   // whole stream, because a node that takes a frame only learns at byte 1
   // whether it answers (read) or stays silent (write). Bytes of a partial
   // frame are not predicted.
+  //
+  // A stream may hold the node's ring_rst_n low while bytes reset_from to
+  // reset_to are driven. The release passes a two-stage synchronizer, so the
+  // node samples bytes up to reset_to + 2 in reset. After that it drops every
+  // frame until it has sampled ring_in_valid low, in its last reset cycle or
+  // later.
   class vmu_ring_node;
     // Split a stream into frames, with the cycle of byte 0
     static function void frames(ring_byte_t stream[$], ref ring_frame_t found[$]);
@@ -310,11 +317,14 @@ package vmu_model_pkg;
     endfunction
 
     // Expected node output for a byte stream, one entry more than the stream
-    static function void plan(ring_byte_t stream[$], config_t c, ref ring_input_t in[$], ref ring_expect_t out[$]);
+    static function void plan(ring_byte_t stream[$], config_t c, ref ring_input_t in[$], ref ring_expect_t out[$],
+                              input int reset_from = -1, input int reset_to = -1);
       ring_frame_t found[$];
       logic [63:0] value;
       ring_input_t b;
       ring_expect_t idle;
+      int last_reset;
+      bit reset_seen;
 
       in.delete();
       out.delete();
@@ -324,6 +334,7 @@ package vmu_model_pkg;
       foreach (stream[t]) begin
         b.valid = stream[t].valid;
         b.data = stream[t].valid ? stream[t].data : 8'h00;
+        b.reset = (reset_from >= 0 && t >= reset_from && t <= reset_to);
         b.apply = 0;
         b.address = '0;
         b.value = '0;
@@ -331,10 +342,30 @@ package vmu_model_pkg;
       end
       for (int t = 0; t <= stream.size(); t++) out.push_back(idle);
 
+      last_reset = reset_to + 2;
+      reset_seen = 0;
       frames(stream, found);
       foreach (found[f]) begin
         int s;
+        bit settled;
         s = found[f].start;
+
+        // Leave a frame cut by the reset unpredicted, and drop those that start
+        // in reset or follow it without a low cycle
+        if (reset_from >= 0 && s + 9 >= reset_from) begin
+          if (!reset_seen) begin
+            reset_seen = 1;
+            c = default_config();
+          end
+          if (s < reset_from) begin
+            for (int j = s + 1; j <= s + 10 && j < out.size(); j++) out[j].care = 0;
+            continue;
+          end
+          settled = 0;
+          for (int t = last_reset; t < s; t++) if (!stream[t].valid) settled = 1;
+          if (!settled) continue;
+        end
+
         case (found[f].kind)
           FRAME_FORWARDED: begin
             for (int j = 0; j < 10; j++) begin

@@ -8,6 +8,7 @@ module vmu_ring_master
 (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
+  output logic       node_rst_n,
   output logic       ring_in_valid,
   output logic [7:0] ring_in_data,
   input  logic       ring_out_valid,
@@ -20,11 +21,14 @@ module vmu_ring_master
   int cycle = 0;
   bit checking = 0;
   bit mismatch = 0;
+  string label = "";
 
-  // Drive one byte a cycle and compare the node's output with the expectation
+  // Drive one byte a cycle and compare the node's output with the expectation.
+  // A stream may also reset this node alone, with the bench's copy of its registers.
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
+    node_rst_n = 1;
     forever begin
       ring_input_t b;
       ring_expect_t e;
@@ -32,10 +36,13 @@ module vmu_ring_master
       #1;
       b.valid = 0;
       b.data = '0;
+      b.reset = 0;
       b.apply = 0;
       if (inputs.size() > 0) b = inputs.pop_front();
       ring_in_valid = b.valid;
       ring_in_data = b.data;
+      if (b.reset && node_rst_n) env.ring_reset(1);
+      node_rst_n = !b.reset;
       #7;
       if (!ring_rst_n) begin
         foreach (expected[n]) expected[n].care = 0;
@@ -48,14 +55,14 @@ module vmu_ring_master
         e = expected.pop_front();
         observed.push_back({ring_out_valid, ring_out_data});
       end
-      if (checking && ring_rst_n) begin
+      if (checking && ring_rst_n && node_rst_n) begin
         if (!ring_out_valid && ring_out_data != 0)
           env.fail($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
         // Report the first cycle of each run of mismatches
         if (e.care && (ring_out_valid != e.valid || (e.valid && ring_out_data != e.data))) begin
           if (!mismatch)
-            env.fail_kind("ring", $sformatf("ring cycle %0d: ring_out %b/%h, expected %b/%h", cycle,
-                                            ring_out_valid, ring_out_data, e.valid, e.data));
+            env.fail_kind({"ring", label}, $sformatf("ring cycle %0d%s: ring_out %b/%h, expected %b/%h", cycle,
+                                                     label, ring_out_valid, ring_out_data, e.valid, e.data));
           mismatch = 1;
         end else begin
           mismatch = 0;
@@ -68,6 +75,8 @@ module vmu_ring_master
 
   // Plan and send the queued streams one at a time
   ring_byte_t jobs[$][$];
+  int job_reset_from[$];
+  int job_reset_to[$];
   int issued = 0;
   int finished = 0;
   ring_byte_t result[$];
@@ -78,8 +87,10 @@ module vmu_ring_master
     forever begin
       @(posedge ring_clk);
       if (jobs.size() == 0) continue;
-      vmu_ring_node::plan(jobs[0], env.ring, in, out);
+      vmu_ring_node::plan(jobs[0], env.ring, in, out, job_reset_from[0], job_reset_to[0]);
       void'(jobs.pop_front());
+      void'(job_reset_from.pop_front());
+      void'(job_reset_to.pop_front());
       observed.delete();
       foreach (in[t]) inputs.push_back(in[t]);
       foreach (out[t]) expected.push_back(out[t]);
@@ -89,10 +100,13 @@ module vmu_ring_master
     end
   end
 
-  task automatic send(input ring_byte_t stream[$]);
+  // Send a stream, holding this node's reset while bytes reset_from to reset_to are driven
+  task automatic send(input ring_byte_t stream[$], input int reset_from = -1, input int reset_to = -1);
     int ticket;
     ticket = ++issued;
     jobs.push_back(stream);
+    job_reset_from.push_back(reset_from);
+    job_reset_to.push_back(reset_to);
     while (finished < ticket) @(posedge ring_clk);
   endtask
 

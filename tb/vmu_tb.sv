@@ -21,6 +21,12 @@ module vmu_tb;
   logic ring_rst_n = 0;
   logic trst_n = 0;
 
+  // The ring master may also reset the node alone
+  logic ring_node_rst_n;
+  logic ring_reset_port_n;
+
+  assign ring_reset_port_n = ring_rst_n & ring_node_rst_n;
+
   // Core-side inputs
   drive_t drive;
   logic scan_en = 0;
@@ -87,7 +93,7 @@ module vmu_tb;
     .mrsp_check    (drive.mrsp_check),
     .mrsp_credit   (mrsp_credit),
     .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_rst_n),
+    .ring_rst_n    (ring_reset_port_n),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -105,6 +111,7 @@ module vmu_tb;
   vmu_ring_master ring (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
+    .node_rst_n    (ring_node_rst_n),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -180,6 +187,8 @@ module vmu_tb;
         env.fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
         $finish;
       end
+      // Count a stall only from the time work is queued
+      if (env.idle()) env.last_progress = env.cycle;
       if (!env.hold && rst_n && !env.idle() && env.cycle - env.last_progress > 4000) begin
         env.fail("watchdog: no transfer for 4000 cycles with work queued");
         report_state();
@@ -286,6 +295,83 @@ module vmu_tb;
 
     // The node takes bytes from the third ring cycle after the release
     repeat (2) @(posedge ring_clk);
+  endtask
+
+  // Read back every configuration register and compare it with the bench's copy
+  task automatic expect_ring_registers();
+    logic [63:0] value;
+    logic [63:0] expected;
+    logic [6:0] address;
+    for (int n = 0; n < 5; n++) begin
+      address = 7'(REG_BUSY + n);
+      expected = config_register(env.ring, address);
+      ring.read(address, value);
+      if (value != expected)
+        env.fail($sformatf("ring register %h%s reads %h, expected %h", address, ring.label, value, expected));
+    end
+  endtask
+
+  // A frame to a node further on whose bytes from position on read as a
+  // write frame for this node: 0x00, then a write header for target
+  function automatic void decoy_frame(ref ring_byte_t stream[$], input int position, input logic [6:0] target);
+    logic [7:0] bytes[10];
+    bytes[0] = 8'h03;
+    bytes[1] = 8'h82;
+    for (int b = 2; b < 10; b++) bytes[b] = 8'h3C;
+    if (position > 0) bytes[position] = 8'h00;
+    if (position > 0 && position < 9) bytes[position + 1] = {1'b1, target};
+    foreach (bytes[b]) stream.push_back({1'b1, bytes[b]});
+  endfunction
+
+  // Reset the ring node alone while frames to other nodes pass without a gap.
+  // The first byte it samples out of reset is byte position of the decoy,
+  // so it must drop the decoy and the frame behind it whole, then take the
+  // frame for itself that follows the next low cycle.
+  task automatic ring_release_in_frame(input int position);
+    ring_byte_t stream[$];
+    logic [6:0] target;
+    target = 7'(REG_BUSY + (position + 3) % 5);
+
+    // Two frames forwarded, then one for this node that arrives in reset
+    ring.request_bytes(stream, 7'd2, 1'b0, REG_BUSY, 64'd0);
+    ring.request_bytes(stream, 7'd5, 1'b1, REG_HASH0, 64'h0000_0012_3456_789A);
+    ring.request_bytes(stream, 7'd0, 1'b1, REG_BUSY, 64'd15);
+
+    // The decoy and a frame right behind it
+    decoy_frame(stream, position, target);
+    ring.request_bytes(stream, 7'd1, 1'b0, REG_BUSY, 64'h3C3C_3C3C_3C3C_3C3C);
+
+    // One low cycle, the frame for this node, and one more passing frame
+    stream.push_back({1'b0, 8'h00});
+    if (position % 2 == 0) ring.request_bytes(stream, 7'd0, 1'b1, 7'(REG_HASH0 + position % 3), 64'h0A50_0000 + 64'(position));
+    else ring.request_bytes(stream, 7'd0, 1'b0, target, 64'd0);
+    ring.request_bytes(stream, 7'd4, 1'b0, REG_ID, 64'd0);
+
+    // Hold the reset from byte 0 of the cut frame, so that it ends after byte 29 + position
+    ring.label = $sformatf(" (reset ended at byte %0d of a passing frame)", position);
+    ring.send(stream, 20, 27 + position);
+    expect_ring_registers();
+    ring.label = "";
+  endtask
+
+  // A low cycle in the node's last reset cycle lets the next frames through,
+  // and one a cycle earlier does not
+  task automatic ring_release_after_gap(input bit in_last_cycle);
+    ring_byte_t stream[$];
+    ring.request_bytes(stream, 7'd2, 1'b0, REG_BUSY, 64'd0);
+    ring.request_bytes(stream, 7'd5, 1'b0, REG_CREDITS, 64'd0);
+    ring.request_bytes(stream, 7'd0, 1'b1, REG_BUSY, 64'd15);
+    stream.push_back({1'b0, 8'h00});
+    decoy_frame(stream, 1, REG_BUSY);
+    ring.request_bytes(stream, 7'd0, 1'b1, REG_CREDITS, 64'h1234_5678);
+    stream.push_back({1'b0, 8'h00});
+    ring.request_bytes(stream, 7'd0, 1'b0, REG_BUSY, 64'd0);
+
+    // The low cycle is byte 30, and the last reset cycle samples byte 30 or 31
+    ring.label = in_last_cycle ? " (low cycle in the last reset cycle)" : " (low cycle before the last reset cycle)";
+    ring.send(stream, 20, in_last_cycle ? 28 : 29);
+    expect_ring_registers();
+    ring.label = "";
   endtask
 
   // Bring every domain out of reset
@@ -954,6 +1040,13 @@ module vmu_tb;
     $display("resets: ring access right after the ring reset");
     ring_reset();
     ring.read(REG_BUSY, value);
+
+    // Ring reset alone, released inside frames that pass to other nodes
+    $display("resets: ring reset released at each byte of a passing frame");
+    for (int position = 0; position < 10; position++) ring_release_in_frame(position);
+    $display("resets: ring reset released after a low cycle in the last reset cycle, and one cycle earlier");
+    ring_release_after_gap(1);
+    ring_release_after_gap(0);
 
     $display("resets: TAP reset alone in mid-traffic");
     random_traffic(60, 40);
