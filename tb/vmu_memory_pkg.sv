@@ -63,6 +63,7 @@ package vmu_memory_pkg;
     int gather_wait;
     int single_permille;
     int double_permille;
+    bit hold_responses;
 
     // Bits to invert in the next response from a given word
     int forced_errors[logic [36:0]];
@@ -83,6 +84,7 @@ package vmu_memory_pkg;
       gather_wait = 40;
       single_permille = 0;
       double_permille = 0;
+      hold_responses = 0;
       reset();
     endfunction
 
@@ -222,6 +224,7 @@ package vmu_memory_pkg;
       int oldest_wait;
       sent_t s;
       sent.delete();
+      if (hold_responses) return;
       for (int d = 0; d < DESTINATIONS; d++) credit[d] = destination_credits[d];
 
       // Collect the responses that are due, oldest first

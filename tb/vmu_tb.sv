@@ -1072,6 +1072,71 @@ module vmu_tb;
     wait_idle(40000);
   endtask
 
+  // BIST loaded over six loads to one destination whose responses the memory
+  // holds back, then left by trst_n alone and BYPASS. Only a core reset may
+  // raise a ready again, and the unit must work after it.
+  task automatic bist_left_by_tap_reset();
+    vmu_instr loads[6];
+    logic [3:0] captured;
+    bit done;
+    int start;
+    $display("tap: BIST over six outstanding loads to one destination, left by trst_n and BYPASS");
+    env.memory.hold_responses = 1;
+    for (int n = 0; n < 6; n++) loads[n] = env.load(40'h1C_0000 + 40'(n * 256), 37'd1, 1, 8'(8'h80 + n));
+    start = env.cycle;
+    while (env.memory.pool.size() < 6 && env.cycle - start < 400) @(posedge clk);
+    foreach (loads[n])
+      if (loads[n].sent != 1 || loads[n].drained != 0 || env.memory.pool.size() != 6)
+        env.fail($sformatf("%s not outstanding before BIST", loads[n].describe()));
+
+    done = 0;
+    fork
+      begin
+        // Offer more work once the hold is on, so that a ready would take it
+        tap.load_instruction(IR_BIST, captured);
+        while (!env.hold) @(posedge clk);
+        env.push_load(40'h1C_1000, 37'd1, 16, 8'h90);
+        env.push_store(40'h1C_2000, 37'd1, 8, 8'h91);
+        tap.idle(2);
+
+        // Reset the TAP alone, then load BYPASS from Run-Test/Idle
+        @(negedge tck);
+        #3;
+        trst_n = 0;
+        repeat (4) @(posedge tck);
+        @(negedge tck);
+        #1;
+        trst_n = 1;
+        tap.idle(1);
+        tap.load_instruction(IR_BYPASS, captured);
+        cycles(300);
+        done = 1;
+      end
+      begin
+        // Watch both readies from the cycle the hold must be on
+        while (!env.hold) @(posedge clk);
+        while (!done) begin
+          @(negedge clk);
+          #0.01;
+          if (disp_ready || st_ready) begin
+            env.fail($sformatf("disp_ready %b st_ready %b after BIST was left without a core reset", disp_ready,
+                               st_ready));
+            break;
+          end
+        end
+      end
+    join
+    if (!env.hold) env.fail("bench hold not active after BIST was left by trst_n");
+
+    // A core reset with the memory's own clears the hold
+    core_reset();
+    env.memory.hold_responses = 0;
+    wait_ready();
+    wait_idle(40000);
+    random_traffic(20, 40);
+    wait_idle(40000);
+  endtask
+
   task automatic test_tap();
     logic [63:0] value;
     logic [3:0] captured;
@@ -1126,6 +1191,7 @@ module vmu_tb;
     if (!env.hold) env.fail("bench hold not active");
     core_reset();
     wait_idle(40000);
+    bist_left_by_tap_reset();
 
     // Scan mode, left with a ring and core reset that fetches the ring's reset values
     $display("tap: scan mode entered and left");
