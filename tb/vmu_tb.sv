@@ -554,6 +554,7 @@ module vmu_tb;
 
     // Check the model's range function on the cases below
     check_range(40'h1000, -37'sd1, 4, 64'hFE8, 64'h1008);
+    check_range(40'h1000, -37'sd2, 4, 64'hFD0, 64'h1008);
     check_range(40'h2_0000, 37'd1, 256, 64'h2_0000, 64'h2_0800);
     check_range(40'hFF_FFFF_FFF8, 37'd1, 2, 0, 64'h100_0000_0000);
     check_range(40'h80_0000_0000, 37'h10_0000_0000, 2, 0, 64'h80_0000_0008);
@@ -565,6 +566,11 @@ module vmu_tb;
     hazard("negative stride, first element", 40'h1000, -37'sd1, 4, free, 40'h1000);
     free = '{};
     hazard("negative stride, last element", 40'h1000, -37'sd1, 4, free, 40'hFE8);
+
+    // R1: negative stride, a word between its elements on a bank that no
+    // element uses, so that only the range check can hold the load
+    free = '{40'h1008, 40'hFC8};
+    hazard("negative stride, word between elements", 40'h1000, -37'sd2, 4, free, 40'hFF8);
 
     // R1: unit stride, load of its last word; all data but the last element is sent
     free = '{40'h2_0800};
@@ -589,6 +595,9 @@ module vmu_tb;
     cycles(300);
     if (a.sent != 0) env.fail("R2: load sent before the older store");
     env.st_limit = -1;
+    start = env.cycle;
+    while (a.drained < a.vl && env.cycle - start < 2000) @(posedge clk);
+    if (a.drained < a.vl) env.fail("R2: load between two stores to one array did not finish once the older store had its data");
     wait_idle();
     env.push_load(40'h3_0000, 37'd1, 256, 8'h04);
     wait_idle();
