@@ -104,3 +104,31 @@ scheme = "qualified"
 from = ["u_ring.fetch_hash_mask", "u_ring.fetch_credits", "u_ring.fetch_busy_time"]
 to = ["u_config.config_hash_mask", "u_config.config_credits", "u_config.config_busy_time"]
 reason = "the ring holds the fetched words from the request until the core has taken its acknowledge"
+
+# Design hazards the bench and checks must catch
+[[fault]]
+name = "range_ends_swapped"
+patch = "tests/faults/range_ends_swapped.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+name = "store_enters_table_early"
+patch = "tests/faults/store_enters_table_early.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+name = "write_buffer_in_arrival_order"
+patch = "tests/faults/write_buffer_in_arrival_order.patch"
+fails = "bench:run/test=head_latency"
+
+[[fault]]
+name = "mode_decoded_from_instruction"
+patch = "tests/faults/mode_decoded_from_instruction.patch"
+build = "make -B synth"
+command = "make synth check-modes CHECK_NETLIST=build/synth/vmu.v"
+says = "modes: FAIL"
+
+[[fault]]
+name = "ring_guard_removed"
+patch = "tests/faults/ring_guard_removed.patch"
+fails = "bench:run/test=resets"
