@@ -846,6 +846,24 @@ module vmu_tb;
     random_traffic(40, 40);
     wait_idle(40000);
 
+    // A bank sends as soon as its busy time has passed, so one busy bank sends every busy_time cycles
+    $display("ring: one bank kept busy at bank-busy times 1 and 3");
+    for (int busy = 1; busy <= 3; busy += 2) begin
+      configure(busy, 32'hFFFF_FFFF, 37'd1, 37'd2, 37'd4);
+      env.push_load(40'h1D_0000, 37'd8, 256, 8'(busy));
+      first = env.requests;
+      while (env.requests < first + 32) @(posedge clk);
+      first = env.requests;
+      start = env.cycle;
+      cycles(192);
+      rate = real'(env.requests - first) / real'(env.cycle - start);
+      $display("  busy time %0d: %0.3f requests per cycle on port 0", busy, rate);
+      if (rate * busy < 0.98)
+        env.fail($sformatf("port 0 sends %0.3f requests per cycle at busy time %0d, need %0.3f", rate, busy,
+                           1.0 / busy));
+      wait_idle();
+    end
+
     // Commit under sustained dispatch: dispatch stops, the fetch waits for idle, then dispatch resumes
     $display("ring: commit under sustained dispatch");
     for (int n = 0; n < 120; n++) env.push_load(40'hA_0000 + 40'(n * 512), 37'd1, 64, 8'(n));
