@@ -21,6 +21,12 @@ module vmu_tb;
   logic ring_rst_n = 0;
   logic trst_n = 0;
 
+  // The ring master may also reset the node alone
+  logic ring_node_rst_n;
+  logic ring_reset_port_n;
+
+  assign ring_reset_port_n = ring_rst_n & ring_node_rst_n;
+
   // Core-side inputs
   drive_t drive;
   logic scan_en = 0;
@@ -87,7 +93,7 @@ module vmu_tb;
     .mrsp_check    (drive.mrsp_check),
     .mrsp_credit   (mrsp_credit),
     .ring_clk      (ring_clk),
-    .ring_rst_n    (ring_rst_n),
+    .ring_rst_n    (ring_reset_port_n),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -105,6 +111,7 @@ module vmu_tb;
   vmu_ring_master ring (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
+    .node_rst_n    (ring_node_rst_n),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -180,6 +187,8 @@ module vmu_tb;
         env.fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
         $finish;
       end
+      // Count a stall only from the time work is queued
+      if (env.idle()) env.last_progress = env.cycle;
       if (!env.hold && rst_n && !env.idle() && env.cycle - env.last_progress > 4000) begin
         env.fail("watchdog: no transfer for 4000 cycles with work queued");
         report_state();
@@ -286,6 +295,83 @@ module vmu_tb;
 
     // The node takes bytes from the third ring cycle after the release
     repeat (2) @(posedge ring_clk);
+  endtask
+
+  // Read back every configuration register and compare it with the bench's copy
+  task automatic expect_ring_registers();
+    logic [63:0] value;
+    logic [63:0] expected;
+    logic [6:0] address;
+    for (int n = 0; n < 5; n++) begin
+      address = 7'(REG_BUSY + n);
+      expected = config_register(env.ring, address);
+      ring.read(address, value);
+      if (value != expected)
+        env.fail($sformatf("ring register %h%s reads %h, expected %h", address, ring.label, value, expected));
+    end
+  endtask
+
+  // A frame to a node further on whose bytes from position on read as a
+  // write frame for this node: 0x00, then a write header for target
+  function automatic void decoy_frame(ref ring_byte_t stream[$], input int position, input logic [6:0] target);
+    logic [7:0] bytes[10];
+    bytes[0] = 8'h03;
+    bytes[1] = 8'h82;
+    for (int b = 2; b < 10; b++) bytes[b] = 8'h3C;
+    if (position > 0) bytes[position] = 8'h00;
+    if (position > 0 && position < 9) bytes[position + 1] = {1'b1, target};
+    foreach (bytes[b]) stream.push_back({1'b1, bytes[b]});
+  endfunction
+
+  // Reset the ring node alone while frames to other nodes pass without a gap.
+  // The first byte it samples out of reset is byte position of the decoy,
+  // so it must drop the decoy and the frame behind it whole, then take the
+  // frame for itself that follows the next low cycle.
+  task automatic ring_release_in_frame(input int position);
+    ring_byte_t stream[$];
+    logic [6:0] target;
+    target = 7'(REG_BUSY + (position + 3) % 5);
+
+    // Two frames forwarded, then one for this node that arrives in reset
+    ring.request_bytes(stream, 7'd2, 1'b0, REG_BUSY, 64'd0);
+    ring.request_bytes(stream, 7'd5, 1'b1, REG_HASH0, 64'h0000_0012_3456_789A);
+    ring.request_bytes(stream, 7'd0, 1'b1, REG_BUSY, 64'd15);
+
+    // The decoy and a frame right behind it
+    decoy_frame(stream, position, target);
+    ring.request_bytes(stream, 7'd1, 1'b0, REG_BUSY, 64'h3C3C_3C3C_3C3C_3C3C);
+
+    // One low cycle, the frame for this node, and one more passing frame
+    stream.push_back({1'b0, 8'h00});
+    if (position % 2 == 0) ring.request_bytes(stream, 7'd0, 1'b1, 7'(REG_HASH0 + position % 3), 64'h0A50_0000 + 64'(position));
+    else ring.request_bytes(stream, 7'd0, 1'b0, target, 64'd0);
+    ring.request_bytes(stream, 7'd4, 1'b0, REG_ID, 64'd0);
+
+    // Hold the reset from byte 0 of the cut frame, so that it ends after byte 29 + position
+    ring.label = $sformatf(" (reset ended at byte %0d of a passing frame)", position);
+    ring.send(stream, 20, 27 + position);
+    expect_ring_registers();
+    ring.label = "";
+  endtask
+
+  // A low cycle in the node's last reset cycle lets the next frames through,
+  // and one a cycle earlier does not
+  task automatic ring_release_after_gap(input bit in_last_cycle);
+    ring_byte_t stream[$];
+    ring.request_bytes(stream, 7'd2, 1'b0, REG_BUSY, 64'd0);
+    ring.request_bytes(stream, 7'd5, 1'b0, REG_CREDITS, 64'd0);
+    ring.request_bytes(stream, 7'd0, 1'b1, REG_BUSY, 64'd15);
+    stream.push_back({1'b0, 8'h00});
+    decoy_frame(stream, 1, REG_BUSY);
+    ring.request_bytes(stream, 7'd0, 1'b1, REG_CREDITS, 64'h1234_5678);
+    stream.push_back({1'b0, 8'h00});
+    ring.request_bytes(stream, 7'd0, 1'b0, REG_BUSY, 64'd0);
+
+    // The low cycle is byte 30, and the last reset cycle samples byte 30 or 31
+    ring.label = in_last_cycle ? " (low cycle in the last reset cycle)" : " (low cycle before the last reset cycle)";
+    ring.send(stream, 20, in_last_cycle ? 28 : 29);
+    expect_ring_registers();
+    ring.label = "";
   endtask
 
   // Bring every domain out of reset
@@ -468,6 +554,7 @@ module vmu_tb;
 
     // Check the model's range function on the cases below
     check_range(40'h1000, -37'sd1, 4, 64'hFE8, 64'h1008);
+    check_range(40'h1000, -37'sd2, 4, 64'hFD0, 64'h1008);
     check_range(40'h2_0000, 37'd1, 256, 64'h2_0000, 64'h2_0800);
     check_range(40'hFF_FFFF_FFF8, 37'd1, 2, 0, 64'h100_0000_0000);
     check_range(40'h80_0000_0000, 37'h10_0000_0000, 2, 0, 64'h80_0000_0008);
@@ -479,6 +566,11 @@ module vmu_tb;
     hazard("negative stride, first element", 40'h1000, -37'sd1, 4, free, 40'h1000);
     free = '{};
     hazard("negative stride, last element", 40'h1000, -37'sd1, 4, free, 40'hFE8);
+
+    // R1: negative stride, a word between its elements on a bank that no
+    // element uses, so that only the range check can hold the load
+    free = '{40'h1008, 40'hFC8};
+    hazard("negative stride, word between elements", 40'h1000, -37'sd2, 4, free, 40'hFF8);
 
     // R1: unit stride, load of its last word; all data but the last element is sent
     free = '{40'h2_0800};
@@ -503,6 +595,9 @@ module vmu_tb;
     cycles(300);
     if (a.sent != 0) env.fail("R2: load sent before the older store");
     env.st_limit = -1;
+    start = env.cycle;
+    while (a.drained < a.vl && env.cycle - start < 2000) @(posedge clk);
+    if (a.drained < a.vl) env.fail("R2: load between two stores to one array did not finish once the older store had its data");
     wait_idle();
     env.push_load(40'h3_0000, 37'd1, 256, 8'h04);
     wait_idle();
@@ -751,6 +846,24 @@ module vmu_tb;
     random_traffic(40, 40);
     wait_idle(40000);
 
+    // A bank sends as soon as its busy time has passed, so one busy bank sends every busy_time cycles
+    $display("ring: one bank kept busy at bank-busy times 1 and 3");
+    for (int busy = 1; busy <= 3; busy += 2) begin
+      configure(busy, 32'hFFFF_FFFF, 37'd1, 37'd2, 37'd4);
+      env.push_load(40'h1D_0000, 37'd8, 256, 8'(busy));
+      first = env.requests;
+      while (env.requests < first + 32) @(posedge clk);
+      first = env.requests;
+      start = env.cycle;
+      cycles(192);
+      rate = real'(env.requests - first) / real'(env.cycle - start);
+      $display("  busy time %0d: %0.3f requests per cycle on port 0", busy, rate);
+      if (rate * busy < 0.98)
+        env.fail($sformatf("port 0 sends %0.3f requests per cycle at busy time %0d, need %0.3f", rate, busy,
+                           1.0 / busy));
+      wait_idle();
+    end
+
     // Commit under sustained dispatch: dispatch stops, the fetch waits for idle, then dispatch resumes
     $display("ring: commit under sustained dispatch");
     for (int n = 0; n < 120; n++) env.push_load(40'hA_0000 + 40'(n * 512), 37'd1, 64, 8'(n));
@@ -955,6 +1068,13 @@ module vmu_tb;
     ring_reset();
     ring.read(REG_BUSY, value);
 
+    // Ring reset alone, released inside frames that pass to other nodes
+    $display("resets: ring reset released at each byte of a passing frame");
+    for (int position = 0; position < 10; position++) ring_release_in_frame(position);
+    $display("resets: ring reset released after a low cycle in the last reset cycle, and one cycle earlier");
+    ring_release_after_gap(1);
+    ring_release_after_gap(0);
+
     $display("resets: TAP reset alone in mid-traffic");
     random_traffic(60, 40);
     first = env.accepted;
@@ -976,6 +1096,71 @@ module vmu_tb;
     tap.step(1'b0, 1'b0, out);
     tap.shift_data(64'd0, 32, value);
     if (value[31:0] != IDCODE_VALUE) env.fail($sformatf("IDCODE %h after trst_n", value[31:0]));
+    wait_idle(40000);
+  endtask
+
+  // BIST loaded over six loads to one destination whose responses the memory
+  // holds back, then left by trst_n alone and BYPASS. Only a core reset may
+  // raise a ready again, and the unit must work after it.
+  task automatic bist_left_by_tap_reset();
+    vmu_instr loads[6];
+    logic [3:0] captured;
+    bit done;
+    int start;
+    $display("tap: BIST over six outstanding loads to one destination, left by trst_n and BYPASS");
+    env.memory.hold_responses = 1;
+    for (int n = 0; n < 6; n++) loads[n] = env.load(40'h1C_0000 + 40'(n * 256), 37'd1, 1, 8'(8'h80 + n));
+    start = env.cycle;
+    while (env.memory.pool.size() < 6 && env.cycle - start < 400) @(posedge clk);
+    foreach (loads[n])
+      if (loads[n].sent != 1 || loads[n].drained != 0 || env.memory.pool.size() != 6)
+        env.fail($sformatf("%s not outstanding before BIST", loads[n].describe()));
+
+    done = 0;
+    fork
+      begin
+        // Offer more work once the hold is on, so that a ready would take it
+        tap.load_instruction(IR_BIST, captured);
+        while (!env.hold) @(posedge clk);
+        env.push_load(40'h1C_1000, 37'd1, 16, 8'h90);
+        env.push_store(40'h1C_2000, 37'd1, 8, 8'h91);
+        tap.idle(2);
+
+        // Reset the TAP alone, then load BYPASS from Run-Test/Idle
+        @(negedge tck);
+        #3;
+        trst_n = 0;
+        repeat (4) @(posedge tck);
+        @(negedge tck);
+        #1;
+        trst_n = 1;
+        tap.idle(1);
+        tap.load_instruction(IR_BYPASS, captured);
+        cycles(300);
+        done = 1;
+      end
+      begin
+        // Watch both readies from the cycle the hold must be on
+        while (!env.hold) @(posedge clk);
+        while (!done) begin
+          @(negedge clk);
+          #0.01;
+          if (disp_ready || st_ready) begin
+            env.fail($sformatf("disp_ready %b st_ready %b after BIST was left without a core reset", disp_ready,
+                               st_ready));
+            break;
+          end
+        end
+      end
+    join
+    if (!env.hold) env.fail("bench hold not active after BIST was left by trst_n");
+
+    // A core reset with the memory's own clears the hold
+    core_reset();
+    env.memory.hold_responses = 0;
+    wait_ready();
+    wait_idle(40000);
+    random_traffic(20, 40);
     wait_idle(40000);
   endtask
 
@@ -1033,6 +1218,7 @@ module vmu_tb;
     if (!env.hold) env.fail("bench hold not active");
     core_reset();
     wait_idle(40000);
+    bist_left_by_tap_reset();
 
     // Scan mode, left with a ring and core reset that fetches the ring's reset values
     $display("tap: scan mode entered and left");
