@@ -17,3 +17,5 @@ signoff-layout-03,2026-12-20,b6029e9,signoff,0.071,0.000,0.004,0,0,8251,"route-0
 route-05,2026-12-20,4a08748,final,0.006,0.000,-4.888,0,0,8220,"netlist with the readies gated by scan mode; scan rules as planned (10896 scan flops, 24 chains of 454); flow WNS on the ring-input path of the flow constraints, +58 ps on clk; 5905 hold buffers (5.8%)"
 signoff-03,2026-12-20,4a08748,signoff,0.060,0.000,0.005,0,0,8220,"route-05 layout, whole run with --record: SIGNOFF PASS (28 passed); power 40.3 mW; IR 1.83% VDD, 1.49% VSS; skew 33 ps"
 release-01,2026-12-20,68702b0,signoff,0.060,0.000,0.005,0,0,8220,"make signoff from a clean clone: SIGNOFF PASS (29 passed, record included); own checks passed; 40.5 min"
+route-06,2026-12-20,1f541d1,cts,-0.017,-0.204,-4.866,,0,8272,"RTL with the ring guard and the range-table read; flow of route-05 with the outline fixed; figures after the repair at the tree (the final flow report was overwritten by the next build); router clean; 6262 hold buffers (6.15%)"
+signoff-04,2026-12-20,1f541d1,signoff,0.061,0.000,0.003,0,0,8272,"route-06 layout, whole run under the new lock: SIGNOFF PASS (29 passed); power 40.5 mW; IR 1.83% VDD; skew 33 ps; clock slew 27.9 ps"
