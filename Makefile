@@ -27,12 +27,15 @@ early: $(PLACED_DEF) flow-macro-libs
 # Checks of every landing
 ci: bench flow-check equiv-place early own-checks
 
-# Whole sign-off of the level, then the project's own checks on the final
-# layout, which run even when the sign-off fails
+# Whole sign-off of the level under the release bars, then the project's own
+# checks and the timing model check on the final layout, which run even when
+# the sign-off fails
 FINAL_CHECKS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_FLOORPLAN_ARGS=--routed
 
+SIGNOFF_FLAGS ?= --release
+
 signoff: flow-signoff-inputs handoff
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/vmu; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vmu; \
 	  verdict=$$?; \
 	  $(MAKE) own-checks $(FINAL_CHECKS) || verdict=1; \
 	  $(MAKE) check-abstract || verdict=1; \
