@@ -137,3 +137,18 @@ flow-signoff-inputs: flow-final flow-macro-libs flow-power
 # Threshold-voltage and hold-buffer shares of the routed design
 flow-cells: $(FLOW_RESULTS)/6_final.def
 	python3 scripts/check_cells.py --def $(FLOW_RESULTS)/6_final.def
+
+# Clock insertion delay, skew, tree cells and power at the slow corner, on
+# the clock-tree database and on the final one with its parasitics
+CLOCK_REPORT_SDC ?= constraints/func.sdc
+CLOCK_REPORT = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) CORNERS=slow \
+  CLOCK_REPORT_SDC=$(abspath $(CLOCK_REPORT_SDC))
+
+.PHONY: flow-clocks-cts flow-clocks
+flow-clocks-cts: $(FLOW_RESULTS)/4_cts.odb scripts/clock_report.tcl
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=4_clock_report CLOCK_REPORT_STAGE=cts \
+	  CLOCK_REPORT_ODB=$(FLOW_RESULTS)/4_cts.odb CLOCK_REPORT_SPEF=
+
+flow-clocks: flow-clocks-cts $(FLOW_RESULTS)/6_final.def scripts/clock_report.tcl
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=6_clock_report CLOCK_REPORT_STAGE=final \
+	  CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef
