@@ -31,17 +31,21 @@ source $constraints/modes.sdc
 
 source $constraints/derates.sdc
 
-# Time the ring ports against the core clock, as in capture, whose budget is the tighter one
-set ring_domain_clock clk
+# Time the ring ports against the ring domain's clock in scan mode, as in capture, whose budget is the tighter one
+set ring_domain_clock ring_domain_scan
 set north_budget 650
 set south_budget 450
 set scan_budget 450
 source $constraints/ports.sdc
 
-# Leave the ring ports out of the functional ring clock, since the functional and BIST modes time them against ring_clk with 40% of 10 ns, which the capture budget above covers
-set_false_path -from $ring_inputs -to [get_clocks ring_domain_func]
-# Leave the ring outputs out of the functional ring clock, for the same reason
-set_false_path -from [get_clocks ring_domain_func] -to $ring_outputs
+# Time the ring ports against the functional ring clock too, with the budget that the functional and BIST modes give them
+set ring_function_outside [at_mean_arrival ring_domain_func]
+set ring_function_budget [expr {0.4 * [get_property [get_clocks ring_domain_func] period]}]
+set_input_delay {*}$ring_function_outside -max $ring_function_budget -add_delay $ring_inputs
+set_input_delay {*}$ring_function_outside -min 0 -add_delay $ring_inputs
+set_output_delay {*}$ring_function_outside -max $ring_function_budget -add_delay $ring_outputs
+set_output_delay {*}$ring_function_outside -min 0 -add_delay $ring_outputs
+
 # Leave the scan enable out of the functional ring clock, because the functional and BIST modes hold scan_en low
 set_false_path -from [get_ports scan_en] -to [get_clocks ring_domain_func]
 
