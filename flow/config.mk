@@ -63,8 +63,9 @@ export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
 
 # Clock trees. The skew limit covers what routing adds, as the tree
-# builder reserves it. Timing is repaired in the hook after the tree, once
-# the constraints are read again against it.
+# builder reserves it. The hook before the tree moves the clock gates and
+# picks the cells and the routing rule. Timing is repaired in the hook after
+# the tree, once the constraints are read again against it.
 export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CTS_ARGS                 = -max_skew 30
 export MACRO_CLOCK_SKEW         = 30
