@@ -319,6 +319,212 @@ way in and the exit procedure below resets it on the way out.
 Uncertainty is 35 ps for setup and 10 ps for hold in every mode, and hold is
 checked at SS and FF in all of them.
 
+Synthesis and layout time the four modes at once, with the test modes left
+free. Their constraints split the ring domain's clock at the mux output into
+two generated clocks, one from ``ring_clk`` for the functional and BIST modes
+and one from ``clk`` for the scan modes. The two are physically exclusive, as
+each mode holds the select and so passes only one of them. The clock-gating
+check that the timer infers at the mux select is off for the same reason. The
+ring ports carry both budgets, 40% of 10 ns against the functional clock and
+40% of 1.25 ns against the scan clock, and the crossings of the generated
+clocks are bounded as those of the clocks they come from.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge, between the ``disp_`` pins.
+``ring_clk`` and ``tck`` enter on the west edge, next to the ring node and the
+TAP. The tree builder of the layout tool builds one tree for each clock after
+placement. The clock-tree hook of the flow sets it up, and you can read every
+setting below there. The reasons given for the settings come from the trials
+of run clock-01.
+
+.. list-table:: Clock sinks
+   :header-rows: 1
+
+   * - Tree
+     - Registers
+     - Clock gates
+     - Other sinks
+   * - ``clk``
+     - 10,509, of which 8,246 are behind clock gates
+     - 157
+     - 28 register-file clock pins, the ``clk`` input of the scan clock mux
+   * - Ring domain, behind the mux
+     - 396, of which 326 are behind clock gates
+     - 6
+     -
+   * - ``tck``
+     - 51, one of them on the falling edge
+     -
+     -
+
+The trunk of ``clk`` is the pin's own wire, which runs north up the middle of
+the die to the root buffer near the centre, below the keep-out. Three
+branches leave the root. The west branch takes the west half with the store
+data queue macros and bank queues 0 and 3, the middle branch runs north past
+the keep-out to bank queues 1 and 2, and the east branch takes the east half
+with the load data queue macros and bank queues 4 to 7. Each branch ends in
+leaf buffers among its registers, and the builder balances every branch,
+gated or not, to one latency. ``ring_clk`` reaches the mux through one
+buffer. The builder traces ``clk`` through the mux, so the ring domain's tree
+is balanced with the core's in scan mode. In the functional mode it runs on
+``ring_clk`` alone, which is asynchronous to ``clk``. The placer puts the mux
+among the ring registers, on their west side towards the ``ring_clk`` pin.
+
+.. list-table:: Tree settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Cells
+     - LVT buffers ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx10``,
+       ``BUFx12f``, ``BUFx16f`` and ``BUFx24``
+     - A quarter less insertion delay than the RVT buffers, and so less
+       derated skew between branches, which hold repair pays for. Flops stay
+       RVT.
+   * - Skew limit
+     - 30 ps
+     - The builder keeps part of it back for routing. A limit of 20 ps gave a
+       longer tree and more hold buffers, and one of 60 ps clocked most
+       register files 30 to 46 ps early.
+   * - Leaf clusters
+     - The builder's, up to 64 sinks at a slew of 37.5 ps at the registers
+     - Clusters bounded at 20 sinks in 30 um, at 32 sinks in 40 um or at
+       20 um alone all cost more hold buffers.
+   * - Routing rule
+     - Double spacing at default width on the upper half of the levels
+     - The trunk keeps its neighbours' coupling low. A rule of double width
+       and spacing on every trunk net gained nothing at global route.
+   * - Layers
+     - M4 to M7, estimated on M5 before routing
+     - The platform's clock layers. Clock routes kept to M5 and up gained
+       nothing at global route.
+   * - Clock gates
+     - Each moved to the centre of the registers that it drives before the
+       tree is built
+     - The placer leaves a gate beside its enable logic, 18 um from its
+       registers on average. Moved, its branch starts among them, and the
+       flow needs about a tenth fewer hold buffers.
+   * - Register files
+     - Sinks of the register tree, within 30 ps of the registers' mean late
+       arrival at SS
+     - A tree of their own clocked them apart from the registers that they
+       exchange data with, at the cost of hold buffers at every macro input.
+
+The 23 clock gates of the RTL are 163 ``ICGx1`` cells once their generate
+loops are unrolled, and they gate 8,572 of the design's registers:
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Cells
+     - Registers behind each
+     - Region
+   * - Bank queues
+     - head, next
+     - 16
+     - 46
+     - North, under each bank queue
+   * - Address buffer
+     - group, spill
+     - 5
+     - 196, 49
+     - North middle, east of the keep-out
+   * - Response crossbar
+     - input, stage, write-buffer entry
+     - 32
+     - 80, 78, 72
+     - North-east and east middle
+   * - Configuration
+     - copy, publish
+     - 2
+     - 147, 32
+     - Middle, west of the centre
+   * - Store data queue
+     - head, next
+     - 4
+     - 72
+     - West middle
+   * - Address generator
+     - state, output
+     - 2
+     - 142, 185
+     - South middle
+   * - Range check
+     - check, product
+     - 2
+     - 166, 174
+     - South middle
+   * - Range table
+     - entry
+     - 24
+     - 82
+     - South-west
+   * - Dispatch queue
+     - entry
+     - 2
+     - 92
+     - South middle
+   * - Load data queue
+     - group
+     - 64
+     - 19
+     - South middle
+   * - Drain
+     - data
+     - 4
+     - 64
+     - South-east
+   * - Ring node
+     - hash, credits, snapshot, status
+     - 6
+     - 37 or 38, 32, 149, 33
+     - Ring domain, west middle
+
+The flow's clock report (``make flow-clocks``) gives, for each clock of the
+functional mode at SS, the spread of late arrivals at the registers and
+register files, the largest clock slew at a register, the tree's cells and
+area, and the power of the tree's cells. That power is the internal, switching
+and leakage power of the buffers, gates and mux of the tree, the switching of
+the nets that they drive included, at the timer's default activity. It leaves
+out the registers' own clock-pin power.
+
+.. list-table:: Clock trees of the final layout, functional mode at SS (clock-01)
+   :header-rows: 1
+
+   * - Clock
+     - Latency, min, mean, max (ps)
+     - Skew (ps)
+     - Slew (ps)
+     - Buffers, gates
+     - Area (um2)
+     - Power (mW)
+   * - ``clk``
+     - 229.7, 244.9, 261.4
+     - 31.7
+     - 39.9
+     - 663, 157
+     - 157.2
+     - 2.23
+   * - ``ring_clk``
+     - 201.9, 214.9, 223.2
+     - 21.3
+     - 38.8
+     - 48, 6
+     - 7.9
+     - 0.02
+   * - ``tck``
+     - 125.0, 129.6, 130.9
+     - 5.9
+     - 25.2
+     - 11
+     - 2.7
+     - 0.005
+
 Resets
 ~~~~~~
 
