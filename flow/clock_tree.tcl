@@ -11,7 +11,7 @@ foreach port {clk ring_clk tck} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction==input"]
   puts [format "Clock tree: %-8s enters at %6.2f %6.2f um and drives %d pins" \
-    $port [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}] [llength $loads]]
+    $port [um [$box xCenter]] [um [$box yCenter]] [llength $loads]]
 }
 
 # Move each clock gate to the centre of the registers that it drives, so
@@ -33,11 +33,14 @@ foreach inst [$block getInsts] {
       incr count
     }
   }
+  if {$count == 0} {
+    continue
+  }
   set box [$inst getBBox]
   set x [expr {round($x / $count - [$box getDX] / 2.0)}]
   set y [expr {round($y / $count - [$box getDY] / 2.0)}]
   lassign [$inst getLocation] old_x old_y
-  lappend moves [expr {(abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]
+  lappend moves [um [expr {abs($x - $old_x) + abs($y - $old_y)}]]
   $inst setLocation $x $y
 }
 detailed_placement
