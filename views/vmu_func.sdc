@@ -81,9 +81,9 @@ set_load 5 [all_outputs]
 set_load 10 $north_outputs
 
 # Count the budgets from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {g_bank[2].u_bank_rf.u_macro/rclk}]]
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring.credits[30]$_SDFF_PP0_/CLK}]]
-set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.data_shift[25]$_DFFE_PN0P_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_request_path.g_bank[6].u_bank_queue.next_data[15]$_DFF_P_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring.fetch_hash_mask[91]$_DFF_P_/CLK}]]
+set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.instruction[1]$_DFFE_PN0P_/CLK}]]
 
 # North edge
 set_input_delay {*}$core_outside -max $north_budget $north_inputs
