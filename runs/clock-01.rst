@@ -217,9 +217,9 @@ of the response crossbar's input.
 Not run
 -------
 
-Only sign-off's slack group, and its clocks group on the trees layout, were
-run: drc, gate simulation, power, drop and the rest were not run on these
-layouts. The trials were judged at the tree and global-route steps, and only
+Only sign-off's slack group, and its clocks and electrical groups on the
+trees layout, were run. The electrical group passed 25 of 25 items. Drc,
+gate simulation, power, drop and the rest were not run on these layouts. The trials were judged at the tree and global-route steps, and only
 the four layouts named at the top went through detailed routing. The
 first split placement's trials ran while the ring ports' constraints changed
 from the first to the second form, which touches only the ring ports' paths.
