@@ -169,6 +169,12 @@ branch among its registers, 18 um on average from where the placer left the
 gate. The routing rule stays the builder's, double spacing on the upper
 half of the levels, because neither an own rule nor none did better.
 
+With the gates moved, a slew aim of 30 ps and a skew limit of 40 ps were
+also run on the three placements. The slew aim gave 4,659, 3,948 and 4,202
+hold buffers and +43.7, +41.7 and +62.6 ps of setup at global route, the skew
+limit 5,430, 3,756 and 4,310 and +49.5, +31.1 and +33.1 ps. Neither gained on
+every placement, so neither was kept.
+
 Clock measurements
 ------------------
 
