@@ -189,51 +189,50 @@ runs the ring domain from ``clk``, and ``ring_clk`` is not used.
 
 Each clock pin feeds a tree inside the block. The table gives the insertion
 delay of each tree from its port to the registers, in the functional mode with
-a ``BUFx4_ASAP7_75t_R`` driving the port and with the constraints' derates of
-5% (run ``handoff-01``, ``report_clock_latency`` in the timer on the routed
-netlist and its SPEF). The reference register is the one that the mode's
-constraint file names for the port budgets. Its insertion delay is the mean of
-the tree, and it is the delay that your tree must balance the block's clock
-pin against.
+the constraints' derates of 5%, on the final layout with its extracted
+parasitics (run route-07, ``make flow-clocks`` at each corner). The port
+budgets count from the mean, which is the delay that your tree must balance
+the block's clock pin against. The register files' clock pins lie within the
+range of the registers.
 
-.. list-table:: Insertion delay, rising edge, ps (handoff-01)
+.. list-table:: Insertion delay, rising edge, ps (route-07)
    :header-rows: 1
 
    * - Clock
      - Corner
      - Earliest register
+     - Mean
      - Latest register
-     - Reference register, early and late
    * - ``clk``
      - SS
-     - 290.4
-     - 374.8
-     - 309.7, 357.8
+     - 239.6
+     - 252.3
+     - 268.0
    * - ``clk``
      - FF
-     - 151.5
-     - 198.2
-     - 163.3, 187.8
+     - 132.0
+     - 142.5
+     - 157.8
    * - ``ring_clk``
      - SS
-     - 233.4
-     - 309.0
-     - 254.3, 307.0
+     - 208.7
+     - 214.9
+     - 226.3
    * - ``ring_clk``
      - FF
-     - 117.2
-     - 153.4
-     - 126.2, 150.7
+     - 112.5
+     - 115.1
+     - 119.5
    * - ``tck``
      - SS
-     - 128.3
-     - 148.9
-     - 129.0, 148.3
+     - 114.3
+     - 116.8
+     - 119.3
    * - ``tck``
      - FF
-     - 69.0
-     - 81.8
-     - 70.5, 81.1
+     - 65.5
+     - 68.5
+     - 70.5
 
 Port timing
 -----------

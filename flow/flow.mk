@@ -182,14 +182,15 @@ flow-paths: $(FLOW_RESULTS)/6_final.def flow-macro-libs scripts/report_critical_
 # Clock insertion delay, skew, tree cells and power at the slow corner, on
 # the clock-tree database and on the final one with its parasitics
 CLOCK_REPORT_SDC ?= constraints/func.sdc
-CLOCK_REPORT = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) CORNERS=slow \
+CLOCK_REPORT_CORNER ?= slow
+CLOCK_REPORT = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) CORNERS=$(CLOCK_REPORT_CORNER) \
   CLOCK_REPORT_SDC=$(abspath $(CLOCK_REPORT_SDC))
 
 .PHONY: flow-clocks-cts flow-clocks
 flow-clocks-cts: $(FLOW_RESULTS)/4_cts.odb scripts/clock_report.tcl
-	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=4_clock_report CLOCK_REPORT_STAGE=cts \
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=4_clock_report_$(CLOCK_REPORT_CORNER) CLOCK_REPORT_STAGE=cts \
 	  CLOCK_REPORT_ODB=$(FLOW_RESULTS)/4_cts.odb CLOCK_REPORT_SPEF=
 
 flow-clocks: flow-clocks-cts $(FLOW_RESULTS)/6_final.def scripts/clock_report.tcl
-	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=6_clock_report CLOCK_REPORT_STAGE=final \
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=6_clock_report_$(CLOCK_REPORT_CORNER) CLOCK_REPORT_STAGE=final \
 	  CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef
