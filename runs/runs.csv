@@ -19,3 +19,6 @@ signoff-03,2026-12-20,4a08748,signoff,0.060,0.000,0.005,0,0,8220,"route-05 layou
 release-01,2026-12-20,68702b0,signoff,0.060,0.000,0.005,0,0,8220,"make signoff from a clean clone: SIGNOFF PASS (29 passed, record included); own checks passed; 40.5 min"
 route-06,2026-12-20,1f541d1,cts,-0.017,-0.204,-4.866,,0,8272,"RTL with the ring guard and the range-table read; flow of route-05 with the outline fixed; figures after the repair at the tree (the final flow report was overwritten by the next build); router clean; 6262 hold buffers (6.15%)"
 signoff-04,2026-12-20,1f541d1,signoff,0.061,0.000,0.003,0,0,8272,"route-06 layout, whole run under the new lock: SIGNOFF PASS (29 passed); power 40.5 mW; IR 1.83% VDD; skew 33 ps; clock slew 27.9 ps"
+eco-01,2026-12-20,10e296f,final,0.047,0.000,0.004,,0,,"hold repair left to the ECO on the routed layout, four sign-off modes at SS and FF: 4015 hold buffers (4.04%) against 6262 with repair after the tree; sign-off slack and electrical passed, setup +66.4 ps, hold +3.8 ps FF"
+clock-01,2026-12-20,f8c8bee,final,0.059,0.000,0.005,,0,8160,"flow constraints split at the scan clock mux and LVT trees with the gates at their registers; flow within 6 ps of sign-off per corner; sign-off latency 224 ps, skew 31 ps, 5430 hold buffers"
+route-07,2026-12-20,7d42f5c,final,0.045,0.000,0.005,,0,8119,"clock trees of clock-01 with hold repair in the ECO: 3300 hold buffers inserted by the ECO (3333 in all, 3.42% of cell area); clk latency 252 ps mean at SS; router clean; layout repeated bit for bit in a clean clone at four threads"
