@@ -91,7 +91,11 @@ else
 export HOLD_SLACK_MARGIN        = 8
 endif
 
-# ECO on the routed layout, timed in each sign-off mode at both corners
+# ECO on the routed layout, timed in each sign-off mode at both corners.
+# Setup at SS is held to the frozen layout's sign-off figure of +59.6 ps
+# (signoff-03). The ECO reads setup about 5 ps worse than sign-off, so its
+# target is 55 ps. Hold repair keeps 5 ps of setup in every scene.
+export ECO_SETUP_TARGET         = 55
 export ECO_SETUP_MARGIN         = 5
 export ECO_HOLD_MARGIN          = 4
 export ECO_SLEW_MARGIN          = 0

@@ -79,7 +79,8 @@ if {$limits} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
 if {$limits || [dict exists $failing setup]} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,vt_swap,buffer" \
+  repair_timing -setup -setup_margin [expr {max($::env(ECO_SETUP_MARGIN), $::env(ECO_SETUP_TARGET))}] \
+    -sequence "sizeup,vt_swap,buffer" \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

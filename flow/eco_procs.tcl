@@ -30,11 +30,12 @@ proc eco_timing {} {
   return $timing
 }
 
-# Collect the failing scenes by kind of check
+# Collect the failing scenes by kind of check. Setup fails below the
+# block's setup target, which is zero or more.
 proc eco_failing {timing} {
   set failing {}
   dict for {scene figures} $timing {
-    if {[dict get $figures setup] < 0} { dict lappend failing setup $scene }
+    if {[dict get $figures setup] < $::env(ECO_SETUP_TARGET)} { dict lappend failing setup $scene }
     if {[dict get $figures hold] < 0} { dict lappend failing hold $scene }
     if {[dict get $figures slew] > 0} { dict lappend failing slew $scene }
     if {[dict get $figures capacitance] > 0} { dict lappend failing capacitance $scene }

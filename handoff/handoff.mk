@@ -120,7 +120,9 @@ $(HANDOFF_CHECKED)/liberty_%: $(HANDOFF_DIR)/vmu_%.lib $(HANDOFF_DIR)/vmu.v scri
 
 # Compare each corner's model with the flat timing of the routed block in the
 # mode that the models were written in
-STA_EXE        ?= sta
+# Time the block in the timer that wrote its models, so that the check
+# measures the models' error and not a difference between two timers
+STA_EXE        ?= $(PNR_EXE)
 ABSTRACT_WORK  ?= build/abstract
 ABSTRACT_SDC   ?= $(HANDOFF_DIR)/views/vmu_func.sdc
 ABSTRACT_INPUTS = $(HANDOFF_DIR)/vmu.v $(HANDOFF_DIR)/vmu.spef $(ABSTRACT_SDC) \
