@@ -56,14 +56,17 @@ proc path_table {title paths {limit 10}} {
 path_table "ten worst setup endpoints, [file tail $::env(TIMING_SDC)]" \
   [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 
-# Report the issue unit, and the pick loop into its credit counters and busy timers
+# Report the issue unit, the pick loop into its credit counters and busy
+# timers, and the credit returns into the counters
 set issue [get_cells -hierarchical u_request_path.u_issue.*]
 path_table "issue unit to issue unit" \
   [find_timing_paths -from $issue -to $issue -path_delay max -group_path_count 3 -sort_by_slack]
 set loop_registers [get_cells -hierarchical {u_request_path.u_issue.credit* u_request_path.u_issue.timer*}]
 path_table "issue pick loop, into the credit counters and busy timers" \
-  [find_timing_paths -to $loop_registers -path_delay max -group_path_count 3 -sort_by_slack]
-report_checks -to $loop_registers -path_delay max -digits 1 -fields {fanout cap slew}
+  [find_timing_paths -from $issue -to $loop_registers -path_delay max -group_path_count 3 -sort_by_slack]
+report_checks -from $issue -to $loop_registers -path_delay max -digits 1 -fields {fanout cap slew}
+path_table "credit returns, request ports into the credit counters" \
+  [find_timing_paths -from [all_inputs] -to $loop_registers -path_delay max -group_path_count 3 -sort_by_slack]
 
 # Report the head-latency path from the crossbar to the load data queue's write
 set crossbar [get_cells -hierarchical u_response_path.u_resp_xbar.*]
