@@ -190,12 +190,12 @@ runs the ring domain from ``clk``, and ``ring_clk`` is not used.
 Each clock pin feeds a tree inside the block. The table gives the insertion
 delay of each tree from its port to the registers, in the functional mode with
 the constraints' derates of 5%, on the final layout with its extracted
-parasitics (run route-07, ``make flow-clocks`` at each corner). The port
+parasitics (run route-08, ``make flow-clocks`` at each corner). The port
 budgets count from the mean, which is the delay that your tree must balance
 the block's clock pin against. The register files' clock pins lie within the
 range of the registers.
 
-.. list-table:: Insertion delay, rising edge, ps (route-07)
+.. list-table:: Insertion delay, rising edge, ps (route-08)
    :header-rows: 1
 
    * - Clock
