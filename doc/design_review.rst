@@ -18,7 +18,7 @@ netlist), ``check-bist`` (memory BIST on a netlist), ``check-reset``
 (four-state simulation after each reset), ``check-modes`` and
 ``check-targets``. Sign-off checks are named as the sign-off command names
 them (``ir``, ``slack``, ``gatesim``), and the final layout passed all of them
-in signoff-03.
+in signoff-06.
 
 .. list-table::
    :header-rows: 1
@@ -217,5 +217,5 @@ per pin on each side of the keep-out, the inside windows of 565 ps north and
 one-cycle issue loop at about 1.0 ns of 1.16 ns with 250 um of wire, the 2.4%
 drop limit at the stream's own power, and a hold-buffer share of about 7% with
 the write masks tied and the macro clocks on the register tree.
-In the final layout (route-05) the hold buffers take 5.8% of the cell area,
-under the 8% that ``make check-targets`` allows.
+In the final layout (route-08) the hold buffers take 3.4% of the cell area,
+under the 8% that ``make check-targets`` allows (5.8% at freeze, route-05).

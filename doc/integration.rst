@@ -9,12 +9,9 @@ the register ring, the JTAG chain and the scan tester on its west edge. The
 ports and registers are described in the Adhafera-VMU interface, and the
 structure and budgets behind them in the Adhafera-VMU specification.
 
-Layout figures on this page come from run ``handoff-01``, a development layout
-of commit ``1f541d1`` built with ``make flow-final handoff`` at four threads.
-The final layout adds clock-tree and ECO changes, so every figure marked
-``handoff-01``, the committed views and the generated tables are refreshed from
-the final layout's run before release. Figures from earlier runs name their
-run.
+Layout figures on this page come from the final layout, run route-08 of
+commit ``85f6c8c`` (built by ``make flow-final handoff`` at four threads), and
+its whole sign-off run signoff-06. Figures from earlier runs name their run.
 
 Views
 -----
@@ -73,7 +70,9 @@ the Liberty figures within 1% or 0.5 ps. After a new layout you therefore run
 Two builds from one layout give identical views. The header writer drops the
 layout tool's stamp and stops on any date or absolute path, and
 ``make handoff-repeat`` builds the text views a second time and compares them
-(all seven identical on ``handoff-01``). This holds for the four constraint
+(all seven identical on the development layout handoff-01). Two builds of the
+final layout from clean clones at four threads also gave the same layout and
+identical views (route-07). This holds for the four constraint
 files as well, so they are committed with the others. They change with every
 layout, because their port budgets count from a reference register that is
 resolved on the routed clock trees.
@@ -145,7 +144,7 @@ corner is ``VDD``. Each bump lands on the M9 straps of its own net over that
 
 .. include:: layout/bumps.rst
 
-On a die of the size of ``handoff-01``, the ``VDD`` bump at (73.82, 74.41) um
+On the fixed die, the ``VDD`` bump at (73.82, 74.41) um
 lies over the monitor site. Its current reaches the cells through the M8 and
 M9 straps and the via stacks outside the halo.
 
@@ -153,8 +152,8 @@ The limit on static drop is 3% per rail at 1.25 times the power of the
 sustained load and store workload with all banks busy. Drop is linear in
 current, so sign-off holds the block to 2.4% at the workload's own power. That
 2.4% is the block's share of the limit, because the drops of the levels add.
-At the workload's 40.3 mW the block dropped 1.83% on ``VDD`` and 1.49% on
-``VSS`` in run ``signoff-03``, which left 0.57 points of its share on ``VDD``.
+At the workload's 39.8 mW the block dropped 1.86% on ``VDD`` and 1.48% on
+``VSS`` in run signoff-06, which left 0.54 points of its share on ``VDD``.
 What the chip adds between its supply and the landings (the bumps, the package
 and any grid above M9) is not in these figures and must fit within the chip's
 own share. The current per rail and per bump is in the Adhafera-VMU
@@ -306,14 +305,14 @@ tree's insertion delay.
   block's own modes do.
 * Exceptions with ``-to`` are left out. The crossing bounds between the
   clocks therefore do not appear, and an input whose register sits on another
-  clock's tree is modelled against that clock (``scan_in`` 5, 6, 10 and 11
-  against ``ring_clk`` on ``handoff-01``).
+  clock's tree is modelled against that clock (the ``scan_in`` inputs whose
+  chains start in the ring domain are modelled against ``ring_clk``).
 * The register files have a typical view only, so every figure through them
   is an estimate. The ``st_`` inputs and ``vrf_ready`` reach a register file.
 
 ``make check-abstract`` holds the models to the block's own timing. It times
-the routed netlist with its SPEF and the functional mode in the open timer,
-and the models in the same constraints, with every port budget at zero and
+the routed netlist with its SPEF and the functional mode in the layout tool's
+timer, which writes the models, and the models in the same constraints, with every port budget at zero and
 counted from each clock in turn, and compares setup, hold and the latest and
 earliest clock-to-output of every port. A model error is optimistic where the
 model asks less of your side than the block needs. The check fails where any
@@ -322,7 +321,7 @@ mode holds back, or more than 20 ps pessimistic, where the error only costs
 margin. ``make check-abstract-bad`` shows it failing on a slow model whose
 ``disp_valid`` hold is 50 ps short.
 
-.. list-table:: Worst figure per port group, block and model, ps (handoff-01, make check-abstract)
+.. list-table:: Worst figure per port group, block and model, ps (route-08, make check-abstract)
    :header-rows: 1
    :widths: 18 10 12 12 12 12 24
 
@@ -335,212 +334,216 @@ margin. ``make check-abstract-bad`` shows it failing on a slow model whose
      - Largest error, SS and FF
    * - Dispatch
      - setup
-     - 53.6
-     - 53.5
-     - 4.4
-     - 4.3
-     - 0.1, 0.1
+     - 177.5
+     - 177.5
+     - 63.6
+     - 63.6
+     - 0.0, 0.0
    * - Dispatch
      - hold
-     - 241.3
-     - 241.3
-     - 137.5
-     - 137.4
-     - 0.1, 0.1
+     - 172.4
+     - 172.4
+     - 102.4
+     - 102.4
+     - 0.0, 0.0
    * - Dispatch
      - latest out
-     - 665.2
-     - 672.3
-     - 340.0
-     - 343.5
-     - 7.1 pessimistic, 3.5 pessimistic
+     - 576.6
+     - 576.9
+     - 295.0
+     - 295.4
+     - 0.3, 0.3
    * - Dispatch
      - earliest out
-     - 465.0
-     - 464.7
-     - 243.5
-     - 243.5
-     - 0.3, 0.0
+     - 410.3
+     - 410.2
+     - 217.8
+     - 217.7
+     - 0.1, 0.1
    * - Store data
      - setup (estimate)
-     - 292.9
-     - 293.1
-     - 152.9
-     - 152.9
-     - 0.1, 0.1
+     - 448.4
+     - 448.4
+     - 204.1
+     - 204.1
+     - 0.0, 0.0
    * - Store data
      - hold (estimate)
-     - 233.2
-     - 233.1
-     - 130.7
-     - 130.6
-     - 0.1, 0.1
+     - 104.5
+     - 104.5
+     - 87.7
+     - 87.7
+     - 0.0, 0.0
    * - Store data
      - latest out
-     - 686.9
-     - 693.7
-     - 351.7
-     - 355.0
-     - 6.8 pessimistic, 3.3 pessimistic
+     - 592.9
+     - 592.9
+     - 304.7
+     - 305.0
+     - 0.0, 0.3
    * - Store data
      - earliest out
-     - 512.4
-     - 512.4
-     - 268.3
-     - 268.4
-     - 0.0, 0.1
-   * - Register-file drain
-     - setup (estimate)
-     - 297.5
-     - 303.8
-     - 147.0
-     - 150.6
-     - 6.4 pessimistic, 3.6 pessimistic
-   * - Register-file drain
-     - hold (estimate)
-     - 188.3
-     - 195.2
-     - 113.5
-     - 113.6
-     - 6.9 pessimistic, 0.0
-   * - Register-file drain
-     - latest out
-     - 552.1
-     - 552.8
-     - 271.5
-     - 271.6
-     - 0.8, 0.3
-   * - Register-file drain
-     - earliest out
-     - 412.9
-     - 413.0
-     - 209.6
-     - 209.6
-     - 0.3, 0.2
-   * - Memory crossbar
-     - setup
-     - 45.4
-     - 45.4
-     - 18.5
-     - 18.6
-     - **11.8 optimistic** (``mreq_credit[6]``), 4.2 optimistic
-   * - Memory crossbar
-     - hold
-     - 279.4
-     - 279.4
-     - 147.1
-     - 147.1
-     - 0.2, 0.2
-   * - Memory crossbar
-     - latest out
-     - 663.3
-     - 664.0
-     - 329.6
-     - 329.9
-     - 1.0, 0.3
-   * - Memory crossbar
-     - earliest out
-     - 429.8
-     - 429.5
-     - 222.6
-     - 222.4
-     - 0.4, 0.3
-   * - Ring
-     - setup
-     - 178.5
-     - 178.4
-     - 96.1
-     - 96.0
-     - 4.3 pessimistic, 1.9 pessimistic
-   * - Ring
-     - hold
-     - 216.6
+     - 405.0
+     - 404.5
+     - 222.5
      - 222.3
-     - 103.7
-     - 106.5
-     - 11.3 pessimistic (``ring_in_data[2]``), 4.6 pessimistic
-   * - Ring
+     - 0.5 pessimistic, 0.2
+   * - Register-file drain
+     - setup (estimate)
+     - 381.5
+     - 381.5
+     - 195.7
+     - 195.7
+     - 0.0, 0.0
+   * - Register-file drain
+     - hold (estimate)
+     - 114.9
+     - 114.9
+     - 85.7
+     - 85.7
+     - 0.0, 0.0
+   * - Register-file drain
      - latest out
-     - 510.6
-     - 510.5
-     - 246.3
-     - 246.3
-     - 0.4, 0.1
-   * - Ring
+     - 452.8
+     - 453.4
+     - 230.6
+     - 230.9
+     - 0.6 pessimistic, 0.3
+   * - Register-file drain
      - earliest out
-     - 407.7
-     - 407.8
-     - 202.5
-     - 202.5
-     - 0.1, 0.1
-   * - TAP
-     - setup
-     - 236.3
-     - 236.3
-     - 110.3
-     - 110.3
-     - 0.1, 0.1
-   * - TAP
-     - hold
-     - 18.7
-     - 18.6
-     - 17.5
-     - 17.5
-     - 0.1, 0.1
-   * - TAP
-     - latest out
-     - 249.0
-     - 249.0
-     - 123.7
-     - 123.7
-     - 0.0, 0.1
-   * - TAP
-     - earliest out
-     - 215.0
-     - 214.7
-     - 108.1
-     - 108.0
+     - 317.1
+     - 317.1
+     - 170.1
+     - 170.1
      - 0.3, 0.1
+   * - Memory crossbar
+     - setup
+     - 171.4
+     - 171.4
+     - 68.8
+     - 68.8
+     - 0.0, 0.0
+   * - Memory crossbar
+     - hold
+     - 157.9
+     - 157.9
+     - 98.4
+     - 98.4
+     - 0.0, 0.1
+   * - Memory crossbar
+     - latest out
+     - 539.6
+     - 540.1
+     - 279.5
+     - 279.9
+     - 0.5 pessimistic, 0.4
+   * - Memory crossbar
+     - earliest out
+     - 334.1
+     - 333.9
+     - 184.0
+     - 183.9
+     - 0.4, 0.2
+   * - Ring
+     - setup
+     - 355.2
+     - 355.2
+     - 182.7
+     - 182.7
+     - 0.6 pessimistic, 0.3
+   * - Ring
+     - hold
+     - 145.3
+     - 145.3
+     - 77.1
+     - 77.1
+     - 0.0, 0.0
+   * - Ring
+     - latest out
+     - 440.5
+     - 440.6
+     - 219.8
+     - 219.7
+     - 0.1, 0.1
+   * - Ring
+     - earliest out
+     - 343.4
+     - 343.1
+     - 180.0
+     - 179.9
+     - 0.3, 0.2
+   * - TAP
+     - setup
+     - 327.9
+     - 327.8
+     - 144.5
+     - 144.5
+     - 0.0, 0.0
+   * - TAP
+     - hold
+     - -40.3
+     - -40.3
+     - -3.9
+     - -4.0
+     - 0.0, 0.0
+   * - TAP
+     - latest out
+     - 241.4
+     - 241.6
+     - 127.0
+     - 127.2
+     - 0.2, 0.2
+   * - TAP
+     - earliest out
+     - 202.6
+     - 202.6
+     - 110.2
+     - 110.2
+     - 0.0, 0.0
    * - Scan
      - setup
-     - -78.9
-     - -78.7
-     - -51.9
-     - -51.9
-     - 0.2, 0.1
+     - 28.3
+     - 28.3
+     - -9.3
+     - -9.3
+     - 0.0, 0.0
    * - Scan
      - hold
-     - 291.7
-     - 291.7
-     - 150.5
-     - 150.6
-     - 0.4, 0.2
+     - 173.7
+     - 173.7
+     - 102.3
+     - 102.3
+     - 0.0, 0.0
    * - Scan
      - latest out
-     - 655.4
-     - 654.9
-     - 340.2
-     - 340.4
-     - 0.9, 0.6
+     - 573.4
+     - 573.6
+     - 305.2
+     - 305.4
+     - 0.6 pessimistic, 0.4
    * - Scan
      - earliest out
-     - 450.3
-     - 449.7
-     - 231.5
-     - 231.3
-     - 0.6, 0.3
+     - 342.4
+     - 342.1
+     - 189.4
+     - 189.3
+     - 0.6 pessimistic, 0.2
 
 Setup and hold count from the clock edge at the block's clock pin, and the
 clock-to-output figures from the launching edge there (the falling edge of
 ``tck`` for ``tdo``). The TAP's figures are against ``tck``, the ring's against
-``ring_clk`` and all others against ``clk``. The check failed on
-``handoff-01``. The SS model asks 33.1 ps of setup at ``mreq_credit[6]``,
-where the block needs 44.8 ps, and the layout tool's own flat timing agrees
-with the open timer's there. Every other port was within 11.3 ps, and within
-7.1 ps outside the ring's hold, where the open timer gives one ``AO332x1``
-cell 14 ps more early delay than the layout tool does. The models' latest
-clock-to-output reads up to 7.1 ps later than the block's own at SS, which is
-pessimistic.
+``ring_clk`` and all others against ``clk``. On route-08 every port of every
+group lies within 0.6 ps of the block's own timing at both corners (signoff-06,
+``make check-abstract``). The check has failed twice on earlier layouts,
+both times while it timed the block in the open timer. On the development
+layout handoff-01 the slow model asked 33.1 ps of setup at ``mreq_credit[6]``
+where the block needed 44.8 ps, 11.7 ps optimistic, and the layout tool's own
+flat timing agreed with the open timer there, so that error was the model's.
+On route-07 the ring input's hold was 24.5 ps pessimistic, because the open
+timer gives one ``AO332x1`` cell a different delay from the layout tool that
+writes the models. The block is now timed in the tool that writes the models,
+so the check measures the models' own error. A timer at the top that computes
+cell delays differently can differ from these figures by as much.
 
 Resets
 ------
@@ -727,7 +730,7 @@ The scan flops (``SDFHx1`` to ``SDFHx3``) have only an inverted output, so each
 one inverts the bit that it passes on, and a chain with an odd number of flops
 inverts from ``scan_in`` to ``scan_out``. A lockup latch adds no shift cycle.
 
-.. list-table:: Chains of handoff-01
+.. list-table:: Chains of route-08
    :header-rows: 1
 
    * - Chains
@@ -743,7 +746,7 @@ inverts from ``scan_in`` to ``scan_out``. A lockup latch adds no shift cycle.
      - inverted
      - none
 
-So a full load takes 455 shift cycles, 4.55 us at 100 MHz, on ``handoff-01``.
+So a full load takes 455 shift cycles, 4.55 us at 100 MHz, on route-08.
 The bit that you put on ``scan_in[i]`` before a rising edge of ``clk`` appears
 on ``scan_out[i]`` before the rising edge that comes a chain length later.
 Shorter chains take their first bits of a load as padding.
@@ -828,7 +831,7 @@ a bench test that sign-off's gatesim check runs on the final netlist.
 
    * - Simulation
      - What it runs
-     - Result on handoff-01
+     - Result on route-08 (signoff-06)
    * - ``make check-scan``
      - Resets the TAP, loads SCAN through the TAP pins, raises ``scan_en``
        and shifts a different random sequence through each of the 24 chains
@@ -844,8 +847,10 @@ a bench test that sign-off's gatesim check runs on the final netlist.
        an unused code and shifts through them, runs BIST in mid-traffic and
        reads done at 60 ``tck`` cycles, then enters scan mode, holds
        ``scan_en`` high for 180 cycles and low for 20 with ``clk`` at
-       1.25 ns, and leaves through the ring and core resets
-     - not run on ``handoff-01``. Passed on the layout of ``release-01``.
+       1.25 ns, and leaves through the ring and core resets. It also ends a
+       BIST run by ``trst_n`` alone with six loads outstanding and checks
+       that no ready rises until ``rst_n``
+     - passed (gatesim, 22 of 22 items)
 
 No simulation compares the values captured in capture mode, because the block
 has no test patterns. The bench's ``+test=tap`` runs the capture cycles and

@@ -1297,12 +1297,20 @@ width is 2H. At RTL freeze this gives:
    * - Placed standard cells
      - 7,693 um2, utilization 54.0%
      - first-synthesis-24
-   * - Routed layout
+   * - Routed layout at freeze
      - 52,639 cells, 8,220 um2, utilization 55.9%
      - signoff-03
+   * - Final routed layout
+     - 49,445 cells, 7,997 um2, utilization 56.3% with taps and tie cells
+     - route-08, signoff-06
 
 The routed layout holds more cell area than the placed one because of the
-clock trees and 5,905 hold buffers (5.8% of the cell area, route-05).
+clock trees and the hold buffers. The final layout has 3,333 hold buffers
+(3.4% of the cell area, route-08), against 5,905 (5.8%) at freeze, because
+hold is repaired in the ECO on the routed layout in the sign-off modes alone,
+and the clock trees are shorter. The floorplan check holds the routed
+utilization to at most 4.5 points above the 54% target, the room that the
+hold-buffer target and the trees take.
 
 Pin fit
 ~~~~~~~
@@ -1327,7 +1335,8 @@ landings.
 
 In a hierarchy the statement of work shares the limit out between the levels,
 because their drops add. The 2.4% at the block's own power is this block's
-share. The drop of route-05 leaves 0.57 points of it on VDD and 0.91 on VSS.
+share. The drop of the final layout (route-08, signoff-06) leaves 0.54 points
+of it on VDD and 0.92 on VSS.
 What the chip adds above the landings (the bumps, the package and any chip
 grid above M9) is not part of the block's figure and must fit within the
 chip's own share.
@@ -1338,30 +1347,39 @@ chip's own share.
    * - Quantity
      - First estimate
      - Route-05 (signoff-03)
+     - Route-08 (signoff-06)
    * - Stream power
      - 50 to 60 mW
      - 40.3 mW
+     - 39.8 mW
    * - Of it in the register files
      - 27 mW
+     - 29.1 mW
      - 29.1 mW
    * - Power density
      - about 3.0 W/mm2
      - about 2.1 W/mm2
+     - about 2.0 W/mm2
    * - Current per rail at the stream's power, at the typical corner
      - 71 to 86 mA
      - 58 mA
+     - 57 mA
    * - Current per rail at 1.25 times
      - 89 to 107 mA
      - 72 mA
+     - 71 mA
    * - Current per bump at the stream's power, 4 bumps per rail
      - 18 to 21 mA
+     - 14 mA
      - 14 mA
    * - Effective resistance from a bump to its farthest cell
      - below 0.78 ohm at 60 mW
      -
+     -
    * - Static drop
      -
      - 1.83% VDD (12.8 mV), 1.49% VSS (10.4 mV)
+     - 1.86% VDD (13.0 mV), 1.48% VSS (10.4 mV)
 
 The first estimate took the register files at the figures given in section
 Units and sizing and the cells at a guess. Sign-off takes the cell power from
@@ -1517,3 +1535,7 @@ coverage runs in every landing's checks from the freeze on.
 
 The outline at freeze is the die of route-05, sized as section Area and outline
 gives it, and the layout of route-05 passed the whole sign-off in signoff-03.
+The outline is fixed from then on. Two RTL changes followed freeze, each with
+its reason in the Adhafera-VMU design review (R15, and the range table's
+read by comparison), and the final layout, route-08, passed the whole
+sign-off in signoff-06.
