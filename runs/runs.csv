@@ -24,3 +24,4 @@ clock-01,2026-12-20,f8c8bee,final,0.059,0.000,0.005,,0,8160,"flow constraints sp
 route-07,2026-12-20,7d42f5c,final,0.045,0.000,0.005,,0,8119,"clock trees of clock-01 with hold repair in the ECO: 3300 hold buffers inserted by the ECO (3333 in all, 3.42% of cell area); clk latency 252 ps mean at SS; router clean; layout repeated bit for bit in a clean clone at four threads"
 signoff-05,2026-12-20,7d42f5c,signoff,0.050,0.000,0.004,0,0,7997,"route-07 layout, whole run with --record: SIGNOFF PASS (30 passed, rebuilt and faults included); latency 232 ps, skew 27 ps; power 39.8 mW; IR 1.86%; setup 9.8 ps under signoff-03, so the ECO got a setup target; timing-model check failed a 24.5 ps pessimistic ring hold in the open timer"
 route-08,2026-12-20,85f6c8c,final,0.058,0.000,0.005,,0,,"route-07 with the ECO setup target of 55 ps: 22 cells resized, 3300 hold buffers inserted; func SS +58.0 ps, capture and BIST +57.6 ps in the ECO timing; clock trees unchanged (clk 252 ps mean at SS)"
+signoff-06,2026-12-20,85f6c8c,signoff,0.064,0.000,0.004,0,0,7997,"route-08 layout, whole run with --record: SIGNOFF PASS (30 passed); own checks and the model check passed; latency 232 ps, skew 27 ps; 3333 hold buffers (3.4%); power 39.8 mW; IR 1.86% VDD, 1.48% VSS"
