@@ -25,3 +25,4 @@ route-07,2026-12-20,7d42f5c,final,0.045,0.000,0.005,,0,8119,"clock trees of cloc
 signoff-05,2026-12-20,7d42f5c,signoff,0.050,0.000,0.004,0,0,7997,"route-07 layout, whole run with --record: SIGNOFF PASS (30 passed, rebuilt and faults included); latency 232 ps, skew 27 ps; power 39.8 mW; IR 1.86%; setup 9.8 ps under signoff-03, so the ECO got a setup target; timing-model check failed a 24.5 ps pessimistic ring hold in the open timer"
 route-08,2026-12-20,85f6c8c,final,0.058,0.000,0.005,,0,,"route-07 with the ECO setup target of 55 ps: 22 cells resized, 3300 hold buffers inserted; func SS +58.0 ps, capture and BIST +57.6 ps in the ECO timing; clock trees unchanged (clk 252 ps mean at SS)"
 signoff-06,2026-12-20,85f6c8c,signoff,0.064,0.000,0.004,0,0,7997,"route-08 layout, whole run with --record: SIGNOFF PASS (30 passed); own checks and the model check passed; latency 232 ps, skew 27 ps; 3333 hold buffers (3.4%); power 39.8 mW; IR 1.86% VDD, 1.48% VSS"
+release-1.0,2026-12-20,cdf7729,signoff,0.064,0.000,0.004,0,0,7997,"make signoff from a clean clone, signoff run --release: SIGNOFF PASS (31 passed, record, rebuilt and faults included); own checks and the model check passed; 25 min"

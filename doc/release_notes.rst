@@ -1,0 +1,155 @@
+Adhafera-VMU release 1.0
+========================
+
+Release 1.0 is the block that chip integration takes: the RTL, its testbench
+and the layout built from them, with the views that the chip floorplan, the
+chip timing and the tester read. It is commit ``cdf7729``, and the run that
+shows it is release-1.0 (``runs/release-1.0.rst``), in which ``make signoff``
+from a clean clone rebuilt the layout and gave ``SIGNOFF PASS vmu`` under the
+release bars, and every project check passed.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, 30 modules, and models of the two register files
+     - ``rtl/``
+   * - Testbench with its reference model, 11 runs
+     - ``tb/``, ``model/``
+   * - Constraints by mode (func, shift, capture, bist) and for the flow
+     - ``constraints/``
+   * - Synthesis, floorplan, power grid, scan, clock tree, routing and ECO
+       scripts
+     - ``tools/``, ``flow/``
+   * - LEF, slow and fast Liberty, and one SDC per mode
+     - ``views/``, rebuilt by ``make handoff`` and proved equal by sign-off
+   * - GDS, netlist and SPEF
+     - built by ``make handoff`` into ``build/handoff``, not committed
+   * - Integration notes and test procedures
+     - ``doc/integration.rst``
+   * - Sign-off configuration and record
+     - ``signoff/``, ``runs/signoff.csv``
+
+Figures against the targets
+---------------------------
+
+Figures of the final layout come from its whole sign-off run signoff-06
+(commit ``85f6c8c``), which wrote ``runs/signoff.csv``, and the release run
+reproduced them.
+
+.. list-table:: Targets and measured results
+   :header-rows: 1
+
+   * - Target
+     - Requirement
+     - Measured
+     - Run and commit
+   * - Core clock, slow corner (SS, 0.63 V, 100 C)
+     - 800 MHz in func, capture and BIST
+     - worst setup slack +63.9 ps (func, capture, bist)
+     - signoff-06, 85f6c8c
+   * - Hold, slow and fast corners, every mode
+     - no negative slack
+     - worst +3.9 ps (every mode, FF)
+     - signoff-06, 85f6c8c
+   * - Ring, TCK and shift clocks
+     - 100, 50 and 100 MHz
+     - met, shift setup +1811.1 ps
+     - signoff-06, 85f6c8c
+   * - Uncertainty, I/O budgets
+     - 35 and 10 ps; 450 ps south, 650 ps north, 40% west
+     - in every mode's constraints, port skew 16 ps
+     - signoff-06, 85f6c8c
+   * - Outline
+     - 2:1, long edges north and south, 54% utilization; die at most 19,540 um2
+     - 197.64 x 98.82 um fixed, 19530.8 um2; 54.7% routed by sign-off's count
+     - signoff-06, 85f6c8c
+   * - Monitor keep-out
+     - 24 x 18 um, 1 um halo, no cells, no M1 to M7
+     - no cell, row or M1 to M7 shape inside
+     - floorplan check on signoff-06
+   * - Layers
+     - signals to M7, M8 and M9 for power
+     - met
+     - signoff-06 routing, floorplan check
+   * - SLVT share
+     - at most 25% of cells
+     - 0% (LVT 8.1%)
+     - check-targets on signoff-06
+   * - Hold buffers
+     - under 8% of cell area
+     - 3.4% (3,333 cells, 273.2 um2)
+     - check-targets on signoff-06
+   * - Scan chains
+     - 24, lengths within 8 flops
+     - 23 of 454 flops and one of 455, 4 lockup latches
+     - check-targets, check-scan on signoff-06
+   * - Static IR drop
+     - 2.4% at the workload's power (3% at 1.25 times)
+     - 1.86% worst rail (estimate)
+     - signoff-06, 85f6c8c
+   * - Unit-stride loads, busy time 2
+     - 4 elements per cycle, also unaligned with a hash
+     - 4.00, and 4.00 from word 1 with masks {0,3}, {1,4}, {2,5}
+     - signoff-06, bench
+   * - Oldest element to the register file
+     - 7 cycles at most
+     - 5 in every run
+     - signoff-06, bench
+   * - Store data
+     - 128 bits per cycle
+     - 2.00 elements per cycle
+     - signoff-06, bench
+   * - Cells
+     - about 48,000 placed (estimate)
+     - 39,707 synthesized, 49,445 routed, 7,997 um2
+     - signoff-06, 85f6c8c
+   * - DRC, LVS
+     - no class beyond a stock block's
+     - 0 markers judged, LVS clean
+     - signoff-06, 85f6c8c
+   * - Power at the workload
+     - recorded
+     - 39.8 mW, 29.1 mW of it in the register files (estimate)
+     - signoff-06, 85f6c8c
+   * - Mutants, coverage
+     - 26 of 30 and 14 of 20; 90% lines and branches
+     - 29 of 30 and 19 of 20; 98.7% lines, 94.1% branches
+     - signoff-06, 85f6c8c
+
+Estimates
+---------
+
+The register files have typical-only timing views, which serve both the slow
+and the fast corner. Every path that starts or ends at a register file, the
+ports whose worst path reaches one in the Liberty model, the power and the IR
+drop rest on those views and on the specification's 1.5 and 2.5 mW per macro,
+and are estimates.
+
+Open and listed items
+---------------------
+
+* Nothing is open in ``signoff/pending``.
+* Two mutants survive and are listed with their reasons in the mutants
+  record: a BIST write left on during March reads, which a fault-free register
+  file cannot show, and a group-number bit of a write-buffer entry that only
+  six arrivals in one cycle could reach.
+* The second review's cases are all closed (design review, R10 to R15).
+  Case R14 needed no design change.
+* IDCODE's manufacturer field is zero, for the chip to set.
+* The flow's own timing reads setup at SS about 6 ps worse than sign-off,
+  from its parasitics alone (run clock-01).
+
+Rebuilding
+----------
+
+From a clone of commit ``cdf7729``, with the tools that ``tools/README.rst``
+lists, ``make signoff`` rebuilds synthesis, the layout, the hand-off views and
+the drop-analysis inputs, runs the whole sign-off under the release bars and
+then the project's own checks. It takes about 25 minutes at four
+threads. The layout repeats bit for bit at four threads, which the committed
+views need, since sign-off compares them with the ones just built.
