@@ -4,7 +4,7 @@ Adhafera-VMU release 1.0
 Release 1.0 is the block that chip integration takes: the RTL, its testbench
 and the layout built from them, with the views that the chip floorplan, the
 chip timing and the tester read. It is commit ``cdf7729``, and the run that
-shows it is release-1.0 (``runs/release-1.0.rst``), in which ``make signoff``
+shows it is release-1.0 in the run records, in which ``make signoff``
 from a clean clone rebuilt the layout and gave ``SIGNOFF PASS vmu`` under the
 release bars, and every project check passed.
 
@@ -30,7 +30,7 @@ Contents
    * - GDS, netlist and SPEF
      - built by ``make handoff`` into ``build/handoff``, not committed
    * - Integration notes and test procedures
-     - ``doc/integration.rst``
+     - Adhafera-VMU integration, in ``doc/``
    * - Sign-off configuration and record
      - ``signoff/``, ``runs/signoff.csv``
 
@@ -147,8 +147,8 @@ Open and listed items
 Rebuilding
 ----------
 
-From a clone of commit ``cdf7729``, with the tools that ``tools/README.rst``
-lists, ``make signoff`` rebuilds synthesis, the layout, the hand-off views and
+From a clone of commit ``cdf7729``, with the tools that the tools guide in
+``tools/`` lists, ``make signoff`` rebuilds synthesis, the layout, the hand-off views and
 the drop-analysis inputs, runs the whole sign-off under the release bars and
 then the project's own checks. It takes about 25 minutes at four
 threads. The layout repeats bit for bit at four threads, which the committed
