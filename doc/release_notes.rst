@@ -143,6 +143,13 @@ Open and listed items
 * IDCODE's manufacturer field is zero, for the chip to set.
 * The flow's own timing reads setup at SS about 6 ps worse than sign-off,
   from its parasitics alone (run clock-01).
+* The timing models agree with the block within 0.6 ps in the layout tool's
+  timer, which writes them. The open timer computed one ``AO332x1`` cell
+  differently and read a ring input's hold 24.5 ps apart on route-07, so a
+  top-level timer can differ from the models by that much.
+* No simulation compares the values captured in scan capture mode, because
+  the block has no test patterns. Scan shift, BIST and the TAP procedures run
+  on the final netlist.
 
 Rebuilding
 ----------
