@@ -12,6 +12,7 @@ SYNTH_SDC ?= constraints/flow.sdc
 SYNTH_DIR ?= build/synth
 EQUIV_DIR ?= build/equiv
 PLACED_NETLIST ?= build/flow/3_place.v
+FINAL_NETLIST ?= build/flow/results/asap7/vmu/base/6_final.v
 
 # Simulation of a bench: $(call simulate,SOURCES,TOP,PLUSARGS)
 SIM_OPTIONS ?= tools/sim_options.f
@@ -34,9 +35,13 @@ EQUIV_ARGS = --stages $(SYNTH_DIR)/stages --sources $(RTL_SOURCES) --threads $(T
 	--synth-exe $(SYNTH_EXE) --equiv-exe $(EQUIV_EXE) \
 	$(if $(RANGE_ENTRIES),--parameter RANGE_ENTRIES=$(RANGE_ENTRIES))
 
-.PHONY: equiv-synth equiv-place
+.PHONY: equiv-synth equiv-place equiv-final
 equiv-synth: $(SYNTH_DIR)/vmu.v
 	python3 tools/equiv/check.py --netlist $(SYNTH_DIR)/vmu.v --work $(EQUIV_DIR)/synth $(EQUIV_ARGS)
 
 equiv-place: $(PLACED_NETLIST)
 	python3 tools/equiv/check.py --netlist $(PLACED_NETLIST) --work $(EQUIV_DIR)/place $(EQUIV_ARGS)
+
+# The routed netlist, with its tree, hold and ECO buffers and lockup latches
+equiv-final: $(FINAL_NETLIST)
+	python3 tools/equiv/check.py --netlist $(FINAL_NETLIST) --work $(EQUIV_DIR)/final $(EQUIV_ARGS)
