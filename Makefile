@@ -28,8 +28,8 @@ early: $(PLACED_DEF) flow-macro-libs
 ci: bench flow-check equiv-place early own-checks
 
 # Whole sign-off of the level under the release bars, then the project's own
-# checks and the timing model check on the final layout, which run even when
-# the sign-off fails
+# checks, the timing model check and the routed netlist's equivalence with the
+# RTL, which run even when the sign-off fails
 FINAL_CHECKS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_FLOORPLAN_ARGS=--routed
 
 SIGNOFF_FLAGS ?= --release
@@ -39,6 +39,7 @@ signoff: flow-signoff-inputs handoff
 	  verdict=$$?; \
 	  $(MAKE) own-checks $(FINAL_CHECKS) || verdict=1; \
 	  $(MAKE) check-abstract || verdict=1; \
+	  $(MAKE) equiv-final || verdict=1; \
 	  exit $$verdict
 
 # Each check of the layout and its views, on its bad input
