@@ -241,7 +241,9 @@ module vmu_tb;
     @(posedge clk);
     #(period * 0.3);
     rst_n = 0;
-    #0.01;
+
+    // Look a tenth of a period later, after the reset cells' own output delay
+    #(period * 0.1);
     if (disp_ready !== 1'b0 || st_ready !== 1'b0)
       env.fail($sformatf("readies %b %b after rst_n fell", disp_ready, st_ready));
     @(negedge clk);
