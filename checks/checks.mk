@@ -41,9 +41,9 @@ define require_simulator
 	@test -f $(SIM_OPTIONS) || { echo "$@: missing the simulator's options"; exit 1; }
 endef
 
-.PHONY: own-checks own-checks-bad check-scan check-bist check-reset check-targets check-modes
+.PHONY: own-checks own-checks-bad check-scan check-bist check-reset check-targets check-modes check-bench
 
-own-checks: check-reset check-scan check-bist check-targets check-modes
+own-checks: check-bench check-reset check-scan check-bist check-targets check-modes
 
 # Cell models for every threshold
 $(CELL_MODEL_LIST): checks/cell_models.py $(wildcard $(CELL_MODEL_DIR)/*.v)
@@ -76,6 +76,20 @@ check-reset: $(CELL_MODEL_LIST)
 	  $(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_RTL) checks/reset_x_tb.sv,reset_x_tb)
 	$(RUN_CHECK) $(CHECK_LOGS)/reset_netlist.log "reset: PASS" -- \
 	  $(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_NETLIST) checks/reset_x_tb.sv,reset_x_tb)
+
+# Run every bench run on the RTL in the four-state simulator, with the kit's
+# cell models where the RTL instantiates cells
+BENCH_DESIGN  ?= design.json
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+BENCH_TOP     := $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])')
+BENCH_WORK    ?= $(CHECK_WORK)/bench
+BENCH_RUNS    ?=
+check-bench: $(CELL_MODEL_LIST)
+	$(call require_simulator)
+	$(call require,$(CHECK_MACROS) $(CHECK_RTL) $(BENCH_FILES))
+	python3 checks/bench_four_state.py --design $(BENCH_DESIGN) --work $(BENCH_WORK) --jobs $(TOOL_THREADS) \
+	  --command "$(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_RTL) $(BENCH_FILES),$(BENCH_TOP))" \
+	  $(foreach run,$(BENCH_RUNS),--plusargs "$(run)")
 
 # Drive each test mode buffer from its own tck flop, so that a decode never glitches it
 check-modes:
@@ -126,6 +140,11 @@ own-checks-bad: $(CELL_MODEL_LIST)
 	patch --quiet -o - rtl/vmu_tap.sv tests/cases/check_reset/tap_modes_sync_reset.patch > $(BAD_WORK)/vmu_tap.sv
 	! $(BAD_MAKE) check-reset CHECK_RTL="$(filter-out rtl/vmu_tap.sv,$(CHECK_RTL)) $(BAD_WORK)/vmu_tap.sv"
 	grep -q "^reset: .*unknown at" $(BAD_WORK)/logs/reset_rtl.log
+	@echo "bad input: ring node without its post-reset guard, in the four-state bench"
+	patch --quiet -o - rtl/vmu_ring.sv tests/faults/ring_guard_removed.patch > $(BAD_WORK)/vmu_ring.sv
+	set -o pipefail; ! $(BAD_MAKE) check-bench BENCH_WORK=$(BAD_WORK)/bench BENCH_RUNS=+test=resets \
+	  CHECK_RTL="$(filter-out rtl/vmu_ring.sv,$(CHECK_RTL)) $(BAD_WORK)/vmu_ring.sv" | tee $(BAD_WORK)/bench.log
+	grep -q "^bench: FAIL, 1 of 1 runs failed (test=resets)" $(BAD_WORK)/bench.log
 	@echo "bad input: SLVT share, hold buffers and scan settings over their targets"
 	! $(RUN_CHECK) $(BAD_WORK)/logs/targets.log "targets: PASS" -- \
 	  python3 checks/check_targets.py --def tests/cases/check_targets/slvt_and_hold.def --lef-dir $(KIT_LEF_DIR) \
