@@ -94,10 +94,15 @@ endif
 # ECO on the routed layout, timed in each sign-off mode at both corners.
 # Setup at SS is held to the frozen layout's sign-off figure of +59.6 ps
 # (signoff-03). The ECO reads setup about 5 ps worse than sign-off, so its
-# target is 55 ps. Hold repair keeps 5 ps of setup in every scene.
+# target is 55 ps. Hold repair keeps 5 ps of setup in every scene. Hold is
+# repaired to 10 ps beyond the uncertainty, because the chip's flat timing
+# of eight instances can read hold inside the block a few picoseconds worse
+# than the block alone (clock slew and parasitics at the top). A margin of
+# 4 ps left +3.9 ps at FF with 3,300 ECO hold buffers (signoff-06), and 10 ps
+# takes 5,280 at the same setup slack (hold-01).
 export ECO_SETUP_TARGET         = 55
 export ECO_SETUP_MARGIN         = 5
-export ECO_HOLD_MARGIN          = 4
+export ECO_HOLD_MARGIN          = 10
 export ECO_SLEW_MARGIN          = 0
 export ECO_CAP_MARGIN           = 0
 
