@@ -81,7 +81,7 @@ set_load 5 [all_outputs]
 set_load 10 $north_outputs
 
 # Count the budgets from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_request_path.g_bank[6].u_bank_queue.next_data[15]$_DFF_P_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_request_path.u_range_table.g_entry[11].last[22]$_DFF_P_/CLK}]]
 set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring.fetch_hash_mask[91]$_DFF_P_/CLK}]]
 set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.instruction[1]$_DFFE_PN0P_/CLK}]]
 

@@ -81,8 +81,8 @@ set_load 5 [all_outputs]
 set_load 10 $north_outputs
 
 # Count the budgets from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_response_path.u_ldq.arrived[183]$_SDFF_PP0_/CLK}]]
-set ring_outside [list -clock clk -reference_pin [get_pins {u_response_path.u_ldq.arrived[183]$_SDFF_PP0_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_request_path.u_range_table.g_entry[0].low[4]$_DFF_P_/CLK}]]
+set ring_outside [list -clock clk -reference_pin [get_pins {u_request_path.u_range_table.g_entry[0].low[4]$_DFF_P_/CLK}]]
 set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.instruction[1]$_DFFE_PN0P_/CLK}]]
 
 # North edge
