@@ -15,10 +15,10 @@ the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
 ``murphi/vmu_config.m`` (configuration commit and fetch). The project checks
 are the ``make`` targets ``check-scan`` (scan shift through every chain of a
 netlist), ``check-bist`` (memory BIST on a netlist), ``check-reset``
-(four-state simulation after each reset), ``check-modes`` and
-``check-targets``. Sign-off checks are named as the sign-off command names
+(four-state simulation after each reset), ``check-bench`` (the bench in the
+four-state simulator), ``check-modes`` and ``check-targets``. Sign-off checks are named as the sign-off command names
 them (``ir``, ``slack``, ``gatesim``), and the final layout passed all of them
-in signoff-06.
+in signoff-07.
 
 .. list-table::
    :header-rows: 1
@@ -217,5 +217,6 @@ per pin on each side of the keep-out, the inside windows of 565 ps north and
 one-cycle issue loop at about 1.0 ns of 1.16 ns with 250 um of wire, the 2.4%
 drop limit at the stream's own power, and a hold-buffer share of about 7% with
 the write masks tied and the macro clocks on the register tree.
-In the final layout (route-08) the hold buffers take 3.4% of the cell area,
-under the 8% that ``make check-targets`` allows (5.8% at freeze, route-05).
+In the final layout (route-09) the hold buffers take 5.2% of the cell area
+with hold repaired to a 10 ps margin, under the 8% that ``make
+check-targets`` allows (5.8% at freeze, route-05).

@@ -9,9 +9,9 @@ the register ring, the JTAG chain and the scan tester on its west edge. The
 ports and registers are described in the Adhafera-VMU interface, and the
 structure and budgets behind them in the Adhafera-VMU specification.
 
-Layout figures on this page come from the final layout, run route-08 of
-commit ``85f6c8c`` (built by ``make flow-final handoff`` at four threads), and
-its whole sign-off run signoff-06. Figures from earlier runs name their run.
+Layout figures on this page come from the final layout, run route-09 of
+commit ``881010d`` (built by ``make flow-final handoff`` at four threads), and
+its whole sign-off run signoff-07. Figures from earlier runs name their run.
 
 Views
 -----
@@ -153,7 +153,7 @@ sustained load and store workload with all banks busy. Drop is linear in
 current, so sign-off holds the block to 2.4% at the workload's own power. That
 2.4% is the block's share of the limit, because the drops of the levels add.
 At the workload's 39.8 mW the block dropped 1.86% on ``VDD`` and 1.48% on
-``VSS`` in run signoff-06, which left 0.54 points of its share on ``VDD``.
+``VSS`` in run signoff-07, which left 0.54 points of its share on ``VDD``.
 What the chip adds between its supply and the landings (the bumps, the package
 and any grid above M9) is not in these figures and must fit within the chip's
 own share. The current per rail and per bump is in the Adhafera-VMU
@@ -189,12 +189,12 @@ runs the ring domain from ``clk``, and ``ring_clk`` is not used.
 Each clock pin feeds a tree inside the block. The table gives the insertion
 delay of each tree from its port to the registers, in the functional mode with
 the constraints' derates of 5%, on the final layout with its extracted
-parasitics (run route-08, ``make flow-clocks`` at each corner). The port
+parasitics (run route-09, ``make flow-clocks`` at each corner). The port
 budgets count from the mean, which is the delay that your tree must balance
 the block's clock pin against. The register files' clock pins lie within the
 range of the registers.
 
-.. list-table:: Insertion delay, rising edge, ps (route-08)
+.. list-table:: Insertion delay, rising edge, ps (route-09)
    :header-rows: 1
 
    * - Clock
@@ -204,34 +204,41 @@ range of the registers.
      - Latest register
    * - ``clk``
      - SS
-     - 239.6
-     - 252.3
-     - 268.0
+     - 239.8
+     - 252.4
+     - 270.3
    * - ``clk``
      - FF
      - 132.0
-     - 142.5
+     - 142.6
      - 157.8
    * - ``ring_clk``
      - SS
-     - 208.7
+     - 208.6
      - 214.9
      - 226.3
    * - ``ring_clk``
      - FF
      - 112.5
      - 115.1
-     - 119.5
+     - 119.6
    * - ``tck``
      - SS
-     - 114.3
+     - 114.2
      - 116.8
      - 119.3
    * - ``tck``
      - FF
      - 65.5
-     - 68.5
-     - 70.5
+     - 68.4
+     - 70.4
+
+Hold inside the block was repaired to 10 ps beyond the 10 ps hold
+uncertainty, which left +8.9 ps at FF in every mode (signoff-07), so that
+your flat timing of the eight instances can read it somewhat worse than the
+block's own sign-off without a miss. Your clock must reach ``clk`` with no
+more slew than a ``BUFx4_ASAP7_75t_R`` driving the pin gives, which the
+constraints assume.
 
 Port timing
 -----------
@@ -321,7 +328,7 @@ mode holds back, or more than 20 ps pessimistic, where the error only costs
 margin. ``make check-abstract-bad`` shows it failing on a slow model whose
 ``disp_valid`` hold is 50 ps short.
 
-.. list-table:: Worst figure per port group, block and model, ps (route-08, make check-abstract)
+.. list-table:: Worst figure per port group, block and model, ps (route-09, make check-abstract)
    :header-rows: 1
    :widths: 18 10 12 12 12 12 24
 
@@ -334,23 +341,23 @@ margin. ``make check-abstract-bad`` shows it failing on a slow model whose
      - Largest error, SS and FF
    * - Dispatch
      - setup
-     - 177.5
-     - 177.5
-     - 63.6
-     - 63.6
+     - 177.7
+     - 177.7
+     - 63.7
+     - 63.7
      - 0.0, 0.0
    * - Dispatch
      - hold
-     - 172.4
-     - 172.4
-     - 102.4
-     - 102.4
+     - 162.3
+     - 162.3
+     - 97.5
+     - 97.5
      - 0.0, 0.0
    * - Dispatch
      - latest out
      - 576.6
      - 576.9
-     - 295.0
+     - 295.1
      - 295.4
      - 0.3, 0.3
    * - Dispatch
@@ -362,30 +369,30 @@ margin. ``make check-abstract-bad`` shows it failing on a slow model whose
      - 0.1, 0.1
    * - Store data
      - setup (estimate)
-     - 448.4
-     - 448.4
-     - 204.1
-     - 204.1
+     - 448.0
+     - 448.0
+     - 203.9
+     - 203.9
      - 0.0, 0.0
    * - Store data
      - hold (estimate)
-     - 104.5
-     - 104.5
-     - 87.7
-     - 87.7
+     - 104.1
+     - 104.1
+     - 85.7
+     - 85.7
      - 0.0, 0.0
    * - Store data
      - latest out
-     - 592.9
-     - 592.9
-     - 304.7
-     - 305.0
+     - 593.1
+     - 593.0
+     - 304.8
+     - 305.1
      - 0.0, 0.3
    * - Store data
      - earliest out
-     - 405.0
-     - 404.5
-     - 222.5
+     - 404.9
+     - 404.4
+     - 222.4
      - 222.3
      - 0.5 pessimistic, 0.2
    * - Register-file drain
@@ -404,8 +411,8 @@ margin. ``make check-abstract-bad`` shows it failing on a slow model whose
      - 0.0, 0.0
    * - Register-file drain
      - latest out
-     - 452.8
-     - 453.4
+     - 452.9
+     - 453.5
      - 230.6
      - 230.9
      - 0.6 pessimistic, 0.3
@@ -418,24 +425,24 @@ margin. ``make check-abstract-bad`` shows it failing on a slow model whose
      - 0.3, 0.1
    * - Memory crossbar
      - setup
-     - 171.4
-     - 171.4
+     - 171.5
+     - 171.5
      - 68.8
      - 68.8
      - 0.0, 0.0
    * - Memory crossbar
      - hold
-     - 157.9
-     - 157.9
-     - 98.4
-     - 98.4
+     - 145.9
+     - 145.9
+     - 90.8
+     - 90.8
      - 0.0, 0.1
    * - Memory crossbar
      - latest out
-     - 539.6
-     - 540.1
-     - 279.5
-     - 279.9
+     - 541.9
+     - 542.4
+     - 280.5
+     - 280.9
      - 0.5 pessimistic, 0.4
    * - Memory crossbar
      - earliest out
@@ -449,14 +456,14 @@ margin. ``make check-abstract-bad`` shows it failing on a slow model whose
      - 355.2
      - 355.2
      - 182.7
-     - 182.7
+     - 182.8
      - 0.6 pessimistic, 0.3
    * - Ring
      - hold
-     - 145.3
-     - 145.3
-     - 77.1
-     - 77.1
+     - 135.9
+     - 135.9
+     - 73.7
+     - 73.7
      - 0.0, 0.0
    * - Ring
      - latest out
@@ -468,28 +475,28 @@ margin. ``make check-abstract-bad`` shows it failing on a slow model whose
    * - Ring
      - earliest out
      - 343.4
-     - 343.1
+     - 343.2
      - 180.0
      - 179.9
      - 0.3, 0.2
    * - TAP
      - setup
-     - 327.9
-     - 327.8
-     - 144.5
-     - 144.5
+     - 328.3
+     - 328.3
+     - 144.6
+     - 144.7
      - 0.0, 0.0
    * - TAP
      - hold
      - -40.3
      - -40.3
-     - -3.9
+     - -4.0
      - -4.0
      - 0.0, 0.0
    * - TAP
      - latest out
      - 241.4
-     - 241.6
+     - 241.5
      - 127.0
      - 127.2
      - 0.2, 0.2
@@ -509,31 +516,31 @@ margin. ``make check-abstract-bad`` shows it failing on a slow model whose
      - 0.0, 0.0
    * - Scan
      - hold
-     - 173.7
-     - 173.7
-     - 102.3
-     - 102.3
+     - 164.4
+     - 164.4
+     - 97.2
+     - 97.2
      - 0.0, 0.0
    * - Scan
      - latest out
-     - 573.4
-     - 573.6
-     - 305.2
+     - 573.8
+     - 574.0
      - 305.4
+     - 305.6
      - 0.6 pessimistic, 0.4
    * - Scan
      - earliest out
      - 342.4
      - 342.1
-     - 189.4
      - 189.3
+     - 189.2
      - 0.6 pessimistic, 0.2
 
 Setup and hold count from the clock edge at the block's clock pin, and the
 clock-to-output figures from the launching edge there (the falling edge of
 ``tck`` for ``tdo``). The TAP's figures are against ``tck``, the ring's against
-``ring_clk`` and all others against ``clk``. On route-08 every port of every
-group lies within 0.6 ps of the block's own timing at both corners (signoff-06,
+``ring_clk`` and all others against ``clk``. On route-09 every port of every
+group lies within 0.6 ps of the block's own timing at both corners (signoff-07,
 ``make check-abstract``). The check has failed twice on earlier layouts,
 both times while it timed the block in the open timer. On the development
 layout handoff-01 the slow model asked 33.1 ps of setup at ``mreq_credit[6]``
@@ -730,7 +737,7 @@ The scan flops (``SDFHx1`` to ``SDFHx3``) have only an inverted output, so each
 one inverts the bit that it passes on, and a chain with an odd number of flops
 inverts from ``scan_in`` to ``scan_out``. A lockup latch adds no shift cycle.
 
-.. list-table:: Chains of route-08
+.. list-table:: Chains of route-09
    :header-rows: 1
 
    * - Chains
@@ -746,7 +753,7 @@ inverts from ``scan_in`` to ``scan_out``. A lockup latch adds no shift cycle.
      - inverted
      - none
 
-So a full load takes 455 shift cycles, 4.55 us at 100 MHz, on route-08.
+So a full load takes 455 shift cycles, 4.55 us at 100 MHz, on route-09.
 The bit that you put on ``scan_in[i]`` before a rising edge of ``clk`` appears
 on ``scan_out[i]`` before the rising edge that comes a chain length later.
 Shorter chains take their first bits of a load as padding.
@@ -831,7 +838,7 @@ a bench test that sign-off's gatesim check runs on the final netlist.
 
    * - Simulation
      - What it runs
-     - Result on route-08 (signoff-06)
+     - Result on route-09 (signoff-07)
    * - ``make check-scan``
      - Resets the TAP, loads SCAN through the TAP pins, raises ``scan_en``
        and shifts a different random sequence through each of the 24 chains

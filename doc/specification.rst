@@ -1301,16 +1301,18 @@ width is 2H. At RTL freeze this gives:
      - 52,639 cells, 8,220 um2, utilization 55.9%
      - signoff-03
    * - Final routed layout
-     - 49,445 cells, 7,997 um2, utilization 56.3% with taps and tie cells
-     - route-08, signoff-06
+     - 51,425 cells, 8,145 um2, utilization 57.1% with taps and tie cells
+     - route-09, signoff-07
 
 The routed layout holds more cell area than the placed one because of the
-clock trees and the hold buffers. The final layout has 3,333 hold buffers
-(3.4% of the cell area, route-08), against 5,905 (5.8%) at freeze, because
+clock trees and the hold buffers. The final layout has 5,313 hold buffers
+(5.2% of the cell area, route-09), against 5,905 (5.8%) at freeze, because
 hold is repaired in the ECO on the routed layout in the sign-off modes alone,
-and the clock trees are shorter. The floorplan check holds the routed
-utilization to at most 4.5 points above the 54% target, the room that the
-hold-buffer target and the trees take.
+and the clock trees are shorter. The ECO repairs hold to 10 ps beyond the
+uncertainty, so that the chip's flat timing keeps a margin inside the block
+(run hold-01). A margin of 4 ps took 3,333 hold buffers (3.4%, route-08).
+The floorplan check holds the routed utilization to at most 4.5 points above
+the 54% target, the room that the hold-buffer target and the trees take.
 
 Pin fit
 ~~~~~~~
@@ -1335,7 +1337,7 @@ landings.
 
 In a hierarchy the statement of work shares the limit out between the levels,
 because their drops add. The 2.4% at the block's own power is this block's
-share. The drop of the final layout (route-08, signoff-06) leaves 0.54 points
+share. The drop of the final layout (route-09, signoff-07) leaves 0.54 points
 of it on VDD and 0.92 on VSS.
 What the chip adds above the landings (the bumps, the package and any chip
 grid above M9) is not part of the block's figure and must fit within the
@@ -1347,7 +1349,7 @@ chip's own share.
    * - Quantity
      - First estimate
      - Route-05 (signoff-03)
-     - Route-08 (signoff-06)
+     - Route-09 (signoff-07)
    * - Stream power
      - 50 to 60 mW
      - 40.3 mW
@@ -1537,5 +1539,5 @@ The outline at freeze is the die of route-05, sized as section Area and outline
 gives it, and the layout of route-05 passed the whole sign-off in signoff-03.
 The outline is fixed from then on. Two RTL changes followed freeze, each with
 its reason in the Adhafera-VMU design review (R15, and the range table's
-read by comparison), and the final layout, route-08, passed the whole
-sign-off in signoff-06.
+read by comparison), and the final layout, route-09, passed the whole
+sign-off in signoff-07.

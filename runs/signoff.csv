@@ -6,16 +6,16 @@ vmu,bench_power_window_end_ns,4914
 vmu,bench_power_window_start_ns,2063
 vmu,bench_store_elems_per_cycle,2
 vmu,bench_unaligned_load_elems_per_cycle,4
-vmu,cell_area_um2,7997.14
+vmu,cell_area_um2,8145.01
 vmu,core_area_um2,18895.1
 vmu,die_area_um2,19530.8
 vmu,excepted_endpoints,17812
 vmu,exceptions,17
-vmu,hold_slack_ns,0.003927
+vmu,hold_slack_ns,0.008902
 vmu,max_delays_ns,11.25
 vmu,period_ns,1.25
-vmu,power_mw,39.7652
-vmu,setup_slack_ns,0.063889
+vmu,power_mw,39.8231
+vmu,setup_slack_ns,0.063191
 vmu,synth_cells,39707
 vmu,timed_endpoints,96830
-vmu,wire_length_um,393246
+vmu,wire_length_um,394739
