@@ -81,3 +81,12 @@ The bench of commit ``fb97c58`` catches 29 of 30 mutants over all modules and
 (``signoff run --only bench,mutants,coverage``). The two survivors keep the
 reasons given above.
 
+A probe was run for survivor 106 on the RTL of commit ``ce1a42a``, with a
+monitor that is not kept in the repository. The monitor, bound into both
+register-file models, failed any read and write of one word on one edge. No
+run of the bench did that on the RTL, and with the mutant ``+test=tap`` failed
+with 3,200 such accesses in the four-state simulator. Sign-off's design check
+refuses a bench that reaches inside the design (``bench/inside: 2 places where
+the bench reaches inside the design``), so the monitor is not part of the
+bench, and 106 keeps its reason. The bench runs and mutant figures of
+signoff-07 equal those above.
