@@ -1,10 +1,10 @@
-Adhafera-VMU release 1.0
+Adhafera-VMU release 1.1
 ========================
 
-Release 1.0 is the block that chip integration takes: the RTL, its testbench
+Release 1.1 is the block that chip integration takes: the RTL, its testbench
 and the layout built from them, with the views that the chip floorplan, the
-chip timing and the tester read. It is commit ``cdf7729``, and the run that
-shows it is release-1.0 in the run records, in which ``make signoff``
+chip timing and the tester read. It is commit ``ff9e9d3``, and the run
+that shows it is release-1.1 in the run records, in which ``make signoff``
 from a clean clone rebuilt the layout and gave ``SIGNOFF PASS vmu`` under the
 release bars, and every project check passed.
 
@@ -37,8 +37,8 @@ Contents
 Figures against the targets
 ---------------------------
 
-Figures of the final layout come from its whole sign-off run signoff-06
-(commit ``85f6c8c``), which wrote ``runs/signoff.csv``, and the release run
+Figures of the final layout come from its whole sign-off run signoff-07
+(commit ``e6df5ae``), which wrote ``runs/signoff.csv``, and the release run
 reproduced them.
 
 .. list-table:: Targets and measured results
@@ -50,76 +50,95 @@ reproduced them.
      - Run and commit
    * - Core clock, slow corner (SS, 0.63 V, 100 C)
      - 800 MHz in func, capture and BIST
-     - worst setup slack +63.9 ps (func, capture, bist)
-     - signoff-06, 85f6c8c
+     - worst setup slack +63.2 ps (func, capture, bist)
+     - signoff-07, e6df5ae
    * - Hold, slow and fast corners, every mode
      - no negative slack
-     - worst +3.9 ps (every mode, FF)
-     - signoff-06, 85f6c8c
+     - worst +8.9 ps (every mode, FF)
+     - signoff-07, e6df5ae
    * - Ring, TCK and shift clocks
      - 100, 50 and 100 MHz
      - met, shift setup +1811.1 ps
-     - signoff-06, 85f6c8c
+     - signoff-07, e6df5ae
    * - Uncertainty, I/O budgets
      - 35 and 10 ps; 450 ps south, 650 ps north, 40% west
-     - in every mode's constraints, port skew 16 ps
-     - signoff-06, 85f6c8c
+     - in every mode's constraints, port skew 17 ps
+     - signoff-07, e6df5ae
    * - Outline
      - 2:1, long edges north and south, 54% utilization; die at most 19,540 um2
-     - 197.64 x 98.82 um fixed, 19530.8 um2; 54.7% routed by sign-off's count
-     - signoff-06, 85f6c8c
+     - 197.64 x 98.82 um fixed, 19530.8 um2; 55.5% routed by sign-off's count
+     - signoff-07, e6df5ae
    * - Monitor keep-out
      - 24 x 18 um, 1 um halo, no cells, no M1 to M7
      - no cell, row or M1 to M7 shape inside
-     - floorplan check on signoff-06
+     - floorplan check on signoff-07
    * - Layers
      - signals to M7, M8 and M9 for power
      - met
-     - signoff-06 routing, floorplan check
+     - signoff-07 routing, floorplan check
    * - SLVT share
      - at most 25% of cells
-     - 0% (LVT 8.1%)
-     - check-targets on signoff-06
+     - 0% (LVT 7.8%)
+     - check-targets on signoff-07
    * - Hold buffers
      - under 8% of cell area
-     - 3.4% (3,333 cells, 273.2 um2)
-     - check-targets on signoff-06
+     - 5.2% (5,313 cells, 420.8 um2)
+     - check-targets on signoff-07
    * - Scan chains
      - 24, lengths within 8 flops
      - 23 of 454 flops and one of 455, 4 lockup latches
-     - check-targets, check-scan on signoff-06
+     - check-targets, check-scan on signoff-07
    * - Static IR drop
      - 2.4% at the workload's power (3% at 1.25 times)
      - 1.86% worst rail (estimate)
-     - signoff-06, 85f6c8c
+     - signoff-07, e6df5ae
    * - Unit-stride loads, busy time 2
      - 4 elements per cycle, also unaligned with a hash
      - 4.00, and 4.00 from word 1 with masks {0,3}, {1,4}, {2,5}
-     - signoff-06, bench
+     - signoff-07, bench
    * - Oldest element to the register file
      - 7 cycles at most
      - 5 in every run
-     - signoff-06, bench
+     - signoff-07, bench
    * - Store data
      - 128 bits per cycle
      - 2.00 elements per cycle
-     - signoff-06, bench
+     - signoff-07, bench
    * - Cells
      - about 48,000 placed (estimate)
-     - 39,707 synthesized, 49,445 routed, 7,997 um2
-     - signoff-06, 85f6c8c
+     - 39,707 synthesized, 51,425 routed, 8,145 um2
+     - signoff-07, e6df5ae
    * - DRC, LVS
      - no class beyond a stock block's
      - 0 markers judged, LVS clean
-     - signoff-06, 85f6c8c
+     - signoff-07, e6df5ae
    * - Power at the workload
      - recorded
      - 39.8 mW, 29.1 mW of it in the register files (estimate)
-     - signoff-06, 85f6c8c
+     - signoff-07, e6df5ae
    * - Mutants, coverage
      - 26 of 30 and 14 of 20; 90% lines and branches
      - 29 of 30 and 19 of 20; 98.7% lines, 94.1% branches
-     - signoff-06, 85f6c8c
+     - signoff-07, e6df5ae
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 (commit ``cdf7729``, run release-1.0) had the same RTL,
+constraints and floorplan. Release 1.1 changes the layout and the checks:
+
+* The ECO repairs hold to 10 ps beyond the hold uncertainty in place of 4 ps,
+  because the chip's flat timing can read hold inside the block a few
+  picoseconds worse than the block alone. Hold at FF rose from +3.9 to
+  +8.9 ps in every mode, for 1,980 more hold buffers (5.2% of the cell area
+  in place of 3.4%) and 0.7 ps of setup at SS (runs hold-01 and signoff-07).
+  The LEF, both Liberty models and the SDC files were written again from the
+  new layout. The pins, the outline and the clock trees did not change.
+* ``make signoff`` also proves the routed netlist equal to the RTL, and its
+  own checks run every bench run in the four-state simulator. That simulator
+  showed a race in the bench, whose check of the readies after ``rst_n``
+  came at the reset cells' own output delay, and the check now looks a tenth
+  of a period later.
 
 Estimates
 ---------
@@ -136,13 +155,15 @@ Open and listed items
 * Nothing is open in ``signoff/pending``.
 * Two mutants survive and are listed with their reasons in the mutants
   record: a BIST write left on during March reads, which a fault-free register
-  file cannot show, and a group-number bit of a write-buffer entry that only
-  six arrivals in one cycle could reach.
+  file cannot show at the ports, and a group-number bit of a write-buffer
+  entry that only six arrivals in one cycle could reach.
 * The second review's cases are all closed (design review, R10 to R15).
   Case R14 needed no design change.
 * IDCODE's manufacturer field is zero, for the chip to set.
-* The flow's own timing reads setup at SS about 6 ps worse than sign-off,
-  from its parasitics alone (run clock-01).
+* The flow's own timing reads setup at SS 5 to 6 ps worse than sign-off,
+  from its parasitics alone (runs clock-01 and signoff-07).
+* The larger hold margin cost the head-latency path 10.9 ps, which now holds
+  +92.8 ps at SS (estimate, run signoff-07).
 * The timing models agree with the block within 0.6 ps in the layout tool's
   timer, which writes them. The open timer computed one ``AO332x1`` cell
   differently and read a ring input's hold 24.5 ps apart on route-07, so a
@@ -154,9 +175,10 @@ Open and listed items
 Rebuilding
 ----------
 
-From a clone of commit ``cdf7729``, with the tools that the tools guide in
-``tools/`` lists, ``make signoff`` rebuilds synthesis, the layout, the hand-off views and
-the drop-analysis inputs, runs the whole sign-off under the release bars and
-then the project's own checks. It takes about 25 minutes at four
+From a clone of commit ``ff9e9d3``, with the tools that the tools guide in
+``tools/`` lists, ``make signoff`` rebuilds synthesis, the layout, the
+hand-off views and the drop-analysis inputs, runs the whole sign-off under the
+release bars and then the project's own checks, the timing-model check and
+the routed netlist's equivalence proof. It takes 25 to 30 minutes at four
 threads. The layout repeats bit for bit at four threads, which the committed
 views need, since sign-off compares them with the ones just built.
