@@ -315,7 +315,10 @@ tree's insertion delay.
   clock's tree is modelled against that clock (the ``scan_in`` inputs whose
   chains start in the ring domain are modelled against ``ring_clk``).
 * The register files have a typical view only, so every figure through them
-  is an estimate. The ``st_`` inputs and ``vrf_ready`` reach a register file.
+  is an estimate. The ``st_`` inputs and ``vrf_ready`` reach a register file,
+  and each of their pins in both models carries a comment that marks it as an
+  estimate. The models' writer finds these pins by tracing the register
+  files' data pins back to the ports.
 
 ``make check-abstract`` holds the models to the block's own timing. It times
 the routed netlist with its SPEF and the functional mode in the layout tool's
