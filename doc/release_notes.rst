@@ -3,7 +3,7 @@ Adhafera-VMU release 1.1
 
 Release 1.1 is the block that chip integration takes: the RTL, its testbench
 and the layout built from them, with the views that the chip floorplan, the
-chip timing and the tester read. It is commit ``ff9e9d3``, and the run
+chip timing and the tester read. It is commit ``b240444``, and the run
 that shows it is release-1.1 in the run records, in which ``make signoff``
 from a clean clone rebuilt the layout and gave ``SIGNOFF PASS vmu`` under the
 release bars, and every project check passed.
@@ -134,6 +134,9 @@ constraints and floorplan. Release 1.1 changes the layout and the checks:
   in place of 3.4%) and 0.7 ps of setup at SS (runs hold-01 and signoff-07).
   The LEF, both Liberty models and the SDC files were written again from the
   new layout. The pins, the outline and the clock trees did not change.
+* Each Liberty pin with a path through a register file (``st_data``,
+  ``st_mask``, ``st_valid`` and ``vrf_ready``, 132 pins) carries a comment
+  that marks its figures as estimates.
 * ``make signoff`` also proves the routed netlist equal to the RTL, and its
   own checks run every bench run in the four-state simulator. That simulator
   showed a race in the bench, whose check of the readies after ``rst_n``
@@ -175,7 +178,7 @@ Open and listed items
 Rebuilding
 ----------
 
-From a clone of commit ``ff9e9d3``, with the tools that the tools guide in
+From a clone of commit ``b240444``, with the tools that the tools guide in
 ``tools/`` lists, ``make signoff`` rebuilds synthesis, the layout, the
 hand-off views and the drop-analysis inputs, runs the whole sign-off under the
 release bars and then the project's own checks, the timing-model check and

@@ -29,4 +29,5 @@ release-1.0,2026-12-20,cdf7729,signoff,0.064,0.000,0.004,0,0,7997,"make signoff 
 hold-01,2026-12-20,ce1a42a,final,0.058,0.000,0.010,,0,,"route-08 flow with ECO_HOLD_MARGIN 10 ps in a separate build: 5280 ECO hold buffers in place of 3300, FF hold +9.9 ps and setup SS +57.7 ps in the ECO timing; routed utilization 57.1%"
 route-09,2026-12-20,881010d,final,0.058,0.000,0.010,,0,8145,"final layout: ECO hold margin 10 ps; stages before the ECO equal to route-08; 5313 hold buffers (5.2% of cell area); DEF identical to hold-01"
 signoff-07,2026-12-20,e6df5ae,signoff,0.063,0.000,0.009,0,0,8145,"route-09 layout, whole run with --record: SIGNOFF PASS (30 passed); own checks, four-state bench, model check and routed-netlist equivalence passed; hold FF +8.9 ps every mode; latency 232 ps, skew 30 ps; power 39.8 mW; IR 1.86% VDD, 1.48% VSS"
-release-1.1,2026-12-20,ff9e9d3,signoff,0.063,0.000,0.009,0,0,8145,"make signoff from a clean clone, signoff run --release: SIGNOFF PASS (31 passed, record, rebuilt and faults included); own checks, four-state bench, model check and routed-netlist equivalence passed; DEF equal to route-09; 32 min"
+release-1.1-first,2026-12-20,ff9e9d3,signoff,0.063,0.000,0.009,0,0,8145,"first release run, superseded by release-1.1 once the Liberty models marked their estimate pins: make signoff from a clean clone, signoff run --release: SIGNOFF PASS (31 passed, record, rebuilt and faults included); own checks, four-state bench, model check and routed-netlist equivalence passed; DEF equal to route-09; 32 min"
+release-1.1,2026-12-20,b240444,signoff,0.063,0.000,0.009,0,0,8145,"make signoff from a clean clone, signoff run --release: SIGNOFF PASS (31 passed, record, rebuilt and faults included); own checks, four-state bench, model check and routed-netlist equivalence passed; DEF equal to route-09; Liberty pins through register files marked as estimates; 26 min"
