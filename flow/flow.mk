@@ -132,10 +132,11 @@ flow-final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
 
 # Routed layout picture, cut to 16 colours to keep it small
 ROUTED_PICTURE ?= doc/images/vmu_routed.png
-flow-routed-picture: $(FLOW_RESULTS)/6_final.def scripts/routed_image.tcl
+ROUTED_PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+flow-routed-picture: $(ROUTED_PICTURE_DEF) scripts/routed_image.tcl
 	mkdir -p $(dir $(ROUTED_PICTURE))
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_WORK)/vmu_routed_full.png \
-	  LAYOUT_WIDTH=1000 openroad -no_splash -exit scripts/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ROUTED_PICTURE_DEF) LAYOUT_IMAGE=$(FLOW_WORK)/vmu_routed_full.png \
+	  LAYOUT_WIDTH=1000 openroad -no_splash -gui -exit scripts/routed_image.tcl
 	magick $(FLOW_WORK)/vmu_routed_full.png -colors 16 PNG8:$(ROUTED_PICTURE)
 
 # Drop-analysis sources at the bumps over the routed grid, with the
