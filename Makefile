@@ -13,6 +13,7 @@ include flow/flow.mk
 include handoff/handoff.mk
 include murphi/model.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # Lock, design description, bench, mutants and coverage, on the sources alone
 SIGNOFF_JOBS ?= 8
