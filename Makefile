@@ -26,11 +26,12 @@ early: $(PLACED_DEF) flow-macro-libs
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Checks of every landing
-ci: bench flow-check equiv-place early own-checks
+ci: bench flow-check equiv-place early own-checks eco-bench
 
 # Whole sign-off of the level under the release bars, then the project's own
 # checks, the timing model check and the routed netlist's equivalence with the
-# RTL, which run even when the sign-off fails
+# RTL, which run even when the sign-off fails. The functional ECO on that
+# layout follows with its own sign-off and checks.
 FINAL_CHECKS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_FLOORPLAN_ARGS=--routed
 
 SIGNOFF_FLAGS ?= --release
@@ -41,6 +42,7 @@ signoff: flow-signoff-inputs handoff
 	  $(MAKE) own-checks $(FINAL_CHECKS) || verdict=1; \
 	  $(MAKE) check-abstract || verdict=1; \
 	  $(MAKE) equiv-final || verdict=1; \
+	  $(MAKE) signoff-eco || verdict=1; \
 	  exit $$verdict
 
 # Each check of the layout and its views, on its bad input

@@ -55,16 +55,23 @@ eco-patch: eco-synth
 # Functional round: fill out, incremental routing started, the patch made
 # and placed with every other cell locked, the changed nets routed again
 $(ECO_RESULTS)/5_5_functional.odb: $(ECO_PATCH_DIR)/patch.json $(FLOW_RESULTS)/6_final.odb \
-  flow/eco_functional.tcl flow/eco_procs.tcl
+  eco/functional.tcl flow/eco_procs.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_functional.tcl) RUN_LOG_NAME_STEM=5_5_functional \
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath eco/functional.tcl) RUN_LOG_NAME_STEM=5_5_functional \
 	  ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/patch.tcl) \
 	  ECO_NETS=$(ECO_REPORTS)/5_5_functional_nets.txt ECO_CHANGES=$(ECO_REPORTS)/5_5_functional_changes.txt
 
-# Timing round: the released ECO stage in the sign-off modes at both corners
+# Timing round: the released ECO stage in the sign-off modes at both
+# corners. Its hold margin is set just under zero, which turns off the
+# router's padding of endpoints that meet hold narrowly. The released layout
+# was padded in its own ECO stage, and padding it again added 764 buffers
+# to released endpoints that the change does not reach (run eco-02). The
+# new paths are held to the released 10 ps margin in the run record.
+ECO_ROUND_HOLD_MARGIN := -0.01
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_functional.odb $(ECO_HOOKS) $(wildcard constraints/*.sdc) scripts/eco_table.py
 	rm -f $(ECO_RESULTS)/5_6_eco.odb
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_6_eco \
+	  ECO_HOLD_MARGIN=$(ECO_ROUND_HOLD_MARGIN) \
 	  ECO_INPUT=$< ECO_OUTPUT=$(ECO_RESULTS)/5_6_eco.odb ECO_SDC_FILES="$(abspath $(ECO_SDC))" \
 	  ECO_TIMING=$(ECO_REPORTS)/5_6_eco_timing.csv ECO_CHANGES=$(ECO_REPORTS)/5_6_eco_changes.txt
 	python3 scripts/eco_table.py --timing $(ECO_REPORTS)/5_6_eco_timing.csv \
@@ -84,3 +91,63 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 eco-final: eco-patch
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+
+# Frozen-layout table of the ECO's sign-off, from both rounds' change lists
+ECO_FROZEN := $(ECO_WORK)/vmu_eco_frozen.toml
+$(ECO_FROZEN): $(ECO_RESULTS)/5_route.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --functional $(ECO_REPORTS)/5_5_functional_changes.txt \
+	  --timing $(ECO_REPORTS)/5_6_eco_changes.txt --start build/flow/results/asap7/vmu/base/6_final.def --output $@
+
+# Scan chain table of the integration notes
+ECO_HANDOFF_DIR := build/handoff-eco
+$(ECO_HANDOFF_DIR)/doc/chains.rst: $(ECO_CHAINS) scripts/chain_table.py checks/scan_chains.py
+	python3 scripts/chain_table.py --chains $(ECO_CHAINS) --kit $(CELL_MODEL_DIR) \
+	  --title "Chains of the release 1.2 layout" --output $@
+
+# Hand-off views and tables of the ECO's layout, with the checks of the
+# released layout's views
+ECO_HANDOFF = $(MAKE) --no-print-directory HANDOFF_RESULTS=$(ECO_RESULTS) \
+  HANDOFF_LAYOUT="$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds" HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  HANDOFF_COMMITTED=views/eco HANDOFF_DOC=doc/layout/eco ABSTRACT_WORK=build/abstract-eco
+
+.PHONY: eco-frozen eco-handoff eco-handoff-views eco-signoff-inputs eco-own-checks eco-bench signoff-eco
+
+eco-handoff: eco-final
+	$(MAKE) --no-print-directory $(ECO_HANDOFF_DIR)/doc/chains.rst
+	$(ECO_HANDOFF) handoff
+
+# Copy the views, the tables and the frozen table into their committed places
+eco-handoff-views: eco-handoff $(ECO_FROZEN)
+	$(ECO_HANDOFF) handoff-views
+	cp $(ECO_HANDOFF_DIR)/doc/chains.rst doc/layout/eco/
+	cp $(ECO_FROZEN) signoff/vmu_eco_frozen.toml
+
+eco-frozen: eco-final
+	$(MAKE) --no-print-directory $(ECO_FROZEN)
+
+# Everything that the ECO's sign-off configuration reads
+eco-signoff-inputs: eco-final eco-handoff eco-frozen flow-macro-libs
+
+# The project's own checks on the ECO's layout: bench, reset, scan, BIST,
+# targets and mode buffers, the timing models, and the routed netlist's
+# equivalence with the patched RTL
+ECO_CHECKS = CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_CHAINS=$(ECO_CHAINS) \
+  CHECK_FLOORPLAN_ARGS=--routed CHECK_RTL="$(ECO_RTL)" CHECK_WORK=build/checks-eco BENCH_DESIGN=eco/design.json
+eco-own-checks:
+	verdict=0; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || verdict=1; \
+	$(ECO_HANDOFF) check-abstract || verdict=1; \
+	$(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(ECO_RESULTS)/6_final.v SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  RTL_SOURCES="$(ECO_RTL)" EQUIV_DIR=$(ECO_WORK)/equiv || verdict=1; \
+	exit $$verdict
+
+# Lock, design description and bench of the patched RTL, for every landing
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco-bench
+
+# Whole sign-off of the ECO's layout, then the own checks on it
+signoff-eco: eco-signoff-inputs
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vmu_eco; \
+	  verdict=$$?; \
+	  $(MAKE) --no-print-directory eco-own-checks || verdict=1; \
+	  exit $$verdict

@@ -5,9 +5,11 @@ HANDOFF_MODES   := func shift capture bist
 HANDOFF_CORNERS := slow fast
 HANDOFF_CHECK   := python3 scripts/handoff_check.py
 HANDOFF_CHECKED := $(HANDOFF_DIR)/checked
-HANDOFF_FINAL   := $(FLOW_RESULTS)/6_final.def
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_LAYOUT  ?= flow-final
+HANDOFF_FINAL   := $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_RUN      = $(FLOW_MAKE) run LOG_DIR=$(abspath $(HANDOFF_DIR)/logs) \
-  HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef
+  HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef
 
 HANDOFF_SDCS  := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/vmu_%.sdc)
 HANDOFF_LIBS  := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/vmu_%.lib)
@@ -32,7 +34,7 @@ HANDOFF_COMMITTED := views
 .SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/standalone/%.sdc) $(HANDOFF_DIR)/func_model.sdc $(HANDOFF_LIBS)
 
 # Write and check every view, then check that all are present
-handoff: flow-final $(HANDOFF_VIEWS) $(HANDOFF_STAMPS) $(HANDOFF_HEADED) $(HANDOFF_TABLES)
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_STAMPS) $(HANDOFF_HEADED) $(HANDOFF_TABLES)
 	$(HANDOFF_CHECK) views $(HANDOFF_VIEWS) $(HANDOFF_HEADED) $(HANDOFF_TABLES)
 
 # Write the integration notes' tables from the routed DEF
@@ -59,13 +61,13 @@ handoff-repeat: $(HANDOFF_HEADED)
 	python3 scripts/handoff_views.py compare --first $(HANDOFF_DIR)/views --second $(HANDOFF_REPEAT)/views $(HANDOFF_TEXT)
 
 # Copy the merged GDS, the netlist and the parasitics
-$(HANDOFF_DIR)/vmu.gds: $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/vmu.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
 $(HANDOFF_DIR)/vmu.v $(HANDOFF_DIR)/vmu.spef: $(HANDOFF_DIR)/vmu.%: $(HANDOFF_FINAL)
 	mkdir -p $(dir $@)
-	cp $(FLOW_RESULTS)/6_final.$* $@
+	cp $(HANDOFF_RESULTS)/6_final.$* $@
 
 # Check that the netlist and the parasitics describe one design
 $(HANDOFF_CHECKED)/design: $(HANDOFF_DIR)/vmu.v $(HANDOFF_DIR)/vmu.spef scripts/handoff_check.py

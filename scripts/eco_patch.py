@@ -273,7 +273,9 @@ def main():
         if source is None or source[0] == "":
             return net
         cell = base.cell_of(source[0])
-        if cell is None or cell.kind != "logic" or source[0].startswith("eco_"):
+        if cell is None or cell.kind not in ("logic", "flop") or source[0].startswith("eco_"):
+            return net
+        if cell.kind == "flop" and register_key(source[0]) in changed:
             return net
         if net not in isolated:
             name = new_cell_name()
@@ -281,6 +283,7 @@ def main():
             patch["cells"].append({"name": name, "master": ISOLATION_BUFFER, "pins": {"A": net, "Y": output},
                                    "near": source[0]})
             base.loads.setdefault(net, []).append((name, "A"))
+            base.driver[output] = (name, "Y")
             isolated[net] = output
         return isolated[net]
 
@@ -310,7 +313,7 @@ def main():
                 base_pins = base.instances[base_instance][1]
                 if pin not in base_pins:
                     raise SystemExit(f"eco patch: FAIL {key} drives {pin} in the patched netlist only")
-                mapped[net] = base_pins[pin]
+                mapped[net] = isolate(base_pins[pin])
                 stack.pop()
                 continue
             if strong(value, WIDTH) and value in by_value:
@@ -331,6 +334,7 @@ def main():
             cell_pins[pin] = output
             patch["cells"].append({"name": name, "master": master, "pins": cell_pins, "from": instance})
             copied.append(name)
+            base.driver[output] = (name, pin)
             mapped[net] = output
             stack.pop()
 
@@ -393,7 +397,7 @@ def main():
         near = item.get("near")
         if near:
             location[item["name"]] = positions[near]
-    for round_number in range(8):
+    for round_number in range(64):
         for item in patch["cells"]:
             if item.get("near"):
                 continue
@@ -408,6 +412,8 @@ def main():
                 location[item["name"]] = (sum(point[0] for point in points) // len(points),
                                           sum(point[1] for point in points) // len(points))
     for item in patch["cells"]:
+        if item["name"] not in location:
+            raise SystemExit(f"eco patch: FAIL {item['name']} connects to nothing placed")
         item["location"] = list(location[item["name"]])
 
     # Stitch each new flop into the nearest chain that keeps the spread
