@@ -151,3 +151,12 @@ signoff-eco: eco-signoff-inputs
 	  verdict=$$?; \
 	  $(MAKE) --no-print-directory eco-own-checks || verdict=1; \
 	  exit $$verdict
+
+# Ten worst setup paths, the issue pick loop and the head-latency path of
+# the ECO's layout, as make flow-paths reports them for the released one
+.PHONY: eco-paths
+eco-paths: flow-macro-libs scripts/report_critical_paths.tcl
+	TIMING_LIBS="$(SLOW_KIT_LIBS) $(MACRO_LIBS)" TIMING_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  TIMING_SDC=$(PATHS_SDC) TIMING_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  sta -no_init -no_splash -exit scripts/report_critical_paths.tcl > $(ECO_WORK)/critical_paths.txt
+	grep -A 40 'Critical paths: ten worst' $(ECO_WORK)/critical_paths.txt | head -14

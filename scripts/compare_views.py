@@ -15,17 +15,59 @@ def lef_body(path):
     return lines[start:]
 
 
+def lef_sections(lines):
+    """Each PIN's lines, and the obstruction's shapes by layer."""
+    sections = {}
+    name = None
+    layer = None
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "PIN":
+            name = f"pin {words[1]}"
+        elif words[0] == "OBS":
+            name = "obstruction"
+        elif words[0] == "END" and len(words) > 1 and name and name.endswith(words[1]):
+            name = None
+            continue
+        elif words[0] == "END" and name == "obstruction":
+            name = None
+            continue
+        if name == "obstruction":
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                sections.setdefault(f"obstruction on {layer}", []).append(line.strip())
+        elif name:
+            sections.setdefault(name, []).append(line.strip())
+    return sections
+
+
 def liberty_arcs(path):
-    """Each pin's timing tables, as lists of numbers, keyed by pin, related pin, kind and table."""
+    """Each pin's timing tables as values at their index points, keyed by pin, timing group, related pin,
+    kind and table."""
+    text = open(path).read()
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S):
+        indices = {}
+        for number, values in re.findall(r"index_(\d)\s*\(\s*\"([^\"]*)\"", body):
+            indices[number] = [float(value) for value in values.split(",")]
+        templates[name] = indices
     arcs = {}
     pin = related = kind = None
-    table = None
-    text = open(path).read()
+    group = 0
+    table = template = None
+    numbers = []
     for line in text.splitlines():
         stripped = line.strip()
         match = re.match(r"pin\s*\(\s*\"?([^\")]+)\"?\s*\)", stripped)
         if match:
             pin = match.group(1)
+            related = kind = None
+            group = 0
+        if stripped.startswith("timing()") or stripped.startswith("timing ()"):
+            group += 1
             related = kind = None
         match = re.match(r"related_pin\s*:\s*\"?([^\";]+)\"?", stripped)
         if match:
@@ -33,20 +75,28 @@ def liberty_arcs(path):
         match = re.match(r"timing_type\s*:\s*\"?(\w+)\"?", stripped)
         if match:
             kind = match.group(1)
-        match = re.match(r"(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(",
-                         stripped)
+        match = re.match(r"(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)"
+                         r"\s*\(\s*(\w*)\s*\)", stripped)
         if match:
-            table = match.group(1)
-        if table and stripped.startswith("values"):
-            numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", stripped[6:])]
-            key = (pin, related, kind or "combinational", table)
-            arcs.setdefault(key, []).extend(numbers)
+            table, template = match.groups()
+            numbers = []
+            continue
+        if table is None:
+            continue
+        if stripped.startswith("values") or numbers:
+            body = stripped[6:] if stripped.startswith("values") else stripped
+            numbers += [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", body)]
             if stripped.endswith(");"):
-                table = None
-        elif table and arcs.get((pin, related, kind or "combinational", table)) is not None and "values" not in stripped:
-            numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", stripped)]
-            arcs[(pin, related, kind or "combinational", table)].extend(numbers)
-            if stripped.endswith(");"):
+                indices = templates.get(template, {})
+                first = indices.get("1", [0.0])
+                second = indices.get("2", [0.0])
+                points = {}
+                for row, one in enumerate(first):
+                    for column, two in enumerate(second):
+                        index = row * len(second) + column
+                        if index < len(numbers):
+                            points[(one, two)] = numbers[index]
+                arcs[(pin, related, f"{kind or 'combinational'} {group}", table)] = points
                 table = None
     if not arcs:
         raise SystemExit(f"compare views: FAIL no timing tables in {path}")
@@ -62,33 +112,32 @@ def main():
 
     # Abstract: pins, shapes and obstructions
     if args.lef:
-        old, new = (lef_body(path) for path in args.lef)
-        changed = [line for line in new if line not in set(old)] + [line for line in old if line not in set(new)]
-        if old == new:
-            print(f"LEF: {args.lef[1]} has the same pins, shapes and obstructions as {args.lef[0]}")
-        else:
-            print(f"LEF: {len(changed)} lines differ between {args.lef[0]} and {args.lef[1]}")
-            for line in changed[:args.show]:
-                print(f"  {line.strip()}")
+        old, new = (lef_sections(lef_body(path)) for path in args.lef)
+        for section in sorted(set(old) | set(new)):
+            if old.get(section) == new.get(section):
+                continue
+            before, after = set(old.get(section, [])), set(new.get(section, []))
+            print(f"LEF: {section}: {len(after - before)} shapes added and {len(before - after)} taken away")
+        same = sum(1 for section in set(old) & set(new) if old[section] == new[section])
+        print(f"LEF: {same} of {len(set(old) | set(new))} sections (pins, and the obstruction of each layer) "
+              f"are the same in {args.lef[0]} and {args.lef[1]}")
 
     # Timing models: every arc's tables, value by value
     for old_path, new_path in args.liberty:
         old, new = liberty_arcs(old_path), liberty_arcs(new_path)
-        missing = sorted(set(old) ^ set(new))
+        missing = sorted(set(old) ^ set(new), key=str)
         if missing:
             print(f"Liberty: {len(missing)} arcs are in only one of {old_path} and {new_path}, such as {missing[0]}")
         differences = []
-        for key in sorted(set(old) & set(new)):
-            if len(old[key]) != len(new[key]):
-                differences.append((float("inf"), key))
-                continue
-            largest = max((abs(a - b) for a, b in zip(old[key], new[key])), default=0.0)
+        for key in sorted(set(old) & set(new), key=str):
+            common = set(old[key]) & set(new[key])
+            largest = max((abs(old[key][point] - new[key][point]) for point in common), default=0.0)
             if largest > 0:
                 differences.append((largest, key))
-        differences.sort(reverse=True)
+        differences.sort(key=lambda item: (item[0], str(item[1])), reverse=True)
         pins = sorted({key[0] for _, key in differences})
-        print(f"Liberty: {new_path} against {old_path}: {len(set(old) & set(new))} arcs, "
-              f"{len(differences)} differ, on {len(pins)} pins")
+        print(f"Liberty: {new_path} against {old_path}: {len(set(old) & set(new))} tables compared at the index "
+              f"points that both have, {len(differences)} differ, on {len(pins)} pins")
         for largest, (pin, related, kind, table) in differences[:args.show]:
             print(f"  {pin} from {related} {kind} {table}: largest change {largest:.4g}")
     return 0

@@ -4,7 +4,7 @@ import gzip
 import random
 import re
 
-SECTIONS = 16
+SECTIONS = 32
 BIASES = (0.03, 0.1, 0.25, 0.5, 0.75, 0.9, 0.97)
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)|(\d+'[bh][0-9a-fA-Fxz]+)|(\d+)|(\S)")
 
@@ -210,14 +210,27 @@ def register_key(instance):
 class Simulator:
     """Random-pattern values of every net, with registers, ports and macro outputs as free variables."""
 
-    def __init__(self, netlist, width, seeds):
+    def __init__(self, netlist, width, seeds, variables=None):
         self.netlist = netlist
         self.width = width
         self.mask = (1 << width) - 1
         self.seeds = seeds
         self.values = {}
+        self.supports = {}
+        self.variables = {} if variables is None else variables
         self.compiled = {}
         self.extra = {}
+
+    def variable(self, key):
+        """The free variable's bit in the support masks."""
+        if key not in self.variables:
+            self.variables[key] = len(self.variables)
+        return 1 << self.variables[key]
+
+    def support(self, net):
+        """The free variables that the net's value depends on by structure, as a bit mask."""
+        self.value(net)
+        return self.supports[net]
 
     def free(self, key):
         if key not in self.seeds:
@@ -262,26 +275,37 @@ class Simulator:
             if missing:
                 return missing
             self.values[net] = function(*[self.values[item] for item in inputs]) & self.mask
+            self.supports[net] = 0
+            for item in inputs:
+                self.supports[net] |= self.supports[item]
             return None
         if net.startswith("1'b") or net.startswith("1'h"):
             self.values[net] = self.mask if net[-1] == "1" else 0
+            self.supports[net] = 0
             return None
         source = self.netlist.driver.get(net)
         if source is None:
             self.values[net] = 0
+            self.supports[net] = 0
             return None
         instance, pin = source
         if instance == "":
             self.values[net] = self.free("port:" + pin)
+            self.supports[net] = self.variable("port:" + pin)
             return None
         master, pins = self.netlist.instances[instance]
         cell = self.netlist.cells.get(master)
         if cell is None or cell.kind in ("latch", "gate") or cell.outputs.get(pin) is None:
-            self.values[net] = self.free(f"output:{instance}/{pin}")
+            key = f"output:{instance.replace(chr(92), '')}/{pin}"
+            self.values[net] = self.free(key)
+            self.supports[net] = self.variable(key)
             return None
         variables = {}
+        support = 0
         if cell.kind == "flop":
-            state = self.free("register:" + register_key(instance))
+            key = "register:" + register_key(instance.replace(chr(92), ""))
+            state = self.free(key)
+            support = self.variable(key)
             bits = {name: 0 for name in cell.inputs}
             bits["D"] = state
             first = self.function(cell.next_state)(bits) & self.mask
@@ -293,5 +317,7 @@ class Simulator:
                 return missing
             for name in cell.inputs:
                 variables[name] = self.values[pins[name]] if name in pins else 0
+                support |= self.supports[pins[name]] if name in pins else 0
         self.values[net] = self.function(cell.outputs[pin])(variables) & self.mask
+        self.supports[net] = support
         return None

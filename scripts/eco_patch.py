@@ -9,7 +9,7 @@ import sys
 
 from eco_netlist import Netlist, Simulator, read_liberty, register_key
 
-WIDTH = 16 * 256
+WIDTH = 32 * 256
 
 
 def read_pairs(path):
@@ -112,8 +112,9 @@ def main():
     base_registers = registers(base)
     new_registers = registers(new)
     seeds = {}
-    base_sim = Simulator(base, WIDTH, seeds)
-    new_sim = Simulator(new, WIDTH, seeds)
+    variables = {}
+    base_sim = Simulator(base, WIDTH, seeds, variables)
+    new_sim = Simulator(new, WIDTH, seeds, variables)
     report = []
     patch = {"nets": [], "cells": [], "reconnect": [], "remove_cells": [], "remove_nets": []}
     counter = {"cell": 0, "net": 0}
@@ -247,9 +248,12 @@ def main():
                     if new_sim.value(net) != base_sim.value(base.instances[name][1][pin]):
                         raise SystemExit(f"eco patch: FAIL register-file pin {name}/{pin} differs")
 
-    # Index the released layout's nets by value. Of several nets with one
-    # value, take a gate's output ahead of an inverter's or a buffer's, and
-    # then the one with fewer loads.
+    # Index the released layout's nets by value and by the registers and
+    # inputs that they read. A net of the patched netlist is taken from the
+    # layout only where both agree, because random values alone can miss a
+    # difference that needs many inputs at once. Of several nets, take a
+    # gate's output ahead of an inverter's or a buffer's, and then the one
+    # with fewer loads.
     by_value = {}
     for net, (instance, pin) in sorted(base.driver.items()):
         value = base_sim.value(net)
@@ -260,8 +264,9 @@ def main():
             continue
         kind = 2 if is_buffer(cell) else 1 if is_inverter(cell) else 0
         rank = (kind, len(base.loads.get(net, [])))
-        if value not in by_value or rank < by_value[value][0]:
-            by_value[value] = (rank, net)
+        key = (value, base_sim.support(net))
+        if key not in by_value or rank < by_value[key][0]:
+            by_value[key] = (rank, net)
 
     # Give the copied gates a buffered copy of each logic net that they
     # share with the layout, so that the layout's own paths, the issue pick
@@ -316,8 +321,9 @@ def main():
                 mapped[net] = isolate(base_pins[pin])
                 stack.pop()
                 continue
-            if strong(value, WIDTH) and value in by_value:
-                mapped[net] = isolate(by_value[value][1])
+            key = (value, new_sim.support(net))
+            if strong(value, WIDTH) and key in by_value:
+                mapped[net] = isolate(by_value[key][1])
                 stack.pop()
                 continue
             if cell is None or cell.kind != "logic":
