@@ -160,3 +160,15 @@ eco-paths: flow-macro-libs scripts/report_critical_paths.tcl
 	  TIMING_SDC=$(PATHS_SDC) TIMING_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  sta -no_init -no_splash -exit scripts/report_critical_paths.tcl > $(ECO_WORK)/critical_paths.txt
 	grep -A 40 'Critical paths: ten worst' $(ECO_WORK)/critical_paths.txt | head -14
+
+# Hold at the fast corner of the data and scan inputs that the patch made
+# or changed, in the functional and the shift mode
+FAST_KIT_LIBS := $(subst _SS_,_FF_,$(SLOW_KIT_LIBS))
+.PHONY: eco-hold
+eco-hold: flow-macro-libs scripts/report_eco_hold.tcl
+	for mode in func shift; do \
+	  TIMING_LIBS="$(FAST_KIT_LIBS) $(MACRO_LIBS)" TIMING_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  TIMING_SDC=constraints/$$mode.sdc TIMING_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_ENDPOINTS=$(ECO_PATCH_DIR)/patch_endpoints.txt \
+	  sta -no_init -no_splash -exit scripts/report_eco_hold.tcl || exit 1; \
+	done | tee $(ECO_WORK)/hold.txt

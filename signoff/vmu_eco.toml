@@ -32,9 +32,9 @@ built = "build/handoff-eco/doc/*.rst"
 committed = "signoff/vmu_eco_frozen.toml"
 built = "build/eco/vmu_eco_frozen.toml"
 
-# Size of the change. The functional round adds 398 cells (11 registers,
-# 199 copied cone gates, 180 isolation buffers and 8 timer-zero terms) and
-# routes 674 nets again, and the timing round was expected to add a few
+# Size of the change. The functional round adds 402 cells (11 registers,
+# 199 copied cone gates, 184 isolation buffers and 8 timer-zero terms) and
+# routes 678 nets again, and the timing round was expected to add a few
 # buffers and route under a hundred nets. The global router also takes
 # parts of neighbouring wires off and the detailed router puts them back,
 # which the count of rerouted nets includes.
