@@ -19,3 +19,23 @@ vmu,setup_slack_ns,0.063191
 vmu,synth_cells,39707
 vmu,timed_endpoints,96830
 vmu,wire_length_um,394739
+vmu_eco,bench_cycles,4721
+vmu_eco,bench_head_latency_cycles,5
+vmu_eco,bench_load_elems_per_cycle,4
+vmu_eco,bench_power_window_end_ns,4914
+vmu_eco,bench_power_window_start_ns,2063
+vmu_eco,bench_store_elems_per_cycle,2
+vmu_eco,bench_unaligned_load_elems_per_cycle,4
+vmu_eco,cell_area_um2,8176.46
+vmu_eco,core_area_um2,18895.1
+vmu_eco,die_area_um2,19530.8
+vmu_eco,excepted_endpoints,17888
+vmu_eco,exceptions,17
+vmu_eco,hold_slack_ns,0.008902
+vmu_eco,max_delays_ns,11.25
+vmu_eco,period_ns,1.25
+vmu_eco,power_mw,39.9511
+vmu_eco,setup_slack_ns,0.063172
+vmu_eco,synth_cells,39572
+vmu_eco,timed_endpoints,96918
+vmu_eco,wire_length_um,400692
