@@ -220,3 +220,85 @@ the write masks tied and the macro clocks on the register tree.
 In the final layout (route-09) the hold buffers take 5.2% of the cell area
 with hold repaired to a 10 ps margin, under the 8% that ``make
 check-targets`` allows (5.8% at freeze, route-05).
+
+Functional ECO
+--------------
+
+The plan of the functional ECO that widens the bank-busy time to 1 to 31
+cycles on release 1.1's routed layout was checked in the same way before the
+ECO was made. It found four high-severity faults and one low-severity fault,
+and the ECO carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - In the patched RTL a bank is available only when all five timer bits
+       are zero, so ``issue`` depends on the new fifth bit. A comparison
+       register by register then reports every register fed by ``issue`` as
+       changed (port registers, bank queue heads and pointers, store data
+       queue heads, credit and sequence counters), and copying their cones
+       brings the one-cycle issue pick and about two thousand registers into
+       the patch.
+     - high
+     - Only the cones of the registers whose next state the RTL change
+       touches are copied (``eco/registers.txt``). The new bit joins the
+       existing timer-zero logic as one AND gate for each bank on the readers
+       of timer bit 0 (``eco/terms.txt``), and the patch script stops if any
+       other register's next state differs.
+     - The routed netlist's equivalence with the patched RTL (``make
+       eco-own-checks``) and sign-off's ``equiv`` and ``rtl`` in the ECO's
+       configuration. Patch size in the run records eco-02 to eco-04.
+   * - E2
+     - The new bit of ``busy_time`` is on the ring tree, the fetched and core
+       copies sit behind their clock gates, and a timer bit clocked from a
+       nearby bank queue's gated head clock keeps its value while the head
+       waits. The timer then reads 11111, counts down again and the port
+       never sends.
+     - high
+     - Each new flop takes the clock net of the other bits of its register
+       (``eco/new_flops.txt``), and is listed under the clock-tree exception.
+     - ``+test=busy`` at busy times 16, 24 and 31 in sign-off's ``gatesim``
+       on the ECO's netlist, ``crossings`` and ``equiv``.
+   * - E3
+     - The released ECO stage reads a routed database. Given the patched one
+       with its new nets unrouted, it finds nothing failing and copies its
+       input, which leaves opens and no fill. If something fails, it leaves
+       the patch's nets out of its list of touched nets and stops on
+       unrouted nets.
+     - high
+     - The functional edit is a round of its own (``eco/functional.tcl``):
+       fill out, incremental routing started, edit, placement with the other
+       cells locked, wires taken off the changed nets, incremental routing
+       ended, detailed routing and fill. The released ECO stage runs on its
+       result.
+     - Sign-off's ``routing`` check in the ECO's configuration, and the run
+       record eco-04.
+   * - E4
+     - The frozen placement check fails on any start cell that was removed or
+       moved, and the patch sweeps dead gates while the timing stage moves
+       cells (29 in its first run).
+     - high
+     - The swept, resized and moved cells of both rounds are listed under
+       the exception, group by group with the reason, in
+       ``signoff/vmu_eco_frozen.toml``, which ``make eco-handoff-views``
+       writes from the rounds' change lists.
+     - Sign-off's ``frozen`` check under ``--release`` (release-1.2).
+   * - E5
+     - Chains hold 454 and 455 flops. Eleven new flops given each to its
+       nearest chain can put nine on one chain (463), past the spread of 8,
+       and an added flop with an inverted output also inverts its chain's
+       ``scan_out``.
+     - low
+     - Each new flop goes into the chain that costs the least added wire
+       while all 24 chains stay within 8 flops of each other. The chains file
+       and the integration notes' chain table are written again from the
+       result.
+     - ``make check-scan`` and ``make check-targets`` on the ECO's netlist and
+       layout (``make eco-own-checks``).

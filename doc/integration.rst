@@ -9,9 +9,16 @@ the register ring, the JTAG chain and the scan tester on its west edge. The
 ports and registers are described in the Adhafera-VMU interface, and the
 structure and budgets behind them in the Adhafera-VMU specification.
 
-Layout figures on this page come from the final layout, run route-09 of
-commit ``881010d`` (built by ``make flow-final handoff`` at four threads), and
-its whole sign-off run signoff-07. Figures from earlier runs name their run.
+Release 1.2 is release 1.1's layout (route-09) with one functional ECO,
+which widens the bank-busy time to 1 to 31 cycles. The ECO added 11 registers
+and 391 gates and swept 72, and it kept the outline, every pin, the clock
+trees and the place of every released cell. Its interface and specification
+are the released documents with the changes of ``eco/busy_time.patch``, which
+``make eco-source`` writes into ``build/eco/src/doc``. Layout figures on this
+page come from route-09 of commit ``881010d`` (built by ``make flow-final
+handoff`` at four threads) and its sign-off run signoff-07, except where they
+name the ECO's layout (run eco-05, sign-off run signoff-eco-03). Pins, bumps,
+outline and keep-out are the same in both.
 
 Views
 -----
@@ -24,45 +31,48 @@ Views
      - File
      - Content
    * - LEF abstract
-     - ``views/vmu.lef``
+     - ``views/eco/vmu.lef``
      - Every pin with its layer and shape, the supply pins on M9, an
        obstruction over the keep-out and its halo on M1 to M7, and
        obstructions over the supply stripes on M8 and M9
    * - Liberty, SS and FF
-     - ``views/vmu_slow.lib``, ``views/vmu_fast.lib``
+     - ``views/eco/vmu_slow.lib``, ``views/eco/vmu_fast.lib``
      - Timing models of the functional mode, see `Timing models`_
    * - Constraints, one file per mode
-     - ``views/vmu_func.sdc``, ``vmu_shift.sdc``, ``vmu_capture.sdc``,
+     - ``views/eco/vmu_func.sdc``, ``vmu_shift.sdc``, ``vmu_capture.sdc``,
        ``vmu_bist.sdc``
      - The block's own modes as single files, with the reference registers
        of the port budgets resolved on the layout
    * - GDS
-     - ``build/handoff/vmu.gds``
+     - ``build/handoff-eco/vmu.gds``
      - The merged layout. The register files are abstracts, so their cells
        are empty.
    * - Netlist
-     - ``build/handoff/vmu.v``
+     - ``build/handoff-eco/vmu.v``
      - The routed netlist with scan chains, clock trees and repair buffers,
        without tap, fill and supply connections
    * - Parasitics
-     - ``build/handoff/vmu.spef``
+     - ``build/handoff-eco/vmu.spef``
      - The layout's SPEF, from the kit's one set of extraction rules
    * - Scan chains
-     - ``build/flow/vmu_scan_chains.csv``
+     - ``build/eco/patch/vmu_scan_chains.csv``
      - The order of every chain, see `Scan test`_
    * - Bump landings
      - ``signoff/vmu.power.toml``
      - The drop analysis's sources, written by ``make flow-power``
 
-``make handoff`` builds every view under ``build/handoff`` from the routed
-layout and checks it. The LEF check compares every pin's name, layer and shape
+``make eco-handoff`` builds every view of release 1.2 under
+``build/handoff-eco`` from the ECO's layout and checks it, as ``make handoff``
+does for release 1.1's layout under ``build/handoff``. The LEF check compares every pin's name, layer and shape
 with the DEF, proves the keep-out and its halo obstructed on M1 to M7, and
 fails on any signal pin or signal wire on M8 or M9. The Liberty check reads
 each model in the timer and compares its ports with the netlist.
 
 The views that you read as text, and the tables on this page, are committed.
 Each begins with a line that says it is generated and by which target.
-``make handoff-views`` copies them into ``views/`` and ``doc/layout/``, and
+``make eco-handoff-views`` copies them into ``views/eco/`` and
+``doc/layout/eco/`` (``make handoff-views``, for release 1.1, into ``views/``
+and ``doc/layout/``), and
 sign-off's rebuilt check holds every committed copy equal to the one just built,
 the Liberty figures within 1% or 0.5 ps. After a new layout you therefore run
 ``make handoff-views`` and commit the result.
@@ -87,7 +97,7 @@ size. The floorplan script sizes the die from the synthesized netlist at every
 run, for 54% utilization taken over the core less the keep-out and its halo,
 as the Adhafera-VMU specification derives in section Area and outline.
 
-.. include:: layout/outline.rst
+.. include:: layout/eco/outline.rst
 
 Pins
 ----
@@ -104,7 +114,7 @@ holds each bit's exact shape.
 The north edge has no pins over the keep-out and its halo. The east edge has
 no pins.
 
-.. include:: layout/pins.rst
+.. include:: layout/eco/pins.rst
 
 Monitor keep-out
 ----------------
@@ -142,7 +152,7 @@ alternate along both rows and columns, and the site nearest the south-west
 corner is ``VDD``. Each bump lands on the M9 straps of its own net over that
 16 um square, and the drop analysis takes its sources on those landings.
 
-.. include:: layout/bumps.rst
+.. include:: layout/eco/bumps.rst
 
 On the fixed die, the ``VDD`` bump at (73.82, 74.41) um
 lies over the monitor site. Its current reaches the cells through the M8 and
@@ -740,23 +750,14 @@ The scan flops (``SDFHx1`` to ``SDFHx3``) have only an inverted output, so each
 one inverts the bit that it passes on, and a chain with an odd number of flops
 inverts from ``scan_in`` to ``scan_out``. A lockup latch adds no shift cycle.
 
-.. list-table:: Chains of route-09
-   :header-rows: 1
+The ECO put each of its 11 new flops into the chain of the register beside
+it, next to that register, so chains 6, 11 and 15 grew. The table is written
+by ``scripts/chain_table.py`` from the chains file of the ECO's layout.
 
-   * - Chains
-     - Flops each
-     - ``scan_out`` against ``scan_in``
-     - Lockup latches
-   * - 0 to 22
-     - 454
-     - true
-     - one each in chains 5, 6, 10 and 11
-   * - 23
-     - 455
-     - inverted
-     - none
+.. include:: layout/eco/chains.rst
 
-So a full load takes 455 shift cycles, 4.55 us at 100 MHz, on route-09.
+So a full load takes 459 shift cycles, 4.59 us at 100 MHz, on release 1.2
+(455 on release 1.1).
 The bit that you put on ``scan_in[i]`` before a rising edge of ``clk`` appears
 on ``scan_out[i]`` before the rising edge that comes a chain length later.
 Shorter chains take their first bits of a load as padding.

@@ -1,7 +1,169 @@
-Adhafera-VMU release 1.1
-========================
+Adhafera-VMU release notes
+==========================
 
-Release 1.1 is the block that chip integration takes: the RTL, its testbench
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on
+release 1.1's routed layout: the bank-busy time in ``BUSY`` (ring address
+0x01) now holds bits 4:0, 1 to 31 cycles, for a memory with a longer bank
+cycle. It is commit ``COMMIT``, and the run that shows it is release-1.2
+in the run records, in which ``make signoff`` from a clean clone rebuilt
+release 1.1's layout, then the ECO, and gave ``SIGNOFF PASS`` for both
+configurations under the release bars, with every project check passing on
+both layouts.
+
+The layout that you integrate is the ECO's: ``build/flow/results/asap7/vmu/eco``
+after ``make eco-final``, with its views in ``views/eco/`` and
+``build/handoff-eco`` (``make eco-handoff``). The LEF's pins and outline and
+the bump landings are those of release 1.1, so a chip floorplan made for
+release 1.1 takes release 1.2 unchanged.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``BUSY``
+     - bits 3:0, 1 to 15 cycles
+     - bits 4:0, 1 to 31 cycles. A zero written is stored as 1, bits 31:5
+       are ignored and read as zero, and the reset value is 2.
+   * - Fetched copy (ring domain) and core copy of the busy time
+     - 4 bits
+     - 5 bits
+   * - Busy timer of each of the eight memory ports
+     - 4 bits
+     - 5 bits
+   * - Bench
+     - 11 runs
+     - 12 runs. ``+test=busy`` writes 0, 1, 15, 16, 31, 32 and all ones to
+       ``BUSY`` and reads each back, streams loads at busy times 16, 24 and 31
+       with every port at the rate its credits and busy time allow, and
+       commits busy time 31 in mid-traffic.
+
+The configuration fetch, the commit rule and every other register and port
+are unchanged. At busy time 2 the figures of release 1.1 hold: 4.00 elements
+per cycle for unit-stride loads, 4.00 from an unaligned start with a hash,
+2.00 store elements per cycle and a head latency of 5 cycles in every run
+(signoff-eco-03).
+
+The RTL, reference model, bench, interface and specification of release 1.1
+stay in the repository as they are, so ``make`` still rebuilds release 1.1's
+layout bit for bit. The changes stand in ``eco/busy_time.patch``, which
+``make eco-source`` applies to a copy in ``build/eco/src``. That copy's
+``doc/interface.rst`` and ``doc/specification.rst`` describe release 1.2.
+
+How the ECO was made
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-final`` synthesizes the patched RTL with the release's script and
+settings, and ``scripts/eco_patch.py`` copies into release 1.1's netlist the
+next-state cones of the 45 registers whose next state the change touches
+(``eco/registers.txt``). A cone stops at every net that release 1.1's layout
+already has with the same value and support, and each such layout net feeds
+the cone through one isolation buffer. Each bank's timer-zero term takes the
+new fifth bit through one ``AND2x2`` on the readers of timer bit 0
+(``eco/terms.txt``). The 11 new flops are scan flops on the clock net of the
+other bits of their register (``eco/new_flops.txt``), each stitched into that
+register's chain beside it. The functional round (``eco/functional.tcl``)
+takes the fill out, makes and places the patch with every released cell
+locked, routes the changed nets again and fills, and the released ECO stage
+then times the four modes at SS and FF.
+
+.. list-table:: The ECO against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (signoff-07)
+     - Release 1.2 (signoff-eco-03)
+   * - Cells added, removed, resized, moved
+     - (start layout)
+     - 402, 72, 2, 0 (11 flops, 199 copied gates, 184 isolation buffers, 8
+       timer-zero terms; 72 gates swept)
+   * - Nets routed again
+     - (start layout)
+     - 909
+   * - Setup at SS, func, capture, bist
+     - +63.2 ps
+     - +63.2 ps
+   * - Hold at FF, every mode
+     - +8.9 ps
+     - +8.9 ps
+   * - Issue pick loop at SS (open timer)
+     - +229.2 ps
+     - +131.8 ps
+   * - Cells, cell area
+     - 51,425, 8,145 um2
+     - 51,755, 8,176.5 um2
+   * - Routed utilization (floorplan check)
+     - 57.1%
+     - 57.3%
+   * - Scan chains
+     - 454 to 455 flops
+     - 454 to 459 flops
+   * - Clock latency, skew
+     - 232 ps, 30 ps
+     - 232 ps, 30 ps
+   * - Power, IR drop
+     - 39.8 mW, 1.86%
+     - 40.0 mW, 1.86% (estimates)
+   * - DRC, LVS
+     - 0 markers judged, clean
+     - 0 markers judged, clean
+   * - Mutants, coverage
+     - 29 of 30, 19 of 20; 98.7% lines, 94.1% branches
+     - 29 of 30, 19 of 20; 98.7% lines, 94.1% branches
+
+The issue pick loop lost 97 ps to the new term and the isolation buffers on
+its nets, and keeps +131.8 ps (run eco-05). Runs eco-02 to eco-05 and
+signoff-eco-01 record how the ECO was made and what failed on the way.
+
+The LEF's pins did not change. Its obstructions on M2 to M7 did, because the
+abstract draws the routed wires under them and the ECO routed 909 nets again.
+In the Liberty models 7,780 of 12,594 tables moved, nearly all by less than
+1 ps, from the changed wiring and clock loads. 130 pins moved by more than
+1 ps at SS and 6 by more than 5 ps. The largest change is the setup of
+``rst_n`` into ``clk``, 103 ps longer at SS, because the reset input in scan
+mode reaches the new timer logic. Next come the ring inputs (16 ps), whose
+bytes feed the new read-back and write bits. ``scripts/compare_views.py``
+gives these figures.
+
+No spare cells
+~~~~~~~~~~~~~~
+
+Release 1.1's layout holds no spare cells, so every change after tapeout
+needs new base layers, as this ECO does: it adds cells and moves no released
+one, but the masks from the cells up to M7 change. A metal-only change is
+not possible on this block.
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+* Nothing is open in ``signoff/pending``.
+* The two surviving mutants of release 1.1 survive on the patched RTL too,
+  neither in the ECO's logic, with the same reasons.
+* The patch script finds the registers whose next state changed and the
+  layout nets that a cone can use from random patterns and structural
+  support. A difference that both miss would show in the equivalence proof,
+  which passed on the ECO's routed netlist (sign-off's ``equiv`` and
+  ``make eco-own-checks``).
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone of commit ``COMMIT``, ``make signoff`` rebuilds release 1.1's
+layout and signs it off, then builds the ECO and signs off
+``signoff/vmu_eco.toml`` under the release bars with its own checks. It
+takes TIME minutes at four threads.
+
+Release 1.1
+-----------
+
+Release 1.1 was the block handed to chip integration before release 1.2: the RTL, its testbench
 and the layout built from them, with the views that the chip floorplan, the
 chip timing and the tester read. It is commit ``b240444``, and the run
 that shows it is release-1.1 in the run records, in which ``make signoff``
@@ -9,7 +171,7 @@ from a clean clone rebuilt the layout and gave ``SIGNOFF PASS vmu`` under the
 release bars, and every project check passed.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +197,7 @@ Contents
      - ``signoff/``, ``runs/signoff.csv``
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures of the final layout come from its whole sign-off run signoff-07
 (commit ``e6df5ae``), which wrote ``runs/signoff.csv``, and the release run
@@ -122,7 +284,7 @@ reproduced them.
      - signoff-07, e6df5ae
 
 Changes from release 1.0
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 (commit ``cdf7729``, run release-1.0) had the same RTL,
 constraints and floorplan. Release 1.1 changes the layout and the checks:
@@ -144,7 +306,7 @@ constraints and floorplan. Release 1.1 changes the layout and the checks:
   of a period later.
 
 Estimates
----------
+~~~~~~~~~
 
 The register files have typical-only timing views, which serve both the slow
 and the fast corner. Every path that starts or ends at a register file, the
@@ -153,7 +315,7 @@ drop rest on those views and on the specification's 1.5 and 2.5 mW per macro,
 and are estimates.
 
 Open and listed items
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 * Nothing is open in ``signoff/pending``.
 * Two mutants survive and are listed with their reasons in the mutants
@@ -176,7 +338,7 @@ Open and listed items
   on the final netlist.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clone of commit ``b240444``, with the tools that the tools guide in
 ``tools/`` lists, ``make signoff`` rebuilds synthesis, the layout, the

@@ -31,3 +31,10 @@ route-09,2026-12-20,881010d,final,0.058,0.000,0.010,,0,8145,"final layout: ECO h
 signoff-07,2026-12-20,e6df5ae,signoff,0.063,0.000,0.009,0,0,8145,"route-09 layout, whole run with --record: SIGNOFF PASS (30 passed); own checks, four-state bench, model check and routed-netlist equivalence passed; hold FF +8.9 ps every mode; latency 232 ps, skew 30 ps; power 39.8 mW; IR 1.86% VDD, 1.48% VSS"
 release-1.1-first,2026-12-20,ff9e9d3,signoff,0.063,0.000,0.009,0,0,8145,"first release run, superseded by release-1.1 once the Liberty models marked their estimate pins: make signoff from a clean clone, signoff run --release: SIGNOFF PASS (31 passed, record, rebuilt and faults included); own checks, four-state bench, model check and routed-netlist equivalence passed; DEF equal to route-09; 32 min"
 release-1.1,2026-12-20,b240444,signoff,0.063,0.000,0.009,0,0,8145,"make signoff from a clean clone, signoff run --release: SIGNOFF PASS (31 passed, record, rebuilt and faults included); own checks, four-state bench, model check and routed-netlist equivalence passed; DEF equal to route-09; Liberty pins through register files marked as estimates; 26 min"
+eco-02,2026-12-20,b5d5ffc,final,0.060,0.000,0.011,,0,,"first functional ECO in a separate build: 203 copied cone cells read the pick's nets directly; setup SS -132.5 ps (TNS -8.1 ns) before the timing round, which resized 430 cells and added 1063 (823 hold buffers)"
+eco-03,2026-12-20,74ebc37,final,0.058,0.000,0.009,,0,,"171 isolation buffers: setup SS -28.9 ps before the timing round; hold margin 10 or 9 ps padded 821 or 764 buffers, -0.01 ps none (21 resized, 1 added); layout of signoff-eco-01"
+signoff-eco-01,2026-12-20,74ebc37,signoff,,,,0,0,,"stopped: equiv (26 registers), gatesim (11 of 12 runs, port 0 sends on consecutive cycles), rtl, parasitics (46 nets of the new registers, unescaped names) and frozen (22 names matching no change) failed"
+eco-04,2026-12-20,a068dfc,final,0.055,0.000,0.010,,0,,"layout nets taken by value and support: 199 copied, 180 isolation buffers, 72 swept; timing round 3 resized; routed netlist equivalent to the patched RTL"
+signoff-eco-02,2026-12-20,a068dfc,signoff,0.063,0.000,0.009,0,0,8176,"SIGNOFF FAIL vmu_eco, 30 passed: electrical port_buffers (ring_in_data[0,1,4] and ring_rst_n read by copied gates without a buffer)"
+eco-05,2026-12-20,93b7baf,final,0.058,0.000,0.010,,0,8176,"release 1.2 layout: inputs read through the port buffers, 199 copied, 184 isolation buffers, 8 terms, 11 flops, 72 swept; timing round 2 resized, 6 nets; pick loop +131.8 ps (release 1.1 +229.2)"
+signoff-eco-03,2026-12-20,93b7baf,signoff,0.063,0.000,0.009,0,0,8176,"eco-05 layout, whole run with --record: SIGNOFF PASS vmu_eco (31 passed); 402 cells added, 72 removed, 2 resized, 0 moved, 909 nets rerouted; own checks pass on the layout (scan 24 chains of 454 to 459, BIST, reset, bench, modes, floorplan 57.3%, targets)"
