@@ -138,6 +138,10 @@ def main():
         pins = sorted({key[0] for _, key in differences})
         print(f"Liberty: {new_path} against {old_path}: {len(set(old) & set(new))} tables compared at the index "
               f"points that both have, {len(differences)} differ, on {len(pins)} pins")
+        for bound in (1.0, 5.0):
+            beyond = [key for largest, key in differences if largest > bound]
+            print(f"Liberty: {len(beyond)} tables on {len({key[0] for key in beyond})} pins differ by more than "
+                  f"{bound:g} in the file's time unit")
         for largest, (pin, related, kind, table) in differences[:args.show]:
             print(f"  {pin} from {related} {kind} {table}: largest change {largest:.4g}")
     return 0
