@@ -172,3 +172,11 @@ eco-hold: flow-macro-libs scripts/report_eco_hold.tcl
 	  ECO_ENDPOINTS=$(ECO_PATCH_DIR)/patch_endpoints.txt \
 	  sta -no_init -no_splash -exit scripts/report_eco_hold.tcl || exit 1; \
 	done | tee $(ECO_WORK)/hold.txt
+
+# Change list of both rounds, committed beside the run records
+ECO_CHANGE_LIST ?= runs/eco-changes.txt
+.PHONY: eco-changes
+eco-changes: scripts/eco_change_list.py
+	python3 scripts/eco_change_list.py --functional $(ECO_REPORTS)/5_5_functional_changes.txt \
+	  --functional-nets $(ECO_REPORTS)/5_5_functional_nets.txt --timing $(ECO_REPORTS)/5_6_eco_changes.txt \
+	  --netlist $(ECO_RESULTS)/6_final.v --output $(ECO_CHANGE_LIST)

@@ -26,7 +26,9 @@ Cells added, moved or removed by the timing round   0
 Nets routed again, timing round                     6
 ==================================================  =====
 
-Sign-off's frozen check counted 402 cells added, 72 removed, 2 resized, 0
+``runs/eco-changes.txt`` (``make eco-changes``) lists every cell that the
+two rounds added, removed, resized or moved, with its nets, and every net
+that they routed again. Sign-off's frozen check counted 402 cells added, 72 removed, 2 resized, 0
 moved and 909 nets rerouted, under the goals of 450 and 1,500 that were set
 from the patch's size before the run. The 909 include the neighbours whose
 wires the incremental global route took off in part and the detailed router
