@@ -90,3 +90,16 @@ refuses a bench that reaches inside the design (``bench/inside: 2 places where
 the bench reaches inside the design``), so the monitor is not part of the
 bench, and 106 keeps its reason. The bench runs and mutant figures of
 signoff-07 equal those above.
+
+On the ECO's patched RTL (``signoff/vmu_eco.toml``, with ``+test=busy`` as a
+twelfth run) the bench catches 29 of 30 mutants over all modules and 19 of 20
+in control logic, with 98.7% line and 94.1% branch coverage (signoff-eco-03).
+One mutant of the draw sits on the changed busy-time write (90, its
+condition stuck at 1) and is caught by ``+test=stores``, and ``+test=busy``
+is the first run to catch six others.
+The two survivors are the same as on release 1.1, numbered 29 and 107 in
+that draw: the write-buffer group bit and the BIST write stuck on during
+March reads. They keep the reasons given above. The fault that keeps the
+timers at four bits (``tests/faults/eco_timer_four_bits.patch``) fails
+``+test=busy`` and passes every other run, so busy times of 17 to 31 are
+what catch it.
