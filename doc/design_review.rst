@@ -254,7 +254,7 @@ and the ECO carries each fix.
        other register's next state differs.
      - The routed netlist's equivalence with the patched RTL (``make
        eco-own-checks``) and sign-off's ``equiv`` and ``rtl`` in the ECO's
-       configuration. Patch size in the run records eco-02 to eco-04.
+       configuration. Patch size in the run records eco-02 to eco-05.
    * - E2
      - The new bit of ``busy_time`` is on the ring tree, the fetched and core
        copies sit behind their clock gates, and a timer bit clocked from a
@@ -279,7 +279,7 @@ and the ECO carries each fix.
        ended, detailed routing and fill. The released ECO stage runs on its
        result.
      - Sign-off's ``routing`` check in the ECO's configuration, and the run
-       record eco-04.
+       record eco-05.
    * - E4
      - The frozen placement check fails on any start cell that was removed or
        moved, and the patch sweeps dead gates while the timing stage moves
