@@ -7,7 +7,7 @@ Release 1.2
 Release 1.2 is release 1.1 with one functional change, made as an ECO on
 release 1.1's routed layout: the bank-busy time in ``BUSY`` (ring address
 0x01) now holds bits 4:0, 1 to 31 cycles, for a memory with a longer bank
-cycle. It is commit ``COMMIT``, and the run that shows it is release-1.2
+cycle. It is commit ``4242b92``, and the run that shows it is release-1.2
 in the run records, in which ``make signoff`` from a clean clone rebuilt
 release 1.1's layout, then the ECO, and gave ``SIGNOFF PASS`` for both
 configurations under the release bars, with every project check passing on
@@ -155,10 +155,10 @@ Open and listed items
 Rebuilding
 ~~~~~~~~~~
 
-From a clone of commit ``COMMIT``, ``make signoff`` rebuilds release 1.1's
+From a clone of commit ``4242b92``, ``make signoff`` rebuilds release 1.1's
 layout and signs it off, then builds the ECO and signs off
 ``signoff/vmu_eco.toml`` under the release bars with its own checks. It
-takes TIME minutes at four threads.
+takes 48 minutes at four threads.
 
 Release 1.1
 -----------

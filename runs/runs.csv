@@ -38,3 +38,4 @@ eco-04,2026-12-20,a068dfc,final,0.055,0.000,0.010,,0,,"layout nets taken by valu
 signoff-eco-02,2026-12-20,a068dfc,signoff,0.063,0.000,0.009,0,0,8176,"SIGNOFF FAIL vmu_eco, 30 passed: electrical port_buffers (ring_in_data[0,1,4] and ring_rst_n read by copied gates without a buffer)"
 eco-05,2026-12-20,93b7baf,final,0.058,0.000,0.010,,0,8176,"release 1.2 layout: inputs read through the port buffers, 199 copied, 184 isolation buffers, 8 terms, 11 flops, 72 swept; timing round 2 resized, 6 nets; pick loop +131.8 ps (release 1.1 +229.2)"
 signoff-eco-03,2026-12-20,93b7baf,signoff,0.063,0.000,0.009,0,0,8176,"eco-05 layout, whole run with --record: SIGNOFF PASS vmu_eco (31 passed); 402 cells added, 72 removed, 2 resized, 0 moved, 909 nets rerouted; own checks pass on the layout (scan 24 chains of 454 to 459, BIST, reset, bench, modes, floorplan 57.3%, targets)"
+release-1.2,2026-12-20,4242b92,signoff,0.063,0.000,0.009,0,0,8176,"make signoff from a clean clone: SIGNOFF PASS vmu (31 passed) and SIGNOFF PASS vmu_eco (32 passed, record, rebuilt, frozen, goals and faults included), both under --release; own checks, model check and routed-netlist equivalence passed on both layouts; DEFs equal to route-09 and eco-05; 48 min"
