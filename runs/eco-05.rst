@@ -27,8 +27,10 @@ Nets routed again, timing round                     6
 ==================================================  =====
 
 ``runs/eco-changes.txt`` (``make eco-changes``) lists every cell that the
-two rounds added, removed, resized or moved, with its nets, and every net
-that they routed again. Sign-off's frozen check counted 402 cells added, 72 removed, 2 resized, 0
+two rounds added, removed, resized or moved, with its nets, and the 684 nets
+whose wires the two rounds took off and routed again. It does not name the
+other 225 nets that sign-off counts as rerouted, whose wires the router
+changed in part around the new ones. Sign-off's frozen check counted 402 cells added, 72 removed, 2 resized, 0
 moved and 909 nets rerouted, under the goals of 450 and 1,500 that were set
 from the patch's size before the run. The 909 include the neighbours whose
 wires the incremental global route took off in part and the detailed router
