@@ -15,9 +15,11 @@ puts "synthesis: [llength $sources] sources, constraints $sdc, output $out"
 
 set_thread_count [setting SYNTH_THREADS 4]
 
-# Read the slow corner, RVT first so that flops and clock buffers are RVT
+# Read the slow corner, RVT first so that flops and clock buffers are RVT.
+# SYNTH_VTS names the thresholds; a grade may add SLVT.
+set vts [setting SYNTH_VTS {RVT LVT}]
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt $vts {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
   foreach group {SIMPLE AO OA} {
@@ -30,16 +32,21 @@ read_liberty $lib_dir/fakeregfile_32x46.lib $lib_dir/fakeregfile_64x64.lib
 
 # Read the layers and cell sizes for the wire estimate
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+set lef_tag [dict create RVT R LVT L SLVT SL]
+read_lef {*}[lmap vt $vts {string cat $platform/lef/asap7sc7p5t_28_ [dict get $lef_tag $vt] _1x_220121a.lef}]
 read_lef $platform/lef/fakeregfile_32x46.lef $platform/lef/fakeregfile_64x64.lef
 
-# Bar the platform's cells, every flop without a scan twin and the LVT flops and clock gates
-set_dont_use {
+# Bar the platform's cells, every flop without a scan twin and the flops and
+# clock gates of every threshold but the first
+set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*
   ICGx2*_ASAP7* ICGx3*_ASAP7* ICGx4*_ASAP7* ICGx5*_ASAP7* ICGx6*_ASAP7* ICGx8*_ASAP7*
-  DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L
 }
+foreach vt [lrange $vts 1 end] {
+  lappend dont_use DFF*_ASAP7_75t_[dict get $lef_tag $vt] ICG*_ASAP7_75t_[dict get $lef_tag $vt]
+}
+set_dont_use $dont_use
 
 # Keep every register under its own name and polarity
 set_register_policy keep

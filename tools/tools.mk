@@ -9,6 +9,7 @@ TOOL_THREADS ?= 4
 RANGE_ENTRIES ?=
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC ?= constraints/flow.sdc
+SYNTH_VTS ?=
 SYNTH_DIR ?= build/synth
 EQUIV_DIR ?= build/equiv
 PLACED_NETLIST ?= build/flow/3_place.v
@@ -24,9 +25,9 @@ sim_include = -I $(1)
 .PHONY: synth
 synth: $(SYNTH_DIR)/vmu.v
 
-$(SYNTH_DIR)/vmu.v: $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(SYNTH_DIR)/vmu.v: $(RTL_SOURCES) $(wildcard constraints/*.sdc) $(SYNTH_SDC) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_VTS="$(SYNTH_VTS)" \
 	SYNTH_THREADS=$(TOOL_THREADS) RANGE_ENTRIES=$(RANGE_ENTRIES) \
 	$(SYNTH_EXE) tools/synth.tcl
 
