@@ -6,11 +6,13 @@ FLOW_REPORTS   := $(FLOW_WORK)/reports/asap7/vmu/base
 FLOW_NETLIST   ?= build/synth/vmu.v
 FLOW_SDC       ?= $(firstword $(wildcard constraints/flow.sdc) $(FLOW_WORK)/minimal.sdc)
 FLOW_THREADS   ?= 4
+FLOW_CONFIG    ?= flow/config.mk
+FLOW_EXTRA_SETTINGS ?=
 CTS_HOOKS      := flow/clock_tree.tcl flow/port_buffers.tcl flow/macro_clocks.tcl flow/post_clock_tree.tcl
 ROUTE_HOOKS    := flow/fill.tcl
 ECO_HOOKS      := flow/eco.tcl flow/eco_procs.tcl
 BACK_END_HOOKS := $(CTS_HOOKS) $(ROUTE_HOOKS) $(ECO_HOOKS)
-FLOW_SETTINGS  := flow/config.mk $(filter-out $(BACK_END_HOOKS),$(wildcard flow/*.tcl))
+FLOW_SETTINGS  := $(FLOW_CONFIG) $(FLOW_EXTRA_SETTINGS) $(filter-out $(BACK_END_HOOKS),$(wildcard flow/*.tcl))
 PLACED_DEF     ?= $(FLOW_WORK)/vmu_placed.def
 PLACED_SDC     ?= $(FLOW_SDC)
 PLACED_NETLIST ?= $(FLOW_WORK)/3_place.v
@@ -18,7 +20,7 @@ PLACED_PICTURE ?= doc/images/vmu_placed.png
 POWER_SOURCES  ?= $(FLOW_WORK)/vmu_power_sources.toml
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -99,7 +101,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
 ECO_SDC     ?= constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
 ECO_TIMING  := $(FLOW_REPORTS)/5_4_eco_timing.csv
 ECO_CHANGES := $(FLOW_REPORTS)/5_4_eco_changes.txt
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_HOOKS) $(wildcard constraints/*.sdc) scripts/eco_table.py
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_HOOKS) $(wildcard constraints/*.sdc) $(ECO_SDC) scripts/eco_table.py
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(ECO_TIMING) $(ECO_CHANGES)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_4_eco.odb \

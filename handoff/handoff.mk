@@ -7,6 +7,7 @@ HANDOFF_CHECK   := python3 scripts/handoff_check.py
 HANDOFF_CHECKED := $(HANDOFF_DIR)/checked
 HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_LAYOUT  ?= flow-final
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_FINAL   := $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_RUN      = $(FLOW_MAKE) run LOG_DIR=$(abspath $(HANDOFF_DIR)/logs) \
   HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef
@@ -89,11 +90,11 @@ $(HANDOFF_CHECKED)/lef: $(HANDOFF_DIR)/vmu.lef $(HANDOFF_DIR)/vmu.v scripts/hand
 
 # Resolve each mode's port budgets on the routed layout into a file that
 # stands alone
-$(HANDOFF_DIR)/standalone/%.sdc: constraints/%.sdc $(filter-out constraints/flow.sdc,$(wildcard constraints/*.sdc)) \
+$(HANDOFF_DIR)/standalone/%.sdc: $(HANDOFF_CONSTRAINTS)/%.sdc $(filter-out constraints/flow.sdc,$(wildcard constraints/*.sdc)) \
     $(HANDOFF_FINAL) scripts/handoff_sdc.tcl
 	mkdir -p $(dir $@) $(HANDOFF_DIR)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$* \
-	  HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(abspath constraints) HANDOFF_SDC=$(abspath $@)
+	  HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(abspath $(HANDOFF_CONSTRAINTS)) HANDOFF_SDC=$(abspath $@)
 
 $(HANDOFF_DIR)/vmu_%.sdc: $(HANDOFF_DIR)/standalone/%.sdc
 	mkdir -p $(dir $@)
