@@ -73,7 +73,20 @@ foreach master {ICGx1_ASAP7_75t_R AO22x2_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASA
 }
 set_dont_touch $hand_cells
 
+# An SDC sees only its own folder and those named to it. A grade's
+# constraints source the released pieces from the folder above theirs,
+# which SYNTH_SDC_HOME names.
+set sdc_home [setting SYNTH_SDC_HOME ""]
+if {$sdc_home ne ""} {
+  set ::env(DESIGN_HOME) [file normalize $sdc_home]
+}
 read_sdc -read_dir /opt/signoff $sdc
+
+# A constraint file that failed to source its clocks is only warned about:
+# stop instead of building for area
+if {![llength [get_clocks -quiet clk]]} {
+  error "synthesis: the constraints in $sdc define no clock clk"
+}
 
 # Derate cells by a further 5% late, to leave room for what placement and the clock tree lose
 set_timing_derate -late 1.10 -cell_delay
