@@ -26,6 +26,31 @@ def judge(log_path, status):
     return None
 
 
+def read_listed(path, config):
+    """Bench runs that a pending file lists for one configuration: name -> reason"""
+    if not path:
+        return {}
+    if not config:
+        sys.exit("bench: FAIL, --pending needs --name")
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            key, _, reason = text.partition(" ")
+            parts = key.split(":", 2)
+            if len(parts) != 3 or not reason.strip():
+                sys.exit(f"bench: FAIL, {path} line {number} is not 'NAME:CHECK:ITEM reason'")
+            name, check, item = parts
+            if name != config or check != "bench":
+                continue
+            if not item.startswith("run/"):
+                sys.exit(f"bench: FAIL, {path} line {number} names no bench run: {item}")
+            listed[item[len("run/"):]] = reason.strip()
+    return listed
+
+
 def run(command, plusargs, log_path, limit):
     with open(log_path, "w") as log:
         try:
@@ -43,7 +68,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--plusargs", action="append", help="runs in place of the design description's")
+    parser.add_argument("--pending", help="open-items file whose bench rows list runs that are known to fail")
+    parser.add_argument("--name", help="configuration name of those rows, such as vmu_900")
     args = parser.parse_args()
+
+    # Runs listed as open items must still fail; each is reported as a listed miss
+    listed = read_listed(args.pending, args.name)
 
     # Read the bench's runs
     runs = args.plusargs or json.load(open(args.design))["bench"]["plusargs"]
@@ -66,9 +96,24 @@ def main():
             results[name] = problem
             print(f"bench: {name}: {'pass' if problem is None else 'FAIL, ' + problem}", flush=True)
 
+    # A listed run that passes, or one that is listed but not run, fails the
+    # check, so that the list is kept true
+    for name, reason in sorted(listed.items()):
+        if name not in results:
+            print(f"bench: FAIL, {name} is listed in {args.pending} but is not a run of the bench")
+            sys.exit(1)
+        if results[name] is None:
+            print(f"bench: FAIL, {name} is listed in {args.pending} but passes: take its row out")
+            sys.exit(1)
+        print(f"bench: {name}: listed miss, fails as {args.pending} says ({reason})")
+        results[name] = None
+
     # Report the verdict
     failed = sorted(name for name, problem in results.items() if problem is not None)
     seconds = time.time() - start
+    if listed:
+        print(f"bench: {len(runs) - len(listed)} of {len(runs)} runs pass; "
+              f"{len(listed)} fail as listed misses ({', '.join(sorted(listed))})")
     if failed:
         print(f"bench: FAIL, {len(failed)} of {len(runs)} runs failed ({', '.join(failed)}), logs in {args.work}")
         sys.exit(1)
