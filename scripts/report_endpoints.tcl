@@ -1,0 +1,52 @@
+# Every setup or hold endpoint of one mode and corner under a slack bound,
+# on a routed netlist and its parasitics, as a table of comma-separated values
+
+foreach lib $::env(TIMING_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(TIMING_NETLIST)
+link_design vmu
+read_spef $::env(TIMING_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+
+set check $::env(ENDPOINT_CHECK)
+set bound $::env(ENDPOINT_SLACK_BELOW)
+set label $::env(ENDPOINT_LABEL)
+if {$check eq "setup"} {
+  set delay max
+} elseif {$check eq "hold"} {
+  set delay min
+} else {
+  puts stderr "report_endpoints: ENDPOINT_CHECK is '$check', not setup or hold"
+  exit 1
+}
+
+set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max $bound -sort_by_slack]
+set out [open $::env(ENDPOINT_OUTPUT) w]
+puts $out "label,check,start,end,slack_ps"
+set count 0
+foreach path $paths {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts $out [format "%s,%s,%s,%s,%.1f" $label $check $start $end [get_property $path slack]]
+  incr count
+}
+close $out
+
+# The worst path from each watched port, failing or not
+if {[info exists ::env(ENDPOINT_WATCH)]} {
+  foreach port $::env(ENDPOINT_WATCH) {
+    set worst [find_timing_paths -path_delay $delay -from [get_ports $port] -group_path_count 1 -sort_by_slack]
+    if {[llength $worst]} {
+      set path [lindex $worst 0]
+      puts [format "report_endpoints: %s %s watch %s to %s: %.1f ps" $label $check $port \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    } else {
+      puts "report_endpoints: $label $check watch $port: no path"
+    }
+  }
+}
+# Say how many, so that an empty table is seen to be a result and not a failure
+puts "report_endpoints: $label $check: $count endpoints under $bound ps"
