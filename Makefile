@@ -14,6 +14,7 @@ include handoff/handoff.mk
 include murphi/model.mk
 include checks/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # Lock, design description, bench, mutants and coverage, on the sources alone
 SIGNOFF_JOBS ?= 8

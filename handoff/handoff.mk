@@ -94,7 +94,8 @@ $(HANDOFF_DIR)/standalone/%.sdc: $(HANDOFF_CONSTRAINTS)/%.sdc $(filter-out const
     $(HANDOFF_FINAL) scripts/handoff_sdc.tcl
 	mkdir -p $(dir $@) $(HANDOFF_DIR)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$* \
-	  HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(abspath $(HANDOFF_CONSTRAINTS)) HANDOFF_SDC=$(abspath $@)
+	  HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=$(abspath $(HANDOFF_CONSTRAINTS)) \
+	  HANDOFF_CONSTRAINTS_NAME=$(HANDOFF_CONSTRAINTS) HANDOFF_SDC=$(abspath $@)
 
 $(HANDOFF_DIR)/vmu_%.sdc: $(HANDOFF_DIR)/standalone/%.sdc
 	mkdir -p $(dir $@)
