@@ -111,12 +111,13 @@ def main():
     # Report the verdict
     failed = sorted(name for name, problem in results.items() if problem is not None)
     seconds = time.time() - start
-    if listed:
-        print(f"bench: {len(runs) - len(listed)} of {len(runs)} runs pass; "
-              f"{len(listed)} fail as listed misses ({', '.join(sorted(listed))})")
     if failed:
         print(f"bench: FAIL, {len(failed)} of {len(runs)} runs failed ({', '.join(failed)}), logs in {args.work}")
         sys.exit(1)
+    if listed:
+        print(f"bench: PASS except the listed misses: {len(runs) - len(listed)} of {len(runs)} runs pass and "
+              f"{len(listed)} fail as listed ({', '.join(sorted(listed))}), in {seconds:.0f} s")
+        return
     print(f"bench: PASS, {len(runs)} runs in {seconds:.0f} s")
 
 

@@ -148,6 +148,10 @@ own-checks-bad: $(CELL_MODEL_LIST)
 	set -o pipefail; ! $(BAD_MAKE) check-bench BENCH_WORK=$(BAD_WORK)/bench BENCH_RUNS=+test=resets \
 	  CHECK_RTL="$(filter-out rtl/vmu_ring.sv,$(CHECK_RTL)) $(BAD_WORK)/vmu_ring.sv" | tee $(BAD_WORK)/bench.log
 	grep -q "^bench: FAIL, 1 of 1 runs failed (test=resets)" $(BAD_WORK)/bench.log
+	@echo "bad input: a listed miss on a bench run that passes"
+	set -o pipefail; ! $(BAD_MAKE) check-bench BENCH_WORK=$(BAD_WORK)/bench_listed BENCH_RUNS=+test=ecc \
+	  BENCH_PENDING=tests/cases/check_bench/pending_passing_run BENCH_PENDING_NAME=vmu | tee $(BAD_WORK)/bench_listed.log
+	grep -q "^bench: FAIL, test=ecc is listed in tests/cases/check_bench/pending_passing_run but passes" $(BAD_WORK)/bench_listed.log
 	@echo "bad input: SLVT share, hold buffers and scan settings over their targets"
 	! $(RUN_CHECK) $(BAD_WORK)/logs/targets.log "targets: PASS" -- \
 	  python3 checks/check_targets.py --def tests/cases/check_targets/slvt_and_hold.def --lef-dir $(KIT_LEF_DIR) \
