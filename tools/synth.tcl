@@ -46,6 +46,8 @@ set dont_use {
 foreach vt [lrange $vts 1 end] {
   lappend dont_use DFF*_ASAP7_75t_[dict get $lef_tag $vt] ICG*_ASAP7_75t_[dict get $lef_tag $vt]
 }
+# and what the design's settings bar besides
+lappend dont_use {*}[setting SYNTH_DONT_USE ""]
 set_dont_use $dont_use
 
 # Keep every register under its own name and polarity

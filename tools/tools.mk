@@ -11,6 +11,7 @@ RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC ?= constraints/flow.sdc
 SYNTH_VTS ?=
 SYNTH_SDC_HOME ?=
+SYNTH_DONT_USE ?=
 SYNTH_DIR ?= build/synth
 EQUIV_DIR ?= build/equiv
 PLACED_NETLIST ?= build/flow/3_place.v
@@ -28,7 +29,7 @@ synth: $(SYNTH_DIR)/vmu.v
 
 $(SYNTH_DIR)/vmu.v: $(RTL_SOURCES) $(wildcard constraints/*.sdc) $(SYNTH_SDC) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_SDC_HOME=$(SYNTH_SDC_HOME) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_SDC_HOME=$(SYNTH_SDC_HOME) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_THREADS=$(TOOL_THREADS) RANGE_ENTRIES=$(RANGE_ENTRIES) \
 	$(SYNTH_EXE) tools/synth.tcl
 
