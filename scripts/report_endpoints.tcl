@@ -35,18 +35,33 @@ foreach path $paths {
 }
 close $out
 
-# The worst path from each watched port, failing or not
-if {[info exists ::env(ENDPOINT_WATCH)]} {
-  foreach port $::env(ENDPOINT_WATCH) {
-    set worst [find_timing_paths -path_delay $delay -from [get_ports $port] -group_path_count 1 -sort_by_slack]
+# The worst path from each watched group of inputs, and to each watched
+# group of outputs, failing or not
+foreach {variable direction option} {ENDPOINT_WATCH input -from ENDPOINT_WATCH_OUT output -to} {
+  if {![info exists ::env($variable)]} {
+    continue
+  }
+  foreach pattern $::env($variable) {
+    set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+    if {![llength $ports]} {
+      puts "report_endpoints: FAIL no $direction port matches $pattern"
+      exit 1
+    }
+    set worst [find_timing_paths -path_delay $delay $option $ports -group_path_count 1 -sort_by_slack]
     if {[llength $worst]} {
       set path [lindex $worst 0]
-      puts [format "report_endpoints: %s %s watch %s to %s: %.1f ps" $label $check $port \
-        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      if {$direction eq "input"} {
+        set far [get_full_name [get_property $path endpoint]]
+      } else {
+        set far [get_full_name [get_property $path startpoint]]
+      }
+      puts [format "report_endpoints: %s %s watch %s %s %s: %.1f ps" $label $check \
+        [expr {$direction eq "input" ? "from" : "to"}] $pattern $far [get_property $path slack]]
     } else {
-      puts "report_endpoints: $label $check watch $port: no path"
+      puts "report_endpoints: $label $check watch $pattern: no path"
     }
   }
 }
+
 # Say how many, so that an empty table is seen to be a result and not a failure
 puts "report_endpoints: $label $check: $count endpoints under $bound ps"
