@@ -26,13 +26,14 @@ bench:
 early: $(PLACED_DEF) flow-macro-libs
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# Checks of every landing
-ci: bench flow-check equiv-place early own-checks eco-bench
+# Checks of every landing, the 900 MHz grade's through placement
+ci: bench flow-check equiv-place early own-checks eco-bench grade-ci
 
 # Whole sign-off of the level under the release bars, then the project's own
 # checks, the timing model check and the routed netlist's equivalence with the
 # RTL, which run even when the sign-off fails. The functional ECO on that
-# layout follows with its own sign-off and checks.
+# layout follows with its own sign-off and checks, then the 900 MHz grade's
+# layout with its own.
 FINAL_CHECKS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_FLOORPLAN_ARGS=--routed
 
 SIGNOFF_FLAGS ?= --release
@@ -44,6 +45,7 @@ signoff: flow-signoff-inputs handoff
 	  $(MAKE) check-abstract || verdict=1; \
 	  $(MAKE) equiv-final || verdict=1; \
 	  $(MAKE) signoff-eco || verdict=1; \
+	  $(MAKE) signoff-900 || verdict=1; \
 	  exit $$verdict
 
 # Each check of the layout and its views, on its bad input

@@ -11,14 +11,17 @@ GRADE_KIT_LIBS     = $(foreach vt,$(GRADE_VTS),$(foreach group,AO_$(vt)_$(1)_nld
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
 
-# Every setup endpoint under 0 at SS and every hold endpoint under 0 at SS
-# and FF, in each mode of the grade's constraints, on a routed netlist and
-# its parasitics; then the endpoints by class
+# Every setup endpoint under a bound (0 ps unless given) at SS and every
+# hold endpoint under it at SS and FF, in each mode of the grade's
+# constraints, on a routed netlist and its parasitics; then the endpoints
+# by class
 ENDPOINT_NETLIST ?= $(ECO_RESULTS)/6_final.v
 ENDPOINT_SPEF    ?= $(ECO_RESULTS)/6_final.spef
 ENDPOINT_WORK    ?= $(GRADE_WORK)/first_timing
 ENDPOINT_TITLE   ?= Release 1.2's routed layout at 1.111 ns
-ENDPOINT_WATCH   ?= st_mask* st_valid vrf_ready mreq_credit*
+ENDPOINT_BOUND   ?= 0
+ENDPOINT_WATCH   ?= st_mask* st_valid vrf_ready mreq_credit* disp_* st_* vrf_* mreq_* mrsp_*
+ENDPOINT_WATCH_OUT ?= disp_* st_* vrf_* mreq_*
 ENDPOINT_SCENES  := $(foreach mode,$(GRADE_MODES),$(mode):setup:SS $(mode):hold:SS $(mode):hold:FF)
 
 .PHONY: grade-endpoints
@@ -29,12 +32,13 @@ grade-endpoints: flow-macro-libs scripts/report_endpoints.tcl scripts/endpoint_c
 	  scene={}; mode=$${scene%%:*}; rest=$${scene#*:}; check=$${rest%%:*}; corner=$${rest#*:}; \
 	  if [ $$corner = SS ]; then libs="$(call GRADE_KIT_LIBS,SS)"; else libs="$(call GRADE_KIT_LIBS,FF)"; fi; \
 	  TIMING_LIBS="$$libs $(MACRO_LIBS)" TIMING_NETLIST=$(ENDPOINT_NETLIST) TIMING_SPEF=$(ENDPOINT_SPEF) \
-	  TIMING_SDC=$(GRADE_CONSTRAINTS)/$$mode.sdc ENDPOINT_CHECK=$$check ENDPOINT_SLACK_BELOW=0 ENDPOINT_WATCH="$(ENDPOINT_WATCH)" \
+	  TIMING_SDC=$(GRADE_CONSTRAINTS)/$$mode.sdc ENDPOINT_CHECK=$$check ENDPOINT_SLACK_BELOW=$(ENDPOINT_BOUND) ENDPOINT_WATCH="$(ENDPOINT_WATCH)" \
+	  ENDPOINT_WATCH_OUT="$(ENDPOINT_WATCH_OUT)" \
 	  ENDPOINT_LABEL=$$mode/$$corner ENDPOINT_OUTPUT=$(ENDPOINT_WORK)/$$mode-$$check-$$corner.csv \
 	  sta -no_init -no_splash -exit scripts/report_endpoints.tcl > $(ENDPOINT_WORK)/$$mode-$$check-$$corner.log 2>&1 \
 	  || { echo "grade-endpoints: $$scene failed, see $(ENDPOINT_WORK)/$$mode-$$check-$$corner.log"; exit 255; }'
 	cat $(ENDPOINT_WORK)/*.log | grep '^report_endpoints:' | tee $(ENDPOINT_WORK)/summary.txt
-	python3 scripts/endpoint_classes.py --title "$(ENDPOINT_TITLE)" --output $(ENDPOINT_WORK)/classes.rst \
+	python3 scripts/endpoint_classes.py --title "$(ENDPOINT_TITLE)" --bound $(ENDPOINT_BOUND) --output $(ENDPOINT_WORK)/classes.rst \
 	  $(foreach scene,$(ENDPOINT_SCENES),$(ENDPOINT_WORK)/$(subst :,-,$(scene)).csv)
 	cat $(ENDPOINT_WORK)/classes.rst
 
@@ -42,8 +46,11 @@ grade-endpoints: flow-macro-libs scripts/report_endpoints.tcl scripts/endpoint_c
 # grade's period with the same script, in RVT, LVT and SLVT.
 GRADE_SYNTH_DIR := $(GRADE_WORK)/synth
 GRADE_SYNTH_VTS := RVT LVT SLVT
+# Synthesis bars the full adder as the grade's layout settings do (see there)
+GRADE_SYNTH_DONT_USE := FAx1_ASAP7*
 GRADE_SYNTH      = $(MAKE) --no-print-directory SYNTH_DIR=$(GRADE_SYNTH_DIR) RTL_SOURCES="$(ECO_RTL)" \
-  SYNTH_SDC=$(GRADE_CONSTRAINTS)/flow.sdc SYNTH_VTS="$(GRADE_SYNTH_VTS)" SYNTH_SDC_HOME=constraints
+  SYNTH_SDC=$(GRADE_CONSTRAINTS)/flow.sdc SYNTH_VTS="$(GRADE_SYNTH_VTS)" SYNTH_SDC_HOME=constraints \
+  SYNTH_DONT_USE="$(GRADE_SYNTH_DONT_USE)"
 
 .PHONY: grade-source grade-synth
 grade-source: eco-source
@@ -63,7 +70,7 @@ GRADE_FLOW       = $(MAKE) --no-print-directory FLOW_WORK=$(GRADE_FLOW_WORK) FLO
   FLOW_SDC=$(GRADE_CONSTRAINTS)/flow.sdc ECO_SDC="$(GRADE_SDCS)" \
   PLACED_NETLIST=$(GRADE_FLOW_WORK)/3_place.v FINAL_NETLIST=$(GRADE_RESULTS)/6_final.v \
   PLACED_PICTURE=doc/images/vmu_900_placed.png ROUTED_PICTURE=doc/images/vmu_900_routed.png \
-  POWER_CONFIG=signoff/vmu_900.power.toml PATHS_SDC=$(GRADE_CONSTRAINTS)/func.sdc \
+  POWER_CONFIG=signoff/vmu_900.power.toml POWER_WORKLOAD=test=workload,period_ns=1.111 PATHS_SDC=$(GRADE_CONSTRAINTS)/func.sdc \
   PATHS_REPORT=$(GRADE_FLOW_WORK)/critical_paths.txt CLOCK_REPORT_SDC=$(GRADE_CONSTRAINTS)/func.sdc \
   SLOW_KIT_LIBS="$(call GRADE_KIT_LIBS,SS)" \
   SYNTH_DIR=$(GRADE_SYNTH_DIR) RTL_SOURCES="$(ECO_RTL)" EQUIV_DIR=$(GRADE_WORK)/equiv
