@@ -87,9 +87,9 @@ def main():
                     sys.exit(f"endpoint_classes: FAIL {table} line {number} has no slack")
                 scene = f"{row['label']} {row['check']}"
                 name = classify(row["start"], row["end"])
-                count, low = worst.get((name, scene), (0, 0.0))
+                count, low = worst.get((name, scene), (0, slack))
                 worst[(name, scene)] = (count + 1, min(low, slack))
-                groups[(name, unit(row["start"]), unit(row["end"]))].append(slack)
+                groups[(name, row["check"], unit(row["start"]), unit(row["end"]))].append(slack)
                 entry = endpoints.setdefault(row["end"], [name, slack, row["start"], []])
                 if slack < entry[1]:
                     entry[1:3] = [slack, row["start"]]
@@ -116,7 +116,7 @@ def main():
     for name in names:
         row = [name]
         for scene in scenes:
-            count, low = worst.get((name, scene), (0, 0.0))
+            count, low = worst.get((name, scene), (0, None))
             row.append(f"{count} / {low:.1f}" if count else "0")
         table.append(row)
     lines += rst_table(table)
@@ -125,9 +125,10 @@ def main():
     for name in names:
         lines.append(f"- {name}: {fixes[name]}.")
     lines += ["", "Groups by start and end unit", "----------------------------", ""]
-    table = [["class", "start", "end", "endpoint-scenes", "worst"]]
-    for (name, start, end), slacks in sorted(groups.items(), key=lambda kv: (names.index(kv[0][0]), min(kv[1]))):
-        table.append([name, start, end, str(len(slacks)), f"{min(slacks):.1f}"])
+    table = [["class", "check", "start", "end", "endpoint-scenes", "worst"]]
+    for (name, check, start, end), slacks in sorted(groups.items(),
+                                                    key=lambda kv: (names.index(kv[0][0]), kv[0][1], min(kv[1]))):
+        table.append([name, check, start, end, str(len(slacks)), f"{min(slacks):.1f}"])
     lines += rst_table(table)
     lines += ["", "Every endpoint", "--------------", "",
               "Worst slack over the scenes, the start of that path, and the scenes where it fails.", "", "::", ""]
