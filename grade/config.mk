@@ -15,9 +15,10 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # The grade's ECO stage holds setup at SS to its own target. Sign-off has
 # no margin to keep but zero; the flow's ECO stage read setup 11.4 ps below
 # sign-off on the grade's first layout (+28.1 against +39.5 ps, runs
-# grade-02 and signoff-900-01), so a target of 10 ps gives about 20 ps at
-# sign-off, room for the few picoseconds that a chip's flat timing reads
-# worse inside a block. The release's 55 ps held its frozen figure at
+# grade-02 and signoff-900-01) and 4.6 ps below on its final one (+10.0
+# against +14.6 ps, grade-03 and signoff-900-02), so a target of 10 ps
+# leaves about 15 ps or more at sign-off, room for the few picoseconds
+# that a chip's flat timing reads worse inside a block. The release's 55 ps held its frozen figure at
 # 1.25 ns, and would drive upsizing past the area budget here.
 export ECO_SETUP_TARGET         = 10
 

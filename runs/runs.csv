@@ -39,3 +39,9 @@ signoff-eco-02,2026-12-20,a068dfc,signoff,0.063,0.000,0.009,0,0,8176,"SIGNOFF FA
 eco-05,2026-12-20,93b7baf,final,0.058,0.000,0.010,,0,8176,"release 1.2 layout: inputs read through the port buffers, 199 copied, 184 isolation buffers, 8 terms, 11 flops, 72 swept; timing round 2 resized, 6 nets; pick loop +131.8 ps (release 1.1 +229.2)"
 signoff-eco-03,2026-12-20,93b7baf,signoff,0.063,0.000,0.009,0,0,8176,"eco-05 layout, whole run with --record: SIGNOFF PASS vmu_eco (31 passed); 402 cells added, 72 removed, 2 resized, 0 moved, 909 nets rerouted; own checks pass on the layout (scan 24 chains of 454 to 459, BIST, reset, bench, modes, floorplan 57.3%, targets)"
 release-1.2,2026-12-20,4242b92,signoff,0.063,0.000,0.009,0,0,8176,"make signoff from a clean clone: SIGNOFF PASS vmu (31 passed) and SIGNOFF PASS vmu_eco (32 passed, record, rebuilt, frozen, goals and faults included), both under --release; own checks, model check and routed-netlist equivalence passed on both layouts; DEFs equal to route-09 and eco-05; 48 min"
+first-timing-900,2026-12-20,4665d23,timing,-0.081,,,,,8176,"release 1.2's routed layout (eco-05) timed at 1.111 ns in four modes: 682 setup endpoints under 0 at SS in func, capture and bist (carry chains -80.9, issue pick loop -79.0, south inputs -68.5, head latency -62.9, credit return -10.9 ps); no hold miss"
+grade-01,2026-12-20,d3f7922,cts,-0.268,,,,,,"grade's synthesis read no clock (constraints' parent folder outside the reader's sandbox): built for area, 38,396 cells; global placement -690 ps, after the tree -268 ps; stopped"
+grade-02,2026-12-20,68721bd,final,0.028,0.000,0.010,0,0,8145,"grade at 1.111 ns, RVT LVT SLVT: 51,493 cells, 57.1% routed, SLVT 7.96%, hold buffers 4.55%; timing-model check failed (st_valid setup 11.4 ps optimistic: model writer drops FAx1 CON to SN)"
+signoff-900-01,2026-12-20,68721bd,signoff,0.039,0.000,0.009,0,0,8145,"grade-02 layout: SIGNOFF FAIL vmu_900 (23 passed): power and ir (workload named without its period), faults (ring_guard_removed caught by a listed run), coverage, mutants and gatesim on the two listed bench runs"
+grade-03,2026-12-20,0e00da4,final,0.010,0.000,0.010,0,0,8160,"grade with FAx1 barred: 52,392 cells, 54.7% placed, 57.2% routed, SLVT 3.05%, hold buffers 4.37%; every own check passes, timing-model check within 0.9 ps"
+signoff-900-02,2026-12-20,0e00da4,signoff,0.015,0.000,0.010,0,0,8160,"grade-03 layout, whole run with --record: SIGNOFF OPEN vmu_900 (26 passed; open: bench, coverage, mutants, gatesim on the locked bench's two runs timed for 1.25 ns); latency 226, skew 26 ps; 44.5 mW; IR 2.08%"

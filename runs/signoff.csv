@@ -19,6 +19,26 @@ vmu,setup_slack_ns,0.063191
 vmu,synth_cells,39707
 vmu,timed_endpoints,96830
 vmu,wire_length_um,394739
+vmu_900,bench_cycles,4731
+vmu_900,bench_head_latency_cycles,5
+vmu_900,bench_load_elems_per_cycle,4
+vmu_900,bench_power_window_end_ns,4383
+vmu_900,bench_power_window_start_ns,1846
+vmu_900,bench_store_elems_per_cycle,2
+vmu_900,bench_unaligned_load_elems_per_cycle,4
+vmu_900,cell_area_um2,8160.18
+vmu_900,core_area_um2,18895.1
+vmu_900,die_area_um2,19530.8
+vmu_900,excepted_endpoints,17888
+vmu_900,exceptions,17
+vmu_900,hold_slack_ns,0.010115
+vmu_900,max_delays_ns,11.111
+vmu_900,period_ns,1.111
+vmu_900,power_mw,44.471
+vmu_900,setup_slack_ns,0.014608
+vmu_900,synth_cells,41001
+vmu_900,timed_endpoints,96918
+vmu_900,wire_length_um,383210
 vmu_eco,bench_cycles,4721
 vmu_eco,bench_head_latency_cycles,5
 vmu_eco,bench_load_elems_per_cycle,4
