@@ -302,3 +302,83 @@ and the ECO carries each fix.
        result.
      - ``make check-scan`` and ``make check-targets`` on the ECO's netlist and
        layout (``make eco-own-checks``).
+
+900 MHz speed grade
+-------------------
+
+The plan of the 900 MHz grade of release 1.2 was checked against the
+requirements, the released run records, constraints, flow settings and
+views before the grade was laid out. It found four high-severity faults
+and one low-severity fault; the grade carries each fix. The grade's own
+page, the Adhafera-VMU 900 MHz speed grade, derives its budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The floorplan check divides cells, taps and macros by the rows less
+       the keep-out and halo (18,375 um2) and allows 58.5% routed. Release
+       1.2 stands at 57.3%, about 220 um2 under the bound, so 3 to 5% of
+       growth, spare cells and an ECO setup target of 55 ps that drives
+       upsizing at 1.111 ns land at 58.6 to 59.5%.
+     - high
+     - An area budget of about 220 um2 over release 1.2, checked at the
+       first placement; threshold voltage before sizing; the grade's own
+       ECO setup target of 10 ps, set from its flow against sign-off; no
+       spare cells.
+     - The floorplan check and ``check-targets`` on the grade's placed and
+       routed layouts (``make grade-place``, ``make grade-own-checks``): run
+       grade-03 at 54.7% placed and 57.2% routed, 8,160.2 um2 of cells
+       against release 1.2's 8,176.5 um2.
+   * - S2
+     - The head-latency path was planned from signoff-06 (+103.7 ps);
+       release 1.1's layout reads +92.8 ps and the ECO's flow +76.1 ps, so
+       at 1.111 ns it is near -46 ps. The planned fallback, a pipeline stage,
+       would raise the head latency past the specification's 5 cycles, and
+       faster cells there draw hold buffers onto the register files' 50 ps
+       hold.
+     - high
+     - The released figures; an RTL fix only if the first timing shows the
+       class beyond synthesis, threshold voltage and sizing, keeping the
+       cycle count. None was needed.
+     - Run first-timing-900 (-62.9 ps on release 1.2's layout), the grade's
+       layout (+17.8 ps, grade-03), the bench's head-latency figure at
+       1.111 ns (5 cycles in every run) and the grade's sign-off slack.
+   * - S3
+     - In the released slow Liberty ``st_mask[1]``, ``st_valid`` and
+       ``vrf_ready`` need 448.0, 425.0 and 381.6 ps of setup, which behind
+       450 ps outside leaves about -75, -59 and -16 ps at 1.111 ns; the plan
+       did not list them.
+     - high
+     - The first timing lists every class under 0 with its fix; the south
+       inputs keep the ports' valid/ready timing.
+     - Run first-timing-900 (``st_mask`` -68.5 ps, ``st_valid`` -55.7 ps,
+       ``vrf_ready`` +9.6 ps on release 1.2's layout), the grade's port
+       budgets and sign-off slack (``st_valid`` +16.4 ps on grade-03), and
+       its timing-model check.
+   * - S4
+     - The released mode and flow constraints set ``core_period 1250``
+       and the hand-off SDCs copy their text. A variable in them changes
+       the rebuilt views of releases 1.1 and 1.2; reading the same files
+       for the grade writes 1,250 ps into its views.
+     - high
+     - The released constraints stay byte for byte; the grade's stand in
+       ``constraints/grade900/``, set the period and source the released
+       pieces; the hand-off takes the constraint folder as a variable.
+     - ``rebuilt`` of ``vmu``, ``vmu_eco`` and ``vmu_900`` in run
+       release-1.3.
+   * - S5
+     - The scan chain file lies in the flow's work folder, shared by every
+       flow variant, so the grade's placement would overwrite release 1.1's
+       chain file, which the scan check and the ECO's patch read.
+     - low
+     - The grade's flow runs in a work folder of its own
+       (``build/flow900``).
+     - Run release-1.3, which rebuilds all three layouts in one tree with
+       the scan check on each.
