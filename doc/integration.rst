@@ -20,6 +20,19 @@ handoff`` at four threads) and its sign-off run signoff-07, except where they
 name the ECO's layout (run eco-05, sign-off run signoff-eco-03). Pins, bumps,
 outline and keep-out are the same in both.
 
+Release 1.3 adds a 900 MHz grade: a layout of its own of release 1.2's
+function at a 1,111 ps core clock (run grade-03, sign-off run
+signoff-900-02), with the same outline, keep-out, pins, pin order, bumps and
+supply grid, so it takes the same place in your floorplan. Its views stand
+in ``views/900/`` and ``build/handoff-900`` under the same names as the
+800 MHz part's below, its tables in ``doc/layout/900/`` and its chain order
+in ``build/flow900/vmu_scan_chains.csv``. Take the views of the grade that
+you place: the Liberty models, insertion delays and SDCs differ between the
+two (the Adhafera-VMU 900 MHz speed grade gives the grade's port budgets and
+clock latency). Every cycle count on this page holds for both grades; a
+time given for the 800 MHz part is the grade's where the speed grade page
+gives one.
+
 Views
 -----
 

@@ -1,6 +1,122 @@
 Adhafera-VMU release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a 900 MHz grade of release 1.2's function beside the
+800 MHz layout, which stays as release 1.2 signed it off. The chip takes one
+of two layouts for the same place in its floorplan:
+
+.. list-table:: Layouts of release 1.3
+   :header-rows: 1
+
+   * - Grade
+     - Layout
+     - Views
+     - Sign-off
+   * - 800 MHz
+     - release 1.2's: release 1.1's layout (route-09) with the bank-busy ECO
+       (eco-05), ``build/flow/results/asap7/vmu/eco`` after ``make
+       eco-final``
+     - ``views/eco/``, ``doc/layout/eco/``, ``build/handoff-eco``
+     - ``signoff/vmu_eco.toml``
+   * - 900 MHz
+     - the grade's own layout of the same function (grade-03),
+       ``build/flow900/results/asap7/vmu/base`` after ``make grade-final``
+     - ``views/900/``, ``doc/layout/900/``, ``build/handoff-900``
+     - ``signoff/vmu_900.toml``
+
+Both have release 1.2's outline, keep-out, ports, pin shapes and pin order:
+the grade's LEF pins equal the 800 MHz part's. Bump landings and the power
+grid are the same. What differs for integration is timing: the grade's
+Liberty models and SDCs are written for 1.111 ns from its own layout, so a
+top takes the views of the grade it places. The Adhafera-VMU 900 MHz speed
+grade page derives the grade's port budgets and path classes.
+
+The grade
+~~~~~~~~~
+
+* Function, RTL, reference model and bench: release 1.2's, as ``make
+  eco-source`` builds them. No RTL change.
+* Constraints: ``constraints/grade900/``, the released mode and flow
+  constraints at a 1,111 ps core clock, sourcing the released pieces. The
+  external delays are the 800 MHz part's (south 450 ps, north 650 ps, west
+  40%), so the windows inside the block are 626 ps on the south edge and
+  426 ps on the north edge at SS, against 765 and 565 ps at 800 MHz.
+* Synthesis at 1.111 ns in RVT, LVT and SLVT, without the full adder
+  (``FAx1``), whose carry-to-sum arc the hand-off model writer leaves out.
+* Layout: the released flow and floorplan with the grade's settings
+  (``grade/config.mk``) in a work folder of its own, and the grade's own ECO
+  setup target of 10 ps.
+
+.. list-table:: The grade against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, 800 MHz (signoff-eco-03)
+     - 900 MHz grade (signoff-900-02)
+   * - Core clock in func, capture, bist
+     - 1.25 ns
+     - 1.111 ns
+   * - Setup at SS, func, capture, bist
+     - +63.2 ps
+     - +14.6 ps
+   * - Hold at FF, every mode
+     - +8.9 ps
+     - +10.1 ps
+   * - Cells, cell area
+     - 51,755, 8,176.5 um2
+     - 52,392, 8,160.2 um2
+   * - Utilization, placed and routed (floorplan check)
+     - 57.3% routed
+     - 54.7% placed, 57.2% routed
+   * - LVT, SLVT share of cells
+     - 7.8%, 0%
+     - 9.8%, 3.05%
+   * - Hold buffers
+     - 5.2% of cell area
+     - 4.37% of cell area
+   * - Scan chains
+     - 454 to 459 flops
+     - 454 to 455 flops
+   * - Clock latency, skew, port skew
+     - 232 ps, 30 ps, 17 ps
+     - 226 ps, 26 ps, 14 ps
+   * - Power at the workload, IR drop
+     - 40.0 mW, 1.86%
+     - 44.5 mW (32.5 mW in the register files), 2.08% (estimates)
+   * - Bench figures
+     - 4.00, 4.00 unaligned, 2.00 store, head latency 5
+     - the same at 1.111 ns
+   * - DRC, LVS
+     - 0 markers judged, clean
+     - 0 markers judged, clean
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+* Two runs of the locked bench, ``test=resets`` and ``test=tap``, time
+  themselves for the 800 MHz clock ratios and fail at 1.111 ns; the design
+  behaves as the specification's sequences give (the speed grade page,
+  Open items). They are listed in ``tb/pending`` with the gate-level runs of
+  the same tests and the coverage and mutation checks, which need every run
+  to pass. The grade's sign-off therefore ends ``SIGNOFF OPEN``, and under
+  the release bars, which allow nothing open, it does not pass.
+* Coverage and mutants of the grade's RTL are release 1.2's, measured at
+  1.25 ns by ``signoff/vmu_eco.toml``.
+* The 800 MHz fault ``ring_guard_removed`` is not planted in the grade,
+  whose resets run fails already.
+* No spare cells in the grade, as in release 1.1.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` rebuilds release 1.1, the ECO of release 1.2 and the grade
+in one tree, each with its sign-off under the release bars and the
+project's own checks; ``make grade-final`` and ``make signoff-900`` build
+and sign off the grade alone.
+
 Release 1.2
 -----------
 
