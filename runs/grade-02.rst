@@ -57,7 +57,9 @@ on what its configuration got wrong, mended for the next run:
 
 - power and ir: the workload was named ``test=workload``, which is not a
   run of the grade's bench (``test=workload,period_ns=1.111``);
-  ``make flow-power`` now takes the run's name as a variable.
+  ``make flow-power`` now takes the run's name as a variable. Power and IR
+  drop were therefore not measured on this layout; the first figures are
+  grade-03's.
 - faults: ``ring_guard_removed`` turned no item, because the resets run
   that catches it fails at 1.111 ns already (a listed miss); it is not
   planted in the grade. The other five faults were caught.
