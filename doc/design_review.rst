@@ -335,7 +335,8 @@ page, the Adhafera-VMU 900 MHz speed grade, derives its budgets.
      - The floorplan check and ``check-targets`` on the grade's placed and
        routed layouts (``make grade-place``, ``make grade-own-checks``): run
        grade-03 at 54.7% placed and 57.2% routed, 8,160.2 um2 of cells
-       against release 1.2's 8,176.5 um2.
+       against release 1.2's 8,176.5 um2; the goal ``cell_area_um2`` at most
+       8,396.5 um2 in the grade's sign-off.
    * - S2
      - The head-latency path was planned from signoff-06 (+103.7 ps);
        release 1.1's layout reads +92.8 ps and the ECO's flow +76.1 ps, so

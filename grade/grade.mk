@@ -96,7 +96,6 @@ grade-final: grade-synth
 # through placement with the early sign-off, and the placed netlist's proof
 grade-ci: grade-bench grade-early grade-equiv-place
 
-GRADE_SIGNOFF_FLAGS ?=
 .PHONY: grade-bench
 grade-bench: grade-source
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/grade-bench

@@ -28,6 +28,13 @@ built = "build/handoff-900/views/vmu_*.sdc"
 committed = "doc/layout/900/*.rst"
 built = "build/handoff-900/doc/*.rst"
 
+# Area budget of the grade: release 1.2's cell area (8,176.5 um2,
+# signoff-eco-03) and about 220 um2, which keeps the routed utilization under
+# the floorplan check's 58.5% in the fixed outline (design review, S1)
+[[goal]]
+figure = "cell_area_um2"
+max = 8396.5
+
 # Register files, with models written for their LEF pins
 [[macro]]
 name = "fakeregfile_32x46"
