@@ -86,13 +86,15 @@ BENCH_WORK    ?= $(CHECK_WORK)/bench
 BENCH_RUNS    ?=
 BENCH_PENDING ?=
 BENCH_PENDING_NAME ?=
+BENCH_EXPECTED ?=
 check-bench: $(CELL_MODEL_LIST)
 	$(call require_simulator)
 	$(call require,$(CHECK_MACROS) $(CHECK_RTL) $(BENCH_FILES))
 	python3 checks/bench_four_state.py --design $(BENCH_DESIGN) --work $(BENCH_WORK) --jobs $(TOOL_THREADS) \
 	  --command "$(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_RTL) $(BENCH_FILES),$(BENCH_TOP))" \
 	  $(foreach run,$(BENCH_RUNS),--plusargs "$(run)") \
-	  $(if $(BENCH_PENDING),--pending $(BENCH_PENDING) --name $(BENCH_PENDING_NAME))
+	  $(if $(BENCH_PENDING),--pending $(BENCH_PENDING) --name $(BENCH_PENDING_NAME)) \
+	  $(if $(BENCH_EXPECTED),--expected-failures $(BENCH_EXPECTED))
 
 # Drive each test mode buffer from its own tck flop, so that a decode never glitches it
 check-modes:

@@ -218,7 +218,12 @@ Open items
   every run to pass, do not run for the grade. Coverage and mutants of the
   same RTL at 1.25 ns are release 1.2's (configuration ``vmu_eco``). The
   project's four-state bench runs all twelve and passes only while exactly
-  these two fail as listed.
+  these two fail, each once and with the failure that
+  ``grade/bench_misses.txt`` gives, so no other check of the two runs
+  fails unseen. ``checks/reset_ready_window.py`` holds the resets run's
+  eight phases to the specification's sequence at the run's own periods
+  (24 to 33 edges at 1.111 ns; the same formula gives the bench's 22 to 29
+  at 1.25 ns): 24 to 32 on the grade.
 - With these items open, the grade's sign-off ends ``SIGNOFF OPEN``, not
   ``SIGNOFF PASS``, and under the release bars it fails, since a release
   run allows nothing open.
