@@ -28,6 +28,11 @@ routed, before the ECO stage               +7.6        -38.0
 ECO stage (4,311 hold buffers, 16 resized) +10.0       +24.8 SS, +10.3 FF
 =========================================  ==========  ==================
 
+RTL decision, taken at this first placement as the plan asks: no RTL
+change. Every class of the first timing met at global placement (+20.1 ps
+worst), and grade-02's first placement had read -90.5 ps only on the
+full-adder ripple, which synthesis without the full adder removed.
+
 Global routing ended with 13 tracks of overflow on 12 edges, which
 detailed routing cleared (0 violations). Placed utilization 54.7% (bound
 54 +/- 1.5%), checked at placement (``make grade-place``).
