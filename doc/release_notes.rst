@@ -5,8 +5,17 @@ Release 1.3
 -----------
 
 Release 1.3 adds a 900 MHz grade of release 1.2's function beside the
-800 MHz layout, which stays as release 1.2 signed it off. The chip takes one
-of two layouts for the same place in its floorplan:
+800 MHz layout, which stays as release 1.2 signed it off. It is commit
+``1abb158``, and the run that shows it is release-1.3, in which ``make
+signoff`` from a clean clone rebuilt release 1.1, release 1.2's ECO and the
+grade bit for bit in one tree. Under the release bars the 800 MHz
+configurations ended ``SIGNOFF PASS`` (``vmu``, ``vmu_eco``) and the grade
+``SIGNOFF FAIL`` on exactly its listed items (27 checks passed; bench,
+coverage, mutants and gate-level simulation failed on the locked bench's two
+runs that time themselves for 1.25 ns), with every project check passing on
+all three layouts. The 900 MHz grade is therefore not signed off; the
+800 MHz part is. The chip takes one of two layouts for the same place in
+its floorplan:
 
 .. list-table:: Layouts of release 1.3
    :header-rows: 1
@@ -112,10 +121,11 @@ Open and listed items
 Rebuilding
 ~~~~~~~~~~
 
-``make signoff`` rebuilds release 1.1, the ECO of release 1.2 and the grade
-in one tree, each with its sign-off under the release bars and the
-project's own checks; ``make grade-final`` and ``make signoff-900`` build
-and sign off the grade alone.
+From a clone of commit ``1abb158``, ``make signoff`` rebuilds release 1.1,
+the ECO of release 1.2 and the grade in one tree, each with its sign-off
+under the release bars and the project's own checks, in 71 minutes at four
+threads; it exits non-zero while the grade's listed items stay open. ``make
+grade-final`` and ``make signoff-900`` build and sign off the grade alone.
 
 Release 1.2
 -----------
