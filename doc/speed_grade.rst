@@ -54,21 +54,21 @@ budget counts from the mean arrival of the clock at the block's registers,
 so the window inside the block is the period less the delay outside and the
 setup uncertainty, before the 5% derates:
 
-=============================  =========  =======  ==========  =======================  ==============
-edge and ports                 clock      outside  inside      inside at 800 MHz        worst slack
-                                                   window                               (grade-03)
-=============================  =========  =======  ==========  =======================  ==============
-south inputs (``disp_``,       ``clk``    450 ps   626 ps      765 ps                   +16.4 ps
-``st_``, ``vrf_ready``)                                                                 (``st_valid``)
-south outputs                  ``clk``    450 ps   626 ps      765 ps                   +259.3 ps
-north inputs (``mreq_credit``, ``clk``    650 ps   426 ps      565 ps                   +99.4 ps
-``mrsp_``)                                                                              (``mreq_credit``)
-north outputs (``mreq_``)      ``clk``    650 ps   426 ps      565 ps                   +152.0 ps
-west, ring (func, bist)        ring_clk   4,000    5,965 ps    5,965 ps                 met
-west, ring (capture)           ``clk``    444 ps   632 ps      715 ps                   met
-west, TAP                      ``tck``    8,000    11,965 ps   11,965 ps                met
-west, scan (shift)             ``clk``    4,000    5,965 ps    5,965 ps                 met
-=============================  =========  =======  ==========  =======================  ==============
+==================================  ========  =======  ==========  ==========  =================
+edge and ports                      clock     outside  inside      inside at   worst slack
+                                                       window      800 MHz     (grade-03)
+==================================  ========  =======  ==========  ==========  =================
+south inputs (``disp_``, ``st_``,   clk       450 ps   626 ps      765 ps      +16.4 ps
+``vrf_ready``)                                                                 (``st_valid``)
+south outputs                       clk       450 ps   626 ps      765 ps      +259.3 ps
+north inputs (``mreq_credit``,      clk       650 ps   426 ps      565 ps      +99.4 ps
+``mrsp_``)                                                                     (``mreq_credit``)
+north outputs (``mreq_``)           clk       650 ps   426 ps      565 ps      +152.0 ps
+west, ring (func, bist)             ring_clk  4,000    5,965 ps    5,965 ps    met
+west, ring (capture)                clk       444 ps   632 ps      715 ps      met
+west, TAP                           tck       8,000    11,965 ps   11,965 ps   met
+west, scan (shift)                  clk       4,000    5,965 ps    5,965 ps    met
+==================================  ========  =======  ==========  ==========  =================
 
 The west edge's budgets are 40% of their clock's period; in capture mode
 the ring ports are timed against ``clk``, so their budget falls from 500 to

@@ -18,15 +18,15 @@ as at 1.25 ns (129 ps short in release 1.2's synthesis, met after layout).
 Stages
 ------
 
-=========================================  ==========  ==================
-stage (flow's own timing, SS, func)        setup, ps   hold, ps
-=========================================  ==========  ==================
-global placement, timing-driven            +20.1
-clock tree, after setup repair             +28.3       -39.1
-global route, after repair                 +14.0
-routed, before the ECO stage               +7.6        -38.0
-ECO stage (4,311 hold buffers, 16 resized) +10.0       +24.8 SS, +10.3 FF
-=========================================  ==========  ==================
+===========================================  ==========  ==================
+stage (flow's own timing, SS, func)          setup, ps   hold, ps
+===========================================  ==========  ==================
+global placement, timing-driven              +20.1
+clock tree, after setup repair               +28.3       -39.1
+global route, after repair                   +14.0
+routed, before the ECO stage                 +7.6        -38.0
+ECO stage (4,311 hold buffers, 16 resized)   +10.0       +24.8 SS, +10.3 FF
+===========================================  ==========  ==================
 
 RTL decision, taken at this first placement as the plan asks: no RTL
 change. Every class of the first timing met at global placement (+20.1 ps
