@@ -609,7 +609,9 @@ once the ring reset ends. You must reset the memory side together with ``rst_n``
 no response or credit of a request sent before the reset reaches the block
 after it. After ``rst_n`` is released, the block fetches its configuration
 from the ring before ``disp_ready`` and ``st_ready`` first rise, 22 to 29
-``clk`` cycles later with ``ring_clk`` at 10 ns. What a reset of one domain
+``clk`` cycles later with ``ring_clk`` at 10 ns, or 24 to 33 on the 900 MHz
+grade (derived in the Adhafera-VMU specification, section Configuration
+fetch). What a reset of one domain
 alone does is given in the Adhafera-VMU interface, section Resets and test
 modes.
 
@@ -808,16 +810,18 @@ To run a scan test on the tester:
 To run the memory BIST, which applies March C- to all 14 register files at
 once with all-0 and all-1 words:
 
-#. Enter. With ``clk`` running at 800 MHz at most and every reset high, load
+#. Enter. With ``clk`` running at 800 MHz at most (900 MHz on the grade's
+   layout) and every reset high, load
    BIST (``4'b0011``). Three ``clk`` cycles after Update-IR the core domain
    holds its functional logic in reset, lowers every ready and ignores every
    input.
 #. Start. Make a 16-bit data scan with bit 0 set (``tdi`` 1, then fifteen 0s).
    Update-DR starts the run.
 #. Wait. Stay in Run-Test/Idle with ``tms`` low for at least 60 ``tck``
-   cycles, with ``tck`` running and ``clk`` running at 800 MHz. The run ends
-   647 ``clk`` cycles after Update-DR, and the TAP takes the result two
-   ``tck`` edges later.
+   cycles, with ``tck`` running and ``clk`` running at its rated frequency.
+   The run ends 647 ``clk`` cycles after Update-DR, 808.8 ns at 800 MHz and
+   718.8 ns at 900 MHz, and the TAP takes the result two ``tck`` cycles
+   later, so 60 ``tck`` cycles (1,200 ns at 50 MHz) cover both.
 #. Read. Make a 16-bit data scan with ``tdi`` held at 0, so that Update-DR
    starts no new run. Bit 0 comes out first.
 #. Exit. Load another instruction, for example BYPASS (``4'b1111``), then

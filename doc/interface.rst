@@ -539,7 +539,10 @@ through during the reset, the node's first frame must follow a cycle with
 ``ring_in_valid`` low. The core's readies stay low
 until its configuration fetch ends. With ``ring_clk`` at 10 ns and the ring
 out of reset, ``disp_ready`` and ``st_ready`` rise 22 to 29 ``clk`` cycles
-after ``rst_n`` rises, depending on the phase of the two clocks.
+after ``rst_n`` rises on the 800 MHz part and 24 to 33 on the 900 MHz grade,
+depending on the phase of the two clocks. The Adhafera-VMU specification,
+section Configuration fetch, derives the window for any pair of clock
+periods.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -598,7 +601,9 @@ pass through another instruction's decode.
 
 In BIST mode the functional logic of the core domain is held in reset, every
 ready is low and every input is ignored. A run applies March C- to all 14
-register files at once on ``clk`` and takes about 700 cycles. In scan mode
+register files at once on ``clk`` and ends 647 ``clk`` cycles after
+Update-DR, which is 40.4 ``tck`` cycles at 800 MHz and 35.9 at 900 MHz. Done
+is captured set from two ``tck`` cycles after the end. In scan mode
 the ring domain is clocked from ``clk``, each domain's reset is taken straight
 from its port, and ``scan_en`` selects shift. The unit leaves either mode only
 through a core reset. A core reset while the SCAN or BIST instruction is

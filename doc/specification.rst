@@ -575,12 +575,46 @@ core starts. The request crosses into the ring domain through a two-flop
 synchronizer. The ring domain then loads the registers into a holding register,
 raises the acknowledge and clears its commit flag. The acknowledge crosses back
 through a two-flop synchronizer, and the core copies the holding register,
-which stays still until the request falls. With ``ring_clk`` at 10 ns a
-fetch after a core reset takes two ``clk`` edges to leave reset, one to raise
-the request, up to two ``ring_clk`` cycles in the ring, two edges of the
-acknowledge synchronizer and one to load the copy, so ``disp_ready`` rises 22
-to 29 ``clk`` cycles after ``rst_n`` rises, depending on the phase of the two
-clocks.
+which stays still until the request falls.
+
+A fetch after a core reset takes two ``clk`` edges to leave reset and one to
+raise the request. The request then waits up to one ``ring_clk`` cycle for
+the first edge of its synchronizer and spends two more ``ring_clk`` cycles
+in the ring, so the acknowledge rises more than two and at most three
+``ring_clk`` periods after the request. Two ``clk`` edges of the acknowledge
+synchronizer and one to load the copy follow. Count the first rising edge of
+``clk`` after ``rst_n`` rises as edge 1, and let E be the ``ring_clk`` period
+divided by the ``clk`` period. Then ``disp_ready`` and ``st_ready`` are high
+after edge N, with N at least 6 + floor(2E) and at most 5 + ceil(3E). Where N
+falls in that window depends on the phase of the two clocks, and every value
+in it is correct.
+
+A BIST run (see Test structures) ends 647 ``clk`` cycles after Update-DR,
+and its done flag reaches the TAP through a two-flop ``tck`` synchronizer,
+so a capture two ``tck`` cycles or more after the run's end reads it set. A
+capture before the end reads it clear. The figures for both core clocks, at
+``ring_clk`` 10 ns and ``tck`` 20 ns:
+
+.. list-table:: Reset-to-ready window and BIST run by core clock
+   :header-rows: 1
+
+   * - ``clk`` period
+     - E
+     - ``disp_ready`` high after edge
+     - BIST run ends after Update-DR
+     - Done readable from
+   * - 1.25 ns (800 MHz)
+     - 8
+     - 22 to 29
+     - 808.8 ns, 40.4 ``tck`` cycles
+     - 848.8 ns, 42.4 ``tck`` cycles
+   * - 1.111 ns (900 MHz grade)
+     - 9.0009
+     - 24 to 33
+     - 718.8 ns, 35.9 ``tck`` cycles
+     - 758.8 ns, 37.9 ``tck`` cycles
+
+The wait of 60 ``tck`` cycles in the test procedure covers both.
 
 The core fetches after its own reset, before ``disp_ready`` and ``st_ready``
 first rise, and after a write to ``COMMIT``. A commit sets a flag in the ring
