@@ -134,17 +134,21 @@ module vmu_tb;
     env.verbose = $test$plusargs("verbose");
   endfunction
 
+  // Ring and TAP clock periods
+  localparam real RING_PERIOD = 10.0;
+  localparam real TCK_PERIOD = 20.0;
+
   // Generate the clocks; the ring and TAP clocks start off the core's phase
   task automatic clocks();
     fork
       forever #(period / 2.0) clk = ~clk;
       begin
         #3.3;
-        forever #5.0 ring_clk = ~ring_clk;
+        forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
       end
       begin
         #7.1;
-        forever #10.0 tck = ~tck;
+        forever #(TCK_PERIOD / 2.0) tck = ~tck;
       end
     join_none
   endtask
@@ -258,11 +262,29 @@ module vmu_tb;
     if (offered && !drive.disp_valid) env.fail("no dispatch offered in the first cycle after the core reset");
   endtask
 
-  // Earliest disp_ready after rst_n rises: two edges to leave reset, one to raise
-  // the fetch request, two ring_clk cycles through the request synchronizer and
-  // the ring's acknowledge, two edges through the acknowledge synchronizer and one
-  // to load the copy. A request that just misses a ring_clk edge takes seven more.
-  localparam int READY_EDGES_MIN = 2 + 1 + 16 + 2 + 1;
+  // Window for disp_ready after rst_n rises
+  // Two clk edges leave reset and one raises the fetch request. The request waits
+  // up to one ring_clk cycle for its synchronizer's first edge, and two whole
+  // ring_clk cycles later the ring raises the acknowledge. Two edges of the
+  // acknowledge synchronizer and one to load the copy follow. With E clk periods in
+  // a ring_clk cycle, disp_ready is seen after 6 + floor(2E) to 5 + ceil(3E) edges.
+  // The small tolerance keeps a whole ratio such as 8 from rounding the wrong way.
+  function automatic real ring_ratio();
+    return RING_PERIOD / period;
+  endfunction
+
+  function automatic int ready_edges_min();
+    return 6 + int'($floor(2.0 * ring_ratio() + 1.0e-6));
+  endfunction
+
+  function automatic int ready_edges_max();
+    return 5 + int'($ceil(3.0 * ring_ratio() - 1.0e-6));
+  endfunction
+
+  // One reset phase per clk edge of a ring_clk cycle
+  function automatic int ring_phases();
+    return int'($ceil(ring_ratio() - 1.0e-6));
+  endfunction
 
   // Release the core reset the given number of clk edges after a ring_clk edge, and
   // count the clk edges from the release until disp_ready is seen high
@@ -998,13 +1020,15 @@ module vmu_tb;
 
     // Release the core reset at each clk edge of a ring cycle
     $display("resets: readies after a core reset released at each phase of ring_clk");
-    for (int phase = 0; phase < 8; phase++) begin
+    $display("  window %0d to %0d clk edges at %0.3f ns, ring_clk %0.0f ns, %0d phases", ready_edges_min(),
+             ready_edges_max(), period, RING_PERIOD, ring_phases());
+    for (int phase = 0; phase < ring_phases(); phase++) begin
       int edges;
       reset_to_ready(phase, edges);
       $display("  phase %0d: disp_ready high after clk edge %0d", phase, edges);
-      if (edges < READY_EDGES_MIN || edges > READY_EDGES_MIN + 7)
-        env.fail($sformatf("disp_ready rose %0d clk edges after rst_n, expected %0d to %0d", edges, READY_EDGES_MIN,
-                           READY_EDGES_MIN + 7));
+      if (edges < ready_edges_min() || edges > ready_edges_max())
+        env.fail($sformatf("disp_ready rose %0d clk edges after rst_n, expected %0d to %0d", edges, ready_edges_min(),
+                           ready_edges_max()));
     end
 
     $display("resets: core reset alone in mid-traffic, non-default configuration");
@@ -1166,6 +1190,33 @@ module vmu_tb;
     wait_idle(40000);
   endtask
 
+  // BIST run length and scan timing
+  localparam int BIST_RUN_CYCLES = 647;
+  localparam int BIST_WAIT_TCK = 60;
+  localparam int BIST_MARGIN_TCK = 3;
+  localparam int BIST_SYNC_TCK = 2;
+  localparam int BIST_SCAN_TCK = 3 + 16 + 2;
+  localparam int CAPTURE_TCK = 3;
+
+  function automatic real bist_run_tck();
+    return BIST_RUN_CYCLES * period / TCK_PERIOD;
+  endfunction
+
+  // BIST capture points after Update-DR
+  // The first capture comes a margin of whole tck cycles before the last tck cycle
+  // that ends inside the run, so done cannot have crossed yet. The second waits the
+  // procedure's 60 tck cycles, or longer if the run's end, the two synchronizer
+  // edges and the margin need more.
+  function automatic int bist_first_capture();
+    return int'($floor(bist_run_tck())) - BIST_MARGIN_TCK;
+  endfunction
+
+  function automatic int bist_second_capture();
+    int least;
+    least = int'($ceil(bist_run_tck())) + BIST_SYNC_TCK + BIST_MARGIN_TCK;
+    return least > BIST_WAIT_TCK ? least : BIST_WAIT_TCK;
+  endfunction
+
   task automatic test_tap();
     logic [63:0] value;
     logic [3:0] captured;
@@ -1198,17 +1249,17 @@ module vmu_tb;
     tap.shift_data(64'd0, 16, value);
     if (value[0]) env.fail($sformatf("BIST reports done %0d cycles after its start", env.cycle - start));
 
-    // The run ends 647 cycles after Update-DR, and has ended 60 tck cycles after it
-    tap.idle(13);
+    // Capture once before the run ends and once after done has crossed
+    tap.idle(bist_first_capture() - BIST_SCAN_TCK - CAPTURE_TCK);
     tap.shift_data(64'd0, 16, value);
     $display("  BIST register %h captured %0d cycles after Update-DR", value[15:0], tap.capture_cycle - start);
-    if (value[0] || tap.capture_cycle - start >= 647)
-      env.fail($sformatf("BIST reports done %b at capture %0d cycles after Update-DR, the run takes 647", value[0],
-                         tap.capture_cycle - start));
-    tap.idle(2);
+    if (value[0] || tap.capture_cycle - start >= BIST_RUN_CYCLES)
+      env.fail($sformatf("BIST reports done %b at capture %0d cycles after Update-DR, the run takes %0d", value[0],
+                         tap.capture_cycle - start, BIST_RUN_CYCLES));
+    tap.idle(bist_second_capture() - bist_first_capture() - BIST_SCAN_TCK);
     tap.shift_data(64'd0, 16, value);
     $display("  BIST register %h captured %0d cycles after Update-DR", value[15:0], tap.capture_cycle - start);
-    if (!value[0]) env.fail("BIST did not finish within 60 tck cycles");
+    if (!value[0]) env.fail($sformatf("BIST did not finish within %0d tck cycles", bist_second_capture()));
     if (value[15:1] != 0) env.fail($sformatf("BIST failed: register %h", value[15:0]));
 
     // Leaving the TAP does not release the hold
