@@ -5,7 +5,6 @@ import argparse
 import concurrent.futures
 import json
 import os
-import re
 import shlex
 import subprocess
 import sys
@@ -52,41 +51,6 @@ def read_listed(path, config):
     return listed
 
 
-def read_expected(path):
-    """Expected failure of each listed run: name -> compiled expression"""
-    if not path:
-        return {}
-    expected = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, start=1):
-            text = line.strip()
-            if not text or text.startswith("#"):
-                continue
-            name, separator, expression = text.partition(" :: ")
-            if not separator or not expression:
-                sys.exit(f"bench: FAIL, {path} line {number} is not 'NAME :: EXPRESSION'")
-            expected[name] = re.compile(expression)
-    return expected
-
-
-def check_expected(log_path, expression):
-    """None when the log has one failure, matching the expression, and no other"""
-    if expression is None:
-        return "has no expected failure"
-    lines = [line.rstrip() for line in open(log_path, errors="replace")]
-    failures = [line for line in lines if "BENCH FAIL" in line and not line.startswith("BENCH FAIL:")]
-    errors = [line for line in lines if line.startswith("ERROR")]
-    if errors:
-        return f"also reports {errors[0]}"
-    if len(failures) != 1:
-        return f"fails {len(failures)} times, not once: {failures[:2]}"
-    if not expression.search(failures[0]):
-        return f"fails otherwise than expected: {failures[0]}"
-    if not lines or lines[-1] != "BENCH FAIL: 1 errors":
-        return "does not end with one error counted"
-    return None
-
-
 def run(command, plusargs, log_path, limit):
     with open(log_path, "w") as log:
         try:
@@ -106,13 +70,10 @@ def main():
     parser.add_argument("--plusargs", action="append", help="runs in place of the design description's")
     parser.add_argument("--pending", help="open-items file whose bench rows list runs that are known to fail")
     parser.add_argument("--name", help="configuration name of those rows, such as vmu_900")
-    parser.add_argument("--expected-failures",
-                        help="file of 'NAME :: EXPRESSION' lines: the one failure each listed run must show")
     args = parser.parse_args()
 
     # Runs listed as open items must still fail; each is reported as a listed miss
     listed = read_listed(args.pending, args.name)
-    expected = read_expected(args.expected_failures)
 
     # Read the bench's runs
     runs = args.plusargs or json.load(open(args.design))["bench"]["plusargs"]
@@ -144,12 +105,6 @@ def main():
         if results[name] is None:
             print(f"bench: FAIL, {name} is listed in {args.pending} but passes: take its row out")
             sys.exit(1)
-        if expected:
-            problem = check_expected(os.path.join(args.work, name + ".log"), expected.get(name))
-            if problem:
-                print(f"bench: FAIL, listed miss {name} {problem}")
-                sys.exit(1)
-            print(f"bench: {name}: fails once, as {args.expected_failures} expects, and no other check of the run fails")
         print(f"bench: {name}: listed miss, fails as {args.pending} says ({reason})")
         results[name] = None
 

@@ -77,24 +77,25 @@ check-reset: $(CELL_MODEL_LIST)
 	$(RUN_CHECK) $(CHECK_LOGS)/reset_netlist.log "reset: PASS" -- \
 	  $(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_NETLIST) checks/reset_x_tb.sv,reset_x_tb)
 
+comma := ,
+
 # Run every bench run on the RTL in the four-state simulator, with the kit's
 # cell models where the RTL instantiates cells
 BENCH_DESIGN  ?= design.json
 BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_TOP     := $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])')
 BENCH_WORK    ?= $(CHECK_WORK)/bench
+# Runs in place of the design description's, their plusargs joined by commas
 BENCH_RUNS    ?=
 BENCH_PENDING ?=
 BENCH_PENDING_NAME ?=
-BENCH_EXPECTED ?=
 check-bench: $(CELL_MODEL_LIST)
 	$(call require_simulator)
 	$(call require,$(CHECK_MACROS) $(CHECK_RTL) $(BENCH_FILES))
 	python3 checks/bench_four_state.py --design $(BENCH_DESIGN) --work $(BENCH_WORK) --jobs $(TOOL_THREADS) \
 	  --command "$(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(CHECK_RTL) $(BENCH_FILES),$(BENCH_TOP))" \
-	  $(foreach run,$(BENCH_RUNS),--plusargs "$(run)") \
-	  $(if $(BENCH_PENDING),--pending $(BENCH_PENDING) --name $(BENCH_PENDING_NAME)) \
-	  $(if $(BENCH_EXPECTED),--expected-failures $(BENCH_EXPECTED))
+	  $(foreach run,$(BENCH_RUNS),--plusargs "$(subst $(comma), ,$(run))") \
+	  $(if $(BENCH_PENDING),--pending $(BENCH_PENDING) --name $(BENCH_PENDING_NAME))
 
 # Drive each test mode buffer from its own tck flop, so that a decode never glitches it
 check-modes:

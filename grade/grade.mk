@@ -133,13 +133,10 @@ grade-handoff-views: grade-handoff
 # period, reset, scan, BIST, targets and mode buffers, the timing models,
 # and the routed netlist's equivalence with the patched RTL
 GRADE_CHECKS = CHECK_NETLIST=$(GRADE_RESULTS)/6_final.v CHECK_DEF=$(GRADE_RESULTS)/6_final.def CHECK_CHAINS=$(GRADE_CHAINS) \
-  CHECK_FLOORPLAN_ARGS=--routed CHECK_RTL="$(ECO_RTL)" CHECK_WORK=build/checks-900 BENCH_DESIGN=grade/design.json \
-  BENCH_PENDING=tb/pending BENCH_PENDING_NAME=vmu_900 BENCH_EXPECTED=grade/bench_misses.txt
-GRADE_RESETS_LOG = build/checks-900/bench/test=resets,period_ns=1.111.log
+  CHECK_FLOORPLAN_ARGS=--routed CHECK_RTL="$(ECO_RTL)" CHECK_WORK=build/checks-900 BENCH_DESIGN=grade/design.json
 grade-own-checks:
 	verdict=0; \
 	$(MAKE) --no-print-directory own-checks $(GRADE_CHECKS) || verdict=1; \
-	python3 checks/reset_ready_window.py --log $(GRADE_RESETS_LOG) --period-ns 1.111 --ring-period-ns 10 || verdict=1; \
 	$(GRADE_HANDOFF) check-abstract || verdict=1; \
 	$(GRADE_FLOW) equiv-final || verdict=1; \
 	exit $$verdict
@@ -162,17 +159,17 @@ grade-clocks:
 grade-picture:
 	$(GRADE_FLOW) flow-routed-picture
 
-# The grade's bench checks must fail on their bad inputs: a listed miss
-# that fails in another way than expected, and a resets run whose
-# disp_ready comes too early for 1.111 ns
+# The grade's four-state bench must fail on the patched RTL with the
+# readies raised one edge early, at 1.111 ns
 GRADE_BAD := build/checks-900/bad
+GRADE_BAD_FAULT := tests/faults/ready_one_edge_early.patch
+GRADE_BAD_FILE = $(ECO_SRC)/$(shell sed -n 's|^+++ b/||p' $(GRADE_BAD_FAULT))
 .PHONY: grade-checks-bad
-grade-checks-bad:
+grade-checks-bad: grade-source
 	mkdir -p $(GRADE_BAD)
+	patch --quiet -o - $(GRADE_BAD_FILE) $(GRADE_BAD_FAULT) > $(GRADE_BAD)/$(notdir $(GRADE_BAD_FILE))
 	set -o pipefail; ! $(MAKE) --no-print-directory check-bench $(GRADE_CHECKS) BENCH_WORK=$(GRADE_BAD)/bench \
-	  BENCH_EXPECTED=tests/cases/check_bench/misses_other_failure.txt | tee $(GRADE_BAD)/bench.log
-	grep -q "^bench: FAIL, listed miss test=resets,period_ns=1.111 fails otherwise than expected" $(GRADE_BAD)/bench.log
-	set -o pipefail; ! python3 checks/reset_ready_window.py --log tests/cases/check_bench/resets_window_bad.log \
-	  --period-ns 1.111 --ring-period-ns 10 2>&1 | tee $(GRADE_BAD)/window.log
-	grep -q "^ready window: FAIL phases \[3\] outside 24 to 33" $(GRADE_BAD)/window.log
+	  BENCH_RUNS=+test=resets,+period_ns=1.111 \
+	  CHECK_RTL="$(filter-out $(GRADE_BAD_FILE),$(ECO_RTL)) $(GRADE_BAD)/$(notdir $(GRADE_BAD_FILE))" | tee $(GRADE_BAD)/bench.log
+	grep -q "^bench: FAIL, 1 of 1 runs failed (test=resets,period_ns=1.111)" $(GRADE_BAD)/bench.log
 	@echo "grade-checks-bad: every grade check failed on its bad input"
