@@ -156,9 +156,23 @@ patch = "tests/faults/write_buffer_in_arrival_order.patch"
 build = "make eco-source"
 fails = "bench:run/test=head_latency,period_ns=1.111"
 
-# ring_guard_removed, which release 1.1 catches with its resets run, is not
-# planted here: at 1.111 ns that run fails already, as a listed miss of the
-# locked bench (tb/pending), so the fault could turn no passing item.
+[[fault]]
+name = "ring_guard_removed"
+patch = "tests/faults/ring_guard_removed.patch"
+build = "make eco-source"
+fails = "bench:run/test=resets,period_ns=1.111"
+
+[[fault]]
+name = "ready_one_edge_early"
+patch = "tests/faults/ready_one_edge_early.patch"
+build = "make eco-source"
+fails = "bench:run/test=resets,period_ns=1.111"
+
+[[fault]]
+name = "bist_done_early"
+patch = "tests/faults/bist_done_early.patch"
+build = "make eco-source"
+fails = "bench:run/test=tap,period_ns=1.111"
 
 [[fault]]
 name = "mode_decoded_from_instruction"

@@ -146,3 +146,16 @@ reason = "the ring holds the fetched words from the request until the core has t
 name = "timer_four_bits"
 build = "make eco-source && patch -p1 -d build/eco/src < tests/faults/eco_timer_four_bits.patch"
 fails = "bench:run/test=busy"
+
+# Bench windows that follow the clock periods, at 1.25 ns
+[[fault]]
+name = "ready_one_edge_early"
+patch = "tests/faults/ready_one_edge_early.patch"
+build = "make eco-source"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "bist_done_early"
+patch = "tests/faults/bist_done_early.patch"
+build = "make eco-source"
+fails = "bench:run/test=tap"
