@@ -46,3 +46,5 @@ signoff-900-01,2026-12-20,68721bd,signoff,0.039,0.000,0.009,0,0,8145,"grade-02 l
 grade-03,2026-12-20,0e00da4,final,0.010,0.000,0.010,0,0,8160,"grade with FAx1 barred: 52,392 cells, 54.7% placed, 57.2% routed, SLVT 3.05%, hold buffers 4.37%; every own check passes, timing-model check within 0.9 ps"
 signoff-900-02,2026-12-20,0e00da4,signoff,0.015,0.000,0.010,0,0,8160,"grade-03 layout, whole run with --record: SIGNOFF OPEN vmu_900 (26 passed; open: bench, coverage, mutants, gatesim on the locked bench's two runs timed for 1.25 ns); latency 226, skew 26 ps; 44.5 mW; IR 2.08%"
 release-1.3,2026-12-21,1abb158,signoff,0.015,0.000,0.010,0,0,8160,"make signoff from a clean clone: SIGNOFF PASS vmu (31) and vmu_eco (32), SIGNOFF FAIL vmu_900 under --release only on the listed bench items (27 passed; bench, coverage, mutants, gatesim); all three DEFs equal to route-09, eco-05 and grade-03; every own check passed on all three layouts; 71 min"
+bench-periods,2026-12-21,c132f0e,function,,,,,,,"bench derives the resets window and BIST captures from the clock periods: vmu_900 bench 12 of 12 runs, gatesim 24 of 24, coverage 98.7%/94.1%, mutants 29/30 and 19/20, faults 8 of 8; vmu and vmu_eco unchanged at 1.25 ns (same checked lines), ready_one_edge_early and bist_done_early caught at both periods"
+release-1.3.1,2026-12-21,c132f0e,signoff,0.015,0.000,0.010,0,0,8160,"make signoff from a clean clone: SIGNOFF PASS vmu (31), vmu_eco (32) and vmu_900 (31; bench, gatesim, coverage and mutants pass at 1.111 ns) under --release; all three DEFs equal to route-09, eco-05 and grade-03; every own check passed on all three layouts; 81 min"
