@@ -1,6 +1,78 @@
 Adhafera-VMU release notes
 ==========================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 signs off the 900 MHz grade. It corrects the bench, which
+timed two of its runs for the 800 MHz clock ratios, and changes nothing in
+the design: RTL, reference model, ECO patch, constraints, flow scripts,
+layouts and views are release 1.3's, and the IDCODE is unchanged. It is
+commit ``c132f0e``, and the run that shows it is release-1.3.1, in which
+``make signoff`` from a clean clone rebuilt release 1.1, release 1.2's ECO
+and the grade bit for bit and ended ``SIGNOFF PASS`` for ``vmu``,
+``vmu_eco`` and ``vmu_900`` under the release bars, with every project
+check passing on all three layouts. Both grades are now signed off, each
+with the layout, views and configuration that release 1.3 gives.
+
+What changed
+~~~~~~~~~~~~
+
+* Specification, section Configuration fetch: the reset-to-ready window and
+  the BIST run are stated against the clock periods, with their figures at
+  1.25 and 1.111 ns (22 to 29 and 24 to 33 ``clk`` edges; done readable
+  from 848.8 and 758.8 ns after Update-DR). The interface and integration
+  notes give each grade's figures, and the BIST procedure's 60 ``tck``
+  cycles cover both.
+* Bench: ``test=resets`` derives its window and its release phases (8 at
+  1.25 ns, 10 at 1.111 ns) from ``+period_ns`` and the ``ring_clk`` period,
+  and prints the window. ``test=tap`` places its two BIST captures from
+  the ``clk`` and ``tck`` periods (592 and 960 cycles after Update-DR at
+  1.25 ns, as before; 576 and 1,080 at 1.111 ns). At 1.25 ns every window,
+  capture and expected value is what it was.
+* Faults: the grade plants ``ring_guard_removed``, and the ECO's and the
+  grade's configurations plant ``ready_one_edge_early`` and
+  ``bist_done_early``, which the corrected checks catch at each period.
+* Checks: ``tb/pending`` is gone, and the grade's four-state bench check
+  holds all twelve runs to pass. The reset-window script that stood in for
+  the bench at 1.111 ns is removed, since the bench now checks that window.
+
+.. list-table:: The grade's function checks, release 1.3 and 1.3.1
+   :header-rows: 1
+
+   * - Check
+     - Release 1.3 (release-1.3)
+     - Release 1.3.1 (release-1.3.1)
+   * - Bench at 1.111 ns
+     - 10 of 12 runs pass
+     - 12 of 12
+   * - Gate-level simulation, both netlists
+     - fails on the same two runs
+     - 24 of 24
+   * - Coverage, lines and branches
+     - not run
+     - 98.7%, 94.1%
+   * - Mutants, all and control logic
+     - not run
+     - 29 of 30, 19 of 20
+   * - Faults
+     - 5 of 5
+     - 8 of 8
+
+Open items
+~~~~~~~~~~
+
+None is listed. Mutants 29 and 107 (the ECO's numbering) survive in both
+grades, as in release 1.2, because no input can reach them under the
+specification; the grade has no spare cells, as in release 1.1.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone of commit ``c132f0e``, ``make signoff`` rebuilds all three
+layouts and signs each off under the release bars, with the project's own
+checks, in 81 minutes at four threads.
+
 Release 1.3
 -----------
 
@@ -108,7 +180,7 @@ Open and listed items
 * Two runs of the locked bench, ``test=resets`` and ``test=tap``, time
   themselves for the 800 MHz clock ratios and fail at 1.111 ns; the design
   behaves as the specification's sequences give (the speed grade page,
-  Open items). They are listed in ``tb/pending`` with the gate-level runs of
+  Bench at the grade's period; corrected in release 1.3.1). They are listed in ``tb/pending`` with the gate-level runs of
   the same tests and the coverage and mutation checks, which need every run
   to pass. The grade's sign-off therefore ends ``SIGNOFF OPEN``, and under
   the release bars, which allow nothing open, it does not pass.

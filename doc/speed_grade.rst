@@ -6,7 +6,7 @@ The 900 MHz grade is a second layout of release 1.2's function, released as
 floorplan: outline, keep-out, ports, pin shapes and pin order are those of
 release 1.2's abstract. This page derives the grade's budgets, gives the
 path classes that the faster clock brings to the edge, and says how the
-grade was closed and what stays open. The Adhafera-VMU specification, the
+grade was closed and signed off. The Adhafera-VMU specification, the
 interface notes and the integration notes hold for the grade as written;
 where they give a cycle count, it is unchanged, and where they give a time
 at 800 MHz, this page gives the grade's.
@@ -19,8 +19,10 @@ are the frozen sources with the ECO's patch applied (``make eco-source``).
 No RTL change was needed: the first timing at 1.111 ns showed no class that
 synthesis, threshold voltage and sizing could not close, and the grade's
 layout met every target without one. The bench runs release 1.2's twelve
-runs at the grade's period (``+period_ns=1.111``); two of them time
-themselves for 1.25 ns and are listed misses (see `Open items`_).
+runs at the grade's period (``+period_ns=1.111``), and every one passes
+since release 1.3.1, in which the bench derives its reset-to-ready window
+and its BIST captures from the clock periods (see `Bench at the grade's
+period`_).
 
 Clocks and constraints
 ----------------------
@@ -200,33 +202,46 @@ being the obstructions of the routing and threshold layers). Its Liberty
 models give the grade's clock latency and port timing at 1.111 ns, and its
 SDCs set the 1,111 ps period.
 
-Open items
-----------
+Bench at the grade's period
+---------------------------
 
-- The locked bench's ``test=resets`` and ``test=tap`` runs fail at
-  1.111 ns, and are listed in ``tb/pending``. The first expects
-  ``disp_ready`` 22 to 29 ``clk`` edges after ``rst_n``, counting two
-  ``ring_clk`` cycles as 16 edges; at 1.111 ns they are 18, and the design
-  raises ``disp_ready`` after 24 to 32 edges over the eight phases, as the
-  specification's fetch sequence gives. The second captures the BIST
-  register 13 ``tck`` cycles after the start and expects that capture
-  before the run ends 647 ``clk`` cycles after Update-DR, which holds at 16
-  ``clk`` cycles a ``tck`` cycle only; at 1.111 ns the capture falls at 666
-  cycles and still reads not done, and the later capture reads done and no
-  failure. The same two runs fail in sign-off's gate-level simulation on
-  both netlists, and sign-off's coverage and mutation checks, which need
-  every run to pass, do not run for the grade. Coverage and mutants of the
-  same RTL at 1.25 ns are release 1.2's (configuration ``vmu_eco``). The
-  project's four-state bench runs all twelve and passes only while exactly
-  these two fail, each once and with the failure that
-  ``grade/bench_misses.txt`` gives, so no other check of the two runs
-  fails unseen. ``checks/reset_ready_window.py`` holds the resets run's
-  eight phases to the specification's sequence at the run's own periods
-  (24 to 33 edges at 1.111 ns; the same formula gives the bench's 22 to 29
-  at 1.25 ns): 24 to 32 on the grade.
-- With these items open, the grade's sign-off ends ``SIGNOFF OPEN``, not
-  ``SIGNOFF PASS``, and under the release bars it fails, since a release
-  run allows nothing open.
-- The fault ``ring_guard_removed``, which the 800 MHz configuration plants,
-  is not planted in the grade's: the resets run that catches it fails at
-  1.111 ns already.
+Release 1.3 signed off the grade's layout in every check but the bench's
+two runs that counted ``clk`` edges for the 800 MHz clock ratios, and the
+gate-level simulation, coverage and mutation checks that need every run to
+pass. ``test=resets`` took two ``ring_clk`` cycles as 16 ``clk`` edges
+(window 22 to 29 over eight release phases), and ``test=tap`` captured the
+BIST register 37 ``tck`` cycles after Update-DR, which falls before the
+647-cycle run ends only at 16 ``clk`` cycles a ``tck`` cycle. The design was
+right at 1.111 ns; the bench was not.
+
+Release 1.3.1 corrects the bench and leaves the design as it was (run
+bench-periods). The resets run derives its window from the run's ``clk``
+period and the ``ring_clk`` period by the fetch sequence in the
+Adhafera-VMU specification, section Configuration fetch, releases the reset at each
+``clk`` edge of a ``ring_clk`` cycle, and prints the window. The tap run
+places its first capture three whole ``tck`` cycles before the last ``tck``
+cycle that ends inside the run, and its second at the procedure's 60
+``tck`` cycles:
+
+===========  ===========  ======  ==================  ==========  ==========
+``clk``      window       phases  edges seen          first       second
+period       (edges)                                  capture     capture
+===========  ===========  ======  ==================  ==========  ==========
+1.25 ns      22 to 29     8       22 to 29            592 cycles  960 cycles
+1.111 ns     24 to 33     10      24 to 32            576 cycles  1,080 cycles
+===========  ===========  ======  ==================  ==========  ==========
+
+At 1.25 ns every window, capture and expected value is what it was, so the
+800 MHz part's and the ECO's runs print the same lines as before, with the
+window line added. The grade plants ``ring_guard_removed`` again, and both
+the ECO and the grade plant two faults that the corrected checks must
+catch: ``ready_one_edge_early`` (the readies rise one edge early; 21 edges
+at 1.25 ns, 23 at 1.111 ns) and ``bist_done_early`` (done before the run's
+end; read at the first capture). RTL, model, ECO patch, constraints, flow
+scripts and layouts are unchanged, and the three DEFs are release 1.3's.
+
+In run release-1.3.1 the grade ended ``SIGNOFF PASS`` under the release
+bars (31 checks passed), with bench 17 of 17 items, gate-level simulation
+24 of 24, coverage 98.7% of lines and 94.1% of branches, mutants 29 of 30
+and 19 of 20, and faults 8 of 8. Every own check passed on its layout,
+among them the four-state bench with all twelve runs.
