@@ -19,7 +19,7 @@ The specification now states the fetch and the BIST run against the
 clocks (section Configuration fetch): ``disp_ready`` is high after 6 +
 floor(2E) to 5 + ceil(3E) edges, with E the ``ring_clk`` period over the
 ``clk`` period, and done is readable two ``tck`` cycles after the run's
-end, 647 ``clk`` cycles after Update-DR. The bench (commit ``8c47404``)
+end, 647 ``clk`` cycles after Update-DR. The bench (commit ``f675d6d``)
 takes the ``ring_clk`` and ``tck`` periods from one pair of constants used
 by its clock generator, derives the window and ceil(E) release phases from
 them and prints the window. It places the first BIST capture three whole
