@@ -48,3 +48,9 @@ equiv-place: $(PLACED_NETLIST)
 # The routed netlist, with its tree, hold and ECO buffers and lockup latches
 equiv-final: $(FINAL_NETLIST)
 	python3 tools/equiv/check.py --netlist $(FINAL_NETLIST) --work $(EQUIV_DIR)/final $(EQUIV_ARGS)
+
+# Map a small module onto the given cells alone, every other cell of the
+# slow corner barred: $(call synth_cells,TOP,SOURCE,NETLIST,CELLS,SDC)
+synth_cells = cells=$$(python3 scripts/liberty_cells.py --except $(4) -- $(SLOW_KIT_LIBS)) && \
+  $(SYNTH_EXE) --top $(1) $(foreach lib,$(SLOW_KIT_LIBS),--lib $(lib)) $$(printf -- '--dont-use %s ' $$cells) \
+  --sdc $(5) -o $(3) $(2) > $(3:.v=.log) 2>&1 || { cat $(3:.v=.log); exit 1; }
