@@ -383,3 +383,77 @@ page, the Adhafera-VMU 900 MHz speed grade, derives its budgets.
        (``build/flow900``).
      - Run release-1.3, which rebuilds all three layouts in one tree with
        the scan check on each.
+
+Spare cells and metal revision
+------------------------------
+
+The plan of release 1.4, spare cells in release 1.2's routed layout and a
+metal-only revision on that layout, was checked against the kit's LEF, the
+project's checks, the released parts and the run records before the spare
+cells were placed. It found four high-severity faults, and release 1.4
+carries each fix. The Adhafera-VMU specification, sections Spare cells and
+Metal revision, describes the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The group as first listed (INV, BUF, NAND2, NOR2, AND2, OR2, AOI21,
+       OAI21, AO22, XOR2, XNOR2, two ``SDFHx1``, an ``ICGx1``, LVT INV, BUF
+       and NAND2, two ties) is 2.46 um2 in x1 cells. 100 groups take
+       246 um2, 3.0% of 8,176.5 um2, and add 1.34 points to the routed
+       57.3%, so the floorplan check fails at 58.6% against 58.5%.
+     - high
+     - Groups sized from the kit's LEF: seven RVT and three LVT logic cells
+       and two ties in every group (0.948 um2), two ``SDFHx1`` and an
+       ``ICGx1`` in every fourth (0.991 um2), with AND, OR, XOR and XNOR
+       built from these. 120 um2 in all, about 58.0% routed.
+     - The floorplan check on the routed layouts of both configurations
+       (signoff-spare-01, signoff-metal-01), and the area in the spare
+       report.
+   * - M2
+     - Every flop is an ``SDFHx1`` and the chain check collects every SDFH,
+       so spare flops on no chain fail it (50 missing). Plain ``DFFHQN``
+       spares would pass, but a used one cannot be stitched in metal, and
+       full scan is lost.
+     - high
+     - ``SDFHx1`` spares with clock, data, scan input and scan enable tied
+       low. The chain check exempts only a scan flop whose clock is tied,
+       and a used spare is stitched into the nearest chain in metal.
+     - The floorplan check's chain check (``make check-targets``) on both
+       layouts, and its bad case
+       ``tests/cases/check_scan/used_spare_off_chain``, a used spare left
+       off every chain, which fails it (``make own-checks-bad``).
+   * - M3
+     - The revision resets ``CREDITS`` to six, but releases 1.1 and 1.2 and
+       the 900 MHz grade reset to eight. In a chip whose memory holds six
+       requests a port, a part with eight sends eight requests before the
+       first credit returns from a slow memory at a busy time of 2, two more
+       than the memory can hold. The figure at a busy time of 1 also moves:
+       six credits cover a return within 4 cycles, not 6.
+     - high
+     - The Adhafera-VMU integration and the Adhafera-VMU 900 MHz speed
+       grade say that such a chip writes and commits ``CREDITS`` before the
+       first dispatch on the parts that reset to eight, and that ``ID``
+       tells them apart. The specification, section Request credit loop,
+       gives both busy times at six credits.
+     - The bench's reset-value checks of ``CREDITS`` and ``ID`` on the
+       revision (``+test=ring``), and the table of parts in the
+       integration, section Parts.
+   * - M4
+     - Run eco-05 took the wires off 684 nets and sign-off counted 909
+       rerouted, because the router moves neighbouring wires too. A plan
+       that argues closure only for the ring and TAP logic misses paths
+       whose wiring moved, and a size goal set to the touched count fails.
+     - high
+     - The goal on rerouted nets allows for the neighbours, as release
+       1.2's ECO does, and the whole block is timed in all four modes at SS
+       and FF.
+     - The revision's sign-off slack in every mode and corner, and its size
+       goals (signoff-metal-01).

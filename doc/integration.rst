@@ -33,6 +33,83 @@ clock latency). Every cycle count on this page holds for both grades; a
 time given for the 800 MHz part is the grade's where the speed grade page
 gives one.
 
+Release 1.4 holds two layouts of the 800 MHz part, released together. The
+spare base is release 1.2's layout (run eco-05) with spare cells in its
+filler space, and its function is release 1.2's. The metal revision is the
+spare base changed in metal and vias only, with the same cells in the same
+places, and its function is release 1.2's with a new ``ID``, IDCODE and
+reset value of ``CREDITS`` (see `Parts`_). Its interface and specification
+are release 1.2's with the changes of ``eco/metal_revision.patch``, which
+``make metal-source`` writes into ``build/metal/src/doc``. The 900 MHz grade
+stays as release 1.3.1 signed it off.
+
+For the 800 MHz part you take the views of the layout that you place. For
+release 1.4's metal revision they stand in ``views/metal/``, and the spare
+base's in ``views/spare/``, under the same names as release 1.2's below. The
+LEF pins of both equal release 1.2's, so either takes the same place in your
+floorplan. The Liberty models, insertion delays and SDCs are each layout's
+own.
+
+.. list-table:: Views of the 800 MHz part
+   :header-rows: 1
+
+   * - Part
+     - Text views
+   * - Release 1.2
+     - ``views/eco/``
+   * - Release 1.4 spare base
+     - ``views/spare/``
+   * - Release 1.4 metal revision
+     - ``views/metal/``
+
+Parts
+-----
+
+The parts differ in the value of the ring register ``ID``, the IDCODE and
+the reset value of ``CREDITS``:
+
+.. list-table:: Values by part
+   :header-rows: 1
+
+   * - Part
+     - ``ID``
+     - IDCODE
+     - ``CREDITS`` reset value
+   * - Releases 1.1 and 1.2, 800 MHz
+     - ``32'h564D_5501``
+     - ``32'h1ADA_F001``
+     - ``32'h8888_8888``, 8 credits a port
+   * - 900 MHz grade (release 1.3.1)
+     - ``32'h564D_5501``
+     - ``32'h1ADA_F001``
+     - ``32'h8888_8888``, 8 credits a port
+   * - Release 1.4 spare base, 800 MHz
+     - ``32'h564D_5501``
+     - ``32'h1ADA_F001``
+     - ``32'h8888_8888``, 8 credits a port
+   * - Release 1.4 metal revision, 800 MHz
+     - ``32'h564D_5502``
+     - ``32'h2ADA_F001``
+     - ``32'h6666_6666``, 6 credits a port
+
+The spare base has release 1.2's function, so it has release 1.2's values.
+Release 1.1 differs from the later parts in ``BUSY`` alone (1 to 15 cycles
+against 1 to 31), which ``ID`` does not show. The Adhafera-VMU interface,
+section Parts, gives the same table.
+
+Each configuration fetch starts every port at its ``CREDITS`` field, so each
+port of your memory must accept as many requests as you configure (see
+`Memory side`_). If your memory holds fewer than eight requests a port, you
+must write ``CREDITS`` and commit it before the first dispatch on the parts
+that reset to 8 credits, and on every part if it holds fewer than six. An
+instruction that the block takes before its core sees the commit runs with
+the reset credits (the Adhafera-VMU interface, section Configuration fetch).
+Read ``ID`` (ring address ``0x00``), or the IDCODE's version field (bits
+31:28) over JTAG, to tell the metal revision from the parts that reset to 8.
+Six credits keep a port at full rate while your memory returns a credit
+within 10 cycles at a busy time of 2 and within 4 at a busy time of 1 (the
+Adhafera-VMU specification, section Request credit loop).
+
 Views
 -----
 
@@ -640,8 +717,9 @@ flow control depend.
    * - Request credits
      - Keep credits per port. The block starts each port at its ``CREDITS``
        field after every configuration fetch, so each port must accept as
-       many requests as you configure. Return each credit exactly once, as
-       one cycle of ``mreq_credit[k]`` high, and never more than were taken.
+       many requests as you configure. The reset value depends on the part
+       (see `Parts`_). Return each credit exactly once, as one cycle of
+       ``mreq_credit[k]`` high, and never more than were taken.
    * - Response credits
      - Keep credits per destination ``d`` = ``mrsp_tag[1:0]``, not per
        channel. Hold six for each destination after reset, send to ``d``
@@ -724,18 +802,22 @@ cycle.
        bits 0 to ``n - 1``. Update-DR, then Run-Test/Idle.
 
 To read the IDCODE, reset the TAP and make a 32-bit data scan. ``tdo`` gives
-``32'h1ADA_F001``, bit 0 (a 1) first. Its manufacturer field (bits 11:1) is
-zero until the chip sets it, which is the constant ``ID_VALUE`` in the TAP's
-RTL and needs a new layout. To check BYPASS, load ``4'b1111`` and make an
-``n + 1``-bit data scan. ``tdo`` gives a 0 and then your first ``n`` bits of
-``tdi``, one cycle late.
+``32'h1ADA_F001``, bit 0 (a 1) first. Its version field (bits 31:28) differs
+between the parts (see `Parts`_). Its manufacturer field (bits 11:1) is zero
+until the chip sets it, which is the constant ``ID_VALUE`` in the TAP's RTL.
+A change of it needs a new layout on releases 1.1 and 1.2 and the 900 MHz
+grade, and a metal change on release 1.4's layouts (see `Spare cells`_). To
+check BYPASS, load ``4'b1111`` and make an ``n + 1``-bit data scan. ``tdo``
+gives a 0 and then your first ``n`` bits of ``tdi``, one cycle late.
 
 Scan test
 ~~~~~~~~~
 
 Every flop of the block is a scan flop on one of 24 chains, except the reset
-synchronizers and the TAP's flops. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. ``scan_en`` selects shift and is also the test enable of every
+synchronizers and the TAP's flops. On release 1.4's layouts the unused spare
+flops are scan flops on no chain, with their clock tied low (see `Spare
+cells`_). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+``scan_en`` selects shift and is also the test enable of every
 clock gate. The chains are stitched in placement order after global placement,
 so they exist only in the routed netlist, and the synthesized netlist has none.
 A lockup latch (``DLLx1``, named ``scan_lockup_*``) sits wherever a chain
@@ -884,3 +966,39 @@ No simulation compares the values captured in capture mode, because the block
 has no test patterns. The bench's ``+test=tap`` runs the capture cycles and
 the exit, and checks that the block comes back with the ring's reset
 configuration.
+
+Spare cells
+-----------
+
+Release 1.4's layouts hold spare cells, so that a later change of the
+800 MHz part can be made in metal and vias alone and your chip keeps its base
+masks. The layouts of releases 1.1 and 1.2 and of the 900 MHz grade hold
+none, and any change to them needs new base layers.
+
+There are 100 groups on a staggered grid of 10 rows of 10, and every
+standard cell lies within about 12 um of one. Each group holds ``INVx1``,
+``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``AO22x1``
+in RVT, ``INVx1``, ``BUFx2`` and ``NAND2x1`` in LVT, and a ``TIELOx1`` and a
+``TIEHIx1``. Every fourth group also holds two ``SDFHx1`` flops and an
+``ICGx1``. Every spare input is tied through its group's tie cells and every
+output is open. The Adhafera-VMU specification, section Spare cells, gives
+their area, grid, names and ties.
+
+A metal change on these layouts keeps to these limits:
+
+* No cell can be added, moved or resized. A change uses the spares that the
+  revision has not used. The spare map, written with the hand-off views,
+  lists every group with its cells and their places, and which cells the
+  revision used.
+* AND, OR, XOR and XNOR are built from the group's cells, and hold fixes use
+  the spare buffers.
+* The threshold voltage is a base layer, so a path that needs LVT at
+  800 MHz takes the LVT inverter, buffer or NAND2.
+* A spare flop that the change uses is stitched in metal into the nearest
+  chain that keeps the chains within 8 flops of each other, so scan stays
+  full. The chains file and the chain table are then written again, and
+  your tester takes the new chain lengths.
+* The router moves the wires of neighbouring nets as well as the changed
+  ones (release 1.2's ECO took the wires off 684 nets, and sign-off counted
+  909 rerouted), so the whole block is timed again in all four modes at SS
+  and FF, and its Liberty models and SDCs are written again.

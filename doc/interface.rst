@@ -611,3 +611,57 @@ still loaded leaves the unit held, so load another instruction first. To
 leave scan mode, load another instruction, then
 assert ``ring_rst_n`` and ``rst_n`` together and release ``ring_rst_n`` first,
 so that the core fetches the ring's reset values and not the scan residue.
+
+Parts
+-----
+
+Every part follows this interface. The parts differ in the value of ``ID``,
+the IDCODE, the reset value of ``CREDITS`` and the range of ``BUSY``:
+
+.. list-table:: Values by part
+   :header-rows: 1
+
+   * - Part
+     - ``ID``
+     - IDCODE
+     - ``CREDITS`` reset value
+     - ``BUSY`` range
+   * - Release 1.1, 800 MHz
+     - ``32'h564D_5501``
+     - ``32'h1ADA_F001``
+     - ``32'h8888_8888``, 8 credits a port
+     - 1 to 15
+   * - Release 1.2, 800 MHz
+     - ``32'h564D_5501``
+     - ``32'h1ADA_F001``
+     - ``32'h8888_8888``, 8 credits a port
+     - 1 to 31
+   * - 900 MHz grade (release 1.3.1)
+     - ``32'h564D_5501``
+     - ``32'h1ADA_F001``
+     - ``32'h8888_8888``, 8 credits a port
+     - 1 to 31
+   * - Release 1.4 spare base, 800 MHz
+     - ``32'h564D_5501``
+     - ``32'h1ADA_F001``
+     - ``32'h8888_8888``, 8 credits a port
+     - 1 to 31
+   * - Release 1.4 metal revision, 800 MHz
+     - ``32'h564D_5502``
+     - ``32'h2ADA_F001``
+     - ``32'h6666_6666``, 6 credits a port
+     - 1 to 31
+
+Every other register, reset value and port is the same on every part. The
+spare base has release 1.2's function, so it has release 1.2's values.
+``ID``, and the IDCODE's version field (bits 31:28), tell the metal revision
+from the parts that reset to 8 credits. Releases 1.1 and 1.2 share their
+values, so ``ID`` does not tell them apart.
+
+Each configuration fetch starts every port at its configured credits (see
+`Memory requests`_), so each port of your memory must accept that many
+requests. If your memory holds fewer than eight requests a port, write
+``CREDITS`` and then ``COMMIT`` before the first dispatch on a part that
+resets to 8 credits, and on every part if it holds fewer than six. An
+instruction taken before the core sees the commit runs with the reset
+credits (see `Configuration fetch`_).

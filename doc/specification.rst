@@ -749,9 +749,10 @@ by intent, like the other core flops, so that scan tests its set and clear
 logic. A scan load may leave it clear, but scan mode drops the readies
 directly, so no ready can rise during a scan test, and the exit procedure
 resets the core. The flops form 24
-chains whose lengths are within 8 flops of each other. The chains are stitched in
-placement order after the first global placement, so each chain stays within
-one region of the floorplan. Shift runs at 10 ns, so a load takes the longest
+chains whose lengths are within 8 flops of each other. On release 1.4's
+layouts the unused spare flops are scan flops on no chain (section Spare
+cells). The chains are stitched in placement order after the first global
+placement, so each chain stays within one region of the floorplan. Shift runs at 10 ns, so a load takes the longest
 chain's length times 10 ns.
 
 A lockup latch is placed wherever a chain passes from the ``clk`` tree to the
@@ -1048,6 +1049,91 @@ own net over that 16 um square. The IR-drop sources are those landings, which
 The VDD bump at (73.82, 74.41) um lies over the keep-out. Its current flows on
 the M8 and M9 straps to via stacks outside the halo.
 
+Spare cells
+-----------
+
+Release 1.4 holds spare cells in the 800 MHz base layout, so that a later
+change can be made in metal and vias alone. The layouts of releases 1.1 and
+1.2 and of the 900 MHz grade hold none, so every change to them needs new
+base layers. The spare base is release 1.2's routed layout (run eco-05) with
+spare cells in its filler space, and its function is release 1.2's. Release
+1.4's metal revision is made on it (section Metal revision).
+
+A metal change can add no cell, so each group holds the cells that a small
+change of logic needs. The kit bars the xp cells, so the smallest spares are
+x1 cells. The sizes are from the kit's LEF, at a row height of 0.27 um:
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Row and area of one group
+     - Area
+   * - Logic, in all 100 groups
+     - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1`` and ``AO22x1`` in RVT; ``INVx1``, ``BUFx2`` and
+       ``NAND2x1`` in LVT; ``TIELOx1`` and ``TIEHIx1``
+     - 3.51 um, 0.948 um2
+     - 94.8 um2
+   * - Sequential, in every fourth group (25)
+     - Two ``SDFHx1`` and one ``ICGx1``
+     - 3.672 um, 0.991 um2
+     - 24.8 um2
+   * - Total
+     - 1,275 cells
+     -
+     - 119.6 um2
+
+The spares take 1.5% of release 1.2's 8,176.5 um2 of cells and about 0.65
+points of the floorplan check's utilization, so the routed 57.3% goes to
+about 58.0%, under the check's bound of 58.5% (section Area and outline).
+
+The groups hold no AND, OR, XOR or XNOR cell. A change builds these from the
+cells above. The buffers also serve hold fixes, since a metal change cannot
+add a hold buffer either. The threshold voltage is a base layer, so no spare
+can be made faster in metal, and the LVT inverter, buffer and NAND2 carry
+the paths that need LVT at 800 MHz.
+
+The groups sit on a regular staggered grid of 10 rows of 10 over the core, at
+a pitch of about 19.5 um across and 9.7 um up, with alternate rows offset by
+half a pitch. Each group's cells lie in the filler space nearest its grid
+point, outside the monitor keep-out and its 1 um halo, and outside the 5 um
+hold-buffer channels in front of the register files' pin edges (section
+Floorplan). Every standard cell lies within about 12 um of a logic group.
+
+.. list-table:: Spare names and connections
+   :header-rows: 1
+
+   * - Item
+     - Name or connection
+   * - Instance
+     - ``spare_gNN_<cell>``, where ``NN`` is the group, 00 to 99. For
+       example ``spare_g07_nand2_l`` is the LVT ``NAND2x1`` of group 7.
+   * - Tie nets
+     - ``spare_gNN_low`` from the group's ``TIELOx1`` and ``spare_gNN_high``
+       from its ``TIEHIx1``
+   * - Inputs of the RVT logic cells
+     - Tied low through the group's tie cell
+   * - Inputs of the LVT logic cells
+     - Tied high through the group's tie cell
+   * - Every input of the flops and the clock gate
+     - Tied low through the group's tie cell
+   * - Outputs
+     - Left open
+
+A spare flop is an ``SDFHx1`` like every flop of the layout. Its clock, data,
+scan input and scan enable are tied low, and it sits on no scan chain while
+it is unused. The floorplan check's chain check (``make check-targets``)
+exempts only a scan flop whose clock is tied, so a spare flop that a change puts to use and leaves off
+the chains fails it. A change that uses a spare flop stitches it in metal
+into the nearest chain that keeps the 24 chains within 8 flops of each other,
+so scan stays full (section Test structures).
+
+A later change can use every spare cell that the revision has not used. The
+spare map, written with the hand-off views, lists every group with its cells
+and their places, and which cells the revision used.
+
 Derivations
 -----------
 
@@ -1120,9 +1206,30 @@ of cycles the memory takes to return it:
    * - ``c`` + 2
      - The next request on that credit
 
-The loop is ``c`` + 2 cycles. At a busy time of 2 a port sends once every two
-cycles, so it needs (``c`` + 2) / 2 credits. The default of 8 credits keeps the
-full rate for ``c`` up to 14 cycles. A memory that returns the credit in the
+The loop is ``c`` + 2 cycles. At a busy time of ``b`` a port sends once every
+``b`` cycles, so it needs (``c`` + 2) / ``b`` credits, and ``n`` credits keep
+the full rate for ``c`` up to ``n`` x ``b`` - 2. The reset value of ``CREDITS``
+depends on the part (section Metal revision):
+
+.. list-table:: Longest credit return at full rate, by reset credits
+   :header-rows: 1
+
+   * - Credits per port at reset
+     - Parts
+     - Busy time 1
+     - Busy time 2
+   * - 8 (``32'h8888_8888``)
+     - Releases 1.1 and 1.2, the 900 MHz grade
+     - ``c`` up to 6
+     - ``c`` up to 14
+   * - 6 (``32'h6666_6666``)
+     - Release 1.4's metal revision
+     - ``c`` up to 4
+     - ``c`` up to 10
+
+On releases 1.1 and 1.2 and the 900 MHz grade, the default of 8 credits keeps
+the full rate at a busy time of 2 for ``c`` up to 14 cycles, and the revision's
+6 keep it for ``c`` up to 10. A memory that returns the credit in the
 cycle after the request (``c`` = 1) needs two, which leaves six spare. At a
 busy time of 1 the default covers ``c`` up to 6, and the largest setting of 15
 credits covers ``c`` up to 28 at a busy time of 2.
@@ -1575,3 +1682,41 @@ The outline is fixed from then on. Two RTL changes followed freeze, each with
 its reason in the Adhafera-VMU design review (R15, and the range table's
 read by comparison), and the final layout, route-09, passed the whole
 sign-off in signoff-07.
+
+Metal revision
+--------------
+
+Release 1.4's metal revision is the spare base changed in metal and vias
+only. It holds the spare base's cells in the same places, fill included. Its
+function is release 1.2's with one change request:
+
+.. list-table:: Change request of the metal revision
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Revision
+   * - Ring ``ID`` (``0x00``)
+     - ``32'h564D_5501``
+     - ``32'h564D_5502``
+   * - TAP IDCODE, version field (bits 31:28)
+     - ``32'h1ADA_F001``
+     - ``32'h2ADA_F001``
+   * - ``CREDITS`` reset value
+     - ``32'h8888_8888``
+     - ``32'h6666_6666``
+
+Six credits a port keep a chip whose memory side holds six requests a port
+safe before its first ``CREDITS`` write, because no port then has more
+requests out than the memory holds. Six credits keep the full rate while the
+memory returns a credit within 10 cycles at a busy time of 2 (14 with
+eight), and within 4 cycles at a busy time of 1 (6 with eight), as section
+Request credit loop derives. The workload's memory returns a credit in the
+next cycle (``c`` = 1), which needs two.
+
+Releases 1.1 and 1.2 and the 900 MHz grade keep eight credits a port. A chip
+whose memory holds fewer than eight requests a port must therefore write
+``CREDITS`` and commit it before the first dispatch on those parts, and the
+``ID`` register tells the revision from them. The spare base has release
+1.2's function and so release 1.2's values. The values of every part are in
+the Adhafera-VMU interface, section Parts.

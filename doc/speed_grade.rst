@@ -24,6 +24,33 @@ since release 1.3.1, in which the bench derives its reset-to-ready window
 and its BIST captures from the clock periods (see `Bench at the grade's
 period`_).
 
+Identification and reset credits
+--------------------------------
+
+The grade has release 1.2's function, so it has release 1.2's ``ID``,
+IDCODE and reset credits. Release 1.4's metal revision of the 800 MHz part
+has values of its own:
+
+================================  ==================  ======================
+value                             900 MHz grade       release 1.4 metal
+                                                      revision, 800 MHz
+================================  ==================  ======================
+``ID`` (ring address ``0x00``)    ``32'h564D_5501``   ``32'h564D_5502``
+IDCODE                            ``32'h1ADA_F001``   ``32'h2ADA_F001``
+``CREDITS`` reset value           ``32'h8888_8888``   ``32'h6666_6666``
+credits a port after reset        8                   6
+================================  ==================  ======================
+
+The grade keeps eight credits a port, as releases 1.1 and 1.2 do. A chip
+whose memory holds fewer than eight requests a port must therefore write
+``CREDITS`` and commit it before the first dispatch on the grade, and
+``ID`` tells the metal revision from the grade. Every cycle count of the
+request credit loop holds on the grade, so eight credits keep a port at
+full rate while the memory returns a credit within 14 cycles at a busy time
+of 2 and within 6 at a busy time of 1. The grade holds no spare cells (see
+`Closure`_, Area), so a change to it needs new base layers. The
+Adhafera-VMU integration, section Parts, gives the values of every part.
+
 Clocks and constraints
 ----------------------
 
