@@ -117,7 +117,7 @@ check-targets:
 BAD_WORK := $(CHECK_WORK)/bad
 BAD_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_LOGS=$(BAD_WORK)/logs
 
-own-checks-bad: $(CELL_MODEL_LIST)
+own-checks-bad: $(CELL_MODEL_LIST) spare-report-bad
 	@mkdir -p $(BAD_WORK)
 	@echo "bad input: layouts that break the floorplan, one of them with a wire in the keep-out"
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --config $(CHECK_FLOW_CONFIG) \
@@ -125,6 +125,11 @@ own-checks-bad: $(CELL_MODEL_LIST)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/routed.def --config $(CHECK_FLOW_CONFIG) \
 	  --chains tests/cases/floorplan_bad/chains.csv --routed > $(BAD_WORK)/floorplan_routed.log
 	grep -q "FAIL  no M1 to M7 shape in the keep-out or halo (2," $(BAD_WORK)/floorplan_routed.log
+	@echo "bad input: spare flop on a design clock and on no chain, beside one with a tied clock"
+	! python3 scripts/check_floorplan.py --def tests/cases/check_scan/used_spare_off_chain/placed.def \
+	  --config $(CHECK_FLOW_CONFIG) --chains tests/cases/check_scan/used_spare_off_chain/chains.csv > $(BAD_WORK)/floorplan_spare_flop.log
+	grep -q "FAIL  every scan flop is on a chain (4 flops, 1 spare with a tied clock exempt, 1 missing: spare_g00_flop0)" \
+	  $(BAD_WORK)/floorplan_spare_flop.log
 	@echo "bad input: bumps phased on the die centre"
 	! python3 scripts/check_bump_sources.py --def tests/cases/bump_bad/die.def --sources tests/cases/bump_bad/sources.toml
 	@echo "bad input: scan mode buffer fed from the instruction decode"
@@ -162,3 +167,59 @@ own-checks-bad: $(CELL_MODEL_LIST)
 	  --chains $(SCAN_CHAIN_COUNT) --chain-spread $(SCAN_CHAIN_SPREAD_LIMIT)
 	grep -q "^targets: FAIL, 4 failures" $(BAD_WORK)/logs/targets.log
 	@echo "own-checks-bad: every check failed on its bad input"
+
+# Spare groups of a routed layout: whole, tied off, placed clear of the
+# keep-out and channels, and near every cell. A revision that uses spares
+# lists them in SPARE_EXPECT_USED, and without a list none may be used.
+SPARE_DEF         ?= build/flow/results/asap7/vmu/spare/6_final.def
+SPARE_EXPECT_USED ?=
+SPARE_MAP         ?= build/handoff-spare/doc/spares.rst
+SPARE_TITLE       ?= Spare groups of the spare base
+# The hold-buffer channels between the load-queue register files are closed
+# to the groups, and their middle lies 17.3 um from the nearest group (run
+# spare-02). Every other cell lies within 12.1 um.
+SPARE_MAX_DISTANCE ?= 18
+
+.PHONY: spare-report spare-report-bad
+
+spare-report:
+	$(call require,$(SPARE_DEF) $(CHECK_FLOW_CONFIG) $(KIT_LEF_DIR) $(SPARE_EXPECT_USED))
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --config $(CHECK_FLOW_CONFIG) --lef-dir $(KIT_LEF_DIR) \
+	  --max-distance $(SPARE_MAX_DISTANCE) $(if $(SPARE_EXPECT_USED),--expect-used $(SPARE_EXPECT_USED)) \
+	  --map $(SPARE_MAP) --title "$(SPARE_TITLE)"
+
+# The cases hold two groups, so that the clean one passes and each bad one fails on its fault
+SPARE_BAD_WORK := $(BAD_WORK)/spare
+SPARE_CASE = python3 scripts/spare_report.py --config $(CHECK_FLOW_CONFIG) --lef-dir $(KIT_LEF_DIR) --groups 2 --def tests/cases/spare_bad
+
+spare-report-bad:
+	@mkdir -p $(SPARE_BAD_WORK)
+	@echo "clean input: two whole groups, tied off and clear of the keep-out"
+	$(SPARE_CASE)/clean.def --map $(SPARE_BAD_WORK)/clean.rst > $(SPARE_BAD_WORK)/clean.log
+	grep -q "^   \* - 01$$" $(SPARE_BAD_WORK)/clean.rst
+	@echo "bad input: spare group missing a cell"
+	! $(SPARE_CASE)/missing_cell.def > $(SPARE_BAD_WORK)/missing_cell.log
+	grep -q "^spare: FAIL group 00 has no nand2_l (NAND2x1_ASAP7_75t_L)" $(SPARE_BAD_WORK)/missing_cell.log
+	@echo "bad input: unused spare input on another group's tie net"
+	! $(SPARE_CASE)/foreign_tie.def > $(SPARE_BAD_WORK)/foreign_tie.log
+	grep -q "^spare: FAIL spare_g01_nand2_r/B is on spare_g00_low, a tie net of group 00" $(SPARE_BAD_WORK)/foreign_tie.log
+	@echo "bad input: unused spare input floating"
+	! $(SPARE_CASE)/floating_input.def > $(SPARE_BAD_WORK)/floating_input.log
+	grep -q "^spare: FAIL spare_g00_aoi21_r/A2 is floating" $(SPARE_BAD_WORK)/floating_input.log
+	@echo "bad input: spare in the keep-out"
+	! $(SPARE_CASE)/keepout.def > $(SPARE_BAD_WORK)/keepout.log
+	grep -q "^spare: FAIL spare_g01_inv_l at .* lies in the keep-out or its halo" $(SPARE_BAD_WORK)/keepout.log
+	@echo "bad input: spare in a register file's pin-side channel"
+	! $(SPARE_CASE)/channel.def > $(SPARE_BAD_WORK)/channel.log
+	grep -q "^spare: FAIL spare_g00_inv_l at .* lies in the east pin-side channel of g_bank\[0\]" $(SPARE_BAD_WORK)/channel.log
+	@echo "bad input: used spare other than the listed one"
+	! $(SPARE_CASE)/used_unlisted.def --expect-used tests/cases/spare_bad/used_unlisted.txt > $(SPARE_BAD_WORK)/used_unlisted.log
+	grep -q "^spare: FAIL spare_g01_inv_r is used but not listed" $(SPARE_BAD_WORK)/used_unlisted.log
+	grep -q "^spare: FAIL spare_g01_buf_r is listed in .* but not used" $(SPARE_BAD_WORK)/used_unlisted.log
+	@echo "bad input: standard cell far from every group"
+	! $(SPARE_CASE)/far_cell.def > $(SPARE_BAD_WORK)/far_cell.log
+	grep -q "^spare: FAIL 1 of 3 standard cells lie over 13 um from a group centre, the farthest u_far" $(SPARE_BAD_WORK)/far_cell.log
+	@echo "bad input: component line the reader skips"
+	! $(SPARE_CASE)/unparsed.def > $(SPARE_BAD_WORK)/unparsed.log
+	grep -q "^spare: FAIL COMPONENTS declares 32 entries but 31 were read" $(SPARE_BAD_WORK)/unparsed.log
+	@echo "spare-report-bad: the spare report failed on every bad input"

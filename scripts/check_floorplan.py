@@ -483,8 +483,19 @@ def check_chains(design, settings, chain_path, report):
         if previous_net is None or source(out_net) != source(previous_net):
             faults.append("chain %d does not reach %s" % (chain, rows[-1]["instance"]))
     scan_flops = {name for name, component in design.components.items() if component["master"].startswith("SDFH")}
-    missing = scan_flops - stitched
-    report.check(not missing, "every scan flop is on a chain (%d flops%s)" % (len(scan_flops), ", %d missing" % len(missing) if missing else ""))
+
+    # Exempt a spare flop only while its clock is tied off. Once a metal
+    # revision puts it on a design clock it must be on a chain like any flop.
+    def tied_clock(name):
+        net = connections.get((name, "CLK"))
+        return any(pin in ("L", "H") and re.match(r"TIE(LO|HI)x1_", design.components.get(inst, {}).get("master", ""))
+                   for inst, pin in design.nets.get(net, ()))
+
+    exempt = {name for name in scan_flops - stitched if tied_clock(name)}
+    missing = sorted(scan_flops - stitched - exempt)
+    report.check(not missing, "every scan flop is on a chain (%d flops, %d spare%s with a tied clock exempt%s)" % (
+        len(scan_flops), len(exempt), "" if len(exempt) == 1 else "s",
+        ", %d missing: %s" % (len(missing), " ".join(missing[:5])) if missing else ""))
     spread = max(lengths.values()) - min(lengths.values()) if lengths else 0
     limit = int(settings["SCAN_CHAIN_SPREAD"])
     report.check(spread <= limit, "chain lengths %d to %d flops, within %d" % (min(lengths.values()), max(lengths.values()), limit))
