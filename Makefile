@@ -14,6 +14,8 @@ include handoff/handoff.mk
 include murphi/model.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/spare.mk
+include eco/metal.mk
 include grade/grade.mk
 
 # Lock, design description, bench, mutants and coverage, on the sources alone
@@ -26,14 +28,16 @@ bench:
 early: $(PLACED_DEF) flow-macro-libs
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# Checks of every landing, the 900 MHz grade's through placement
-ci: bench flow-check equiv-place early own-checks eco-bench grade-ci
+# Checks of every landing, the 900 MHz grade's through placement, and the
+# bench of every configuration
+ci: bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench grade-ci
 
 # Whole sign-off of the level under the release bars, then the project's own
 # checks, the timing model check and the routed netlist's equivalence with the
 # RTL, which run even when the sign-off fails. The functional ECO on that
 # layout follows with its own sign-off and checks, then the 900 MHz grade's
-# layout with its own.
+# layout, release 1.4's spare base and its metal revision, each with its
+# own.
 FINAL_CHECKS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_FLOORPLAN_ARGS=--routed
 
 SIGNOFF_FLAGS ?= --release
@@ -46,6 +50,8 @@ signoff: flow-signoff-inputs handoff
 	  $(MAKE) equiv-final || verdict=1; \
 	  $(MAKE) signoff-eco || verdict=1; \
 	  $(MAKE) signoff-900 || verdict=1; \
+	  $(MAKE) signoff-spare || verdict=1; \
+	  $(MAKE) signoff-metal || verdict=1; \
 	  exit $$verdict
 
 # Each check of the layout and its views, on its bad input
