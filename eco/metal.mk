@@ -144,3 +144,9 @@ signoff-metal: metal-signoff-inputs
 	  verdict=$$?; \
 	  $(MAKE) --no-print-directory metal-own-checks || verdict=1; \
 	  exit $$verdict
+
+# Layout picture of the revision with its spare groups
+.PHONY: metal-picture
+metal-picture:
+	$(MAKE) --no-print-directory flow-routed-picture ROUTED_PICTURE=doc/images/vmu_metal_routed.png \
+	  ROUTED_PICTURE_DEF=$(METAL_RESULTS)/6_final.def ROUTED_PICTURE_SPARES=1

@@ -135,9 +135,11 @@ flow-final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
 # Routed layout picture, cut to 16 colours to keep it small
 ROUTED_PICTURE ?= doc/images/vmu_routed.png
 ROUTED_PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+ROUTED_PICTURE_SPARES ?= 0
 flow-routed-picture: $(ROUTED_PICTURE_DEF) scripts/routed_image.tcl
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ROUTED_PICTURE_DEF) LAYOUT_IMAGE=$(FLOW_WORK)/vmu_routed_full.png \
+	  LAYOUT_SPARES=$(ROUTED_PICTURE_SPARES) \
 	  LAYOUT_WIDTH=1000 openroad -no_splash -gui -exit scripts/routed_image.tcl
 	magick $(FLOW_WORK)/vmu_routed_full.png -colors 16 PNG8:$(ROUTED_PICTURE)
 

@@ -73,6 +73,39 @@ dict for {master count} $macro_counts {
 }
 lappend marks "stroke none"
 
+# Mark each spare group at the middle of its cells, apart where a revision
+# uses one of them: an output on a net other than the group's tie nets
+set spare_colours {unused "#ffffff" used "#ff00ff"}
+set spare_counts {unused 0 used 0}
+if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES)} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend spare_x($group) [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    lappend spare_y($group) [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match ${group}_* [$net getName]]} {
+        set spare_used($group) 1
+      }
+    }
+  }
+  foreach group [lsort [array names spare_x]] {
+    set x [expr {[tcl::mathop::+ {*}$spare_x($group)] / [llength $spare_x($group)]}]
+    set y [expr {[tcl::mathop::+ {*}$spare_y($group)] / [llength $spare_y($group)]}]
+    set state [expr {[info exists spare_used($group)] ? "used" : "unused"}]
+    set px [pixel_x $x]
+    set py [pixel_y $y]
+    lappend marks "fill [dict get $spare_colours $state]" "stroke #000000" "stroke-width 1" \
+      "rectangle [expr {$px - 4}],[expr {$py - 4}] [expr {$px + 4}],[expr {$py + 4}]"
+    dict incr spare_counts $state
+  }
+  puts "Routed picture: spare groups, [dict get $spare_counts unused] unused and [dict get $spare_counts used] used"
+  lappend marks "stroke none"
+}
+
 # Pin groups by interface, as {name colour patterns}
 set groups {
   {"ring"            "#ff9020" {ring_*}}
@@ -215,6 +248,13 @@ dict for {master count} $macro_counts {
 }
 lappend entries [list "monitor keep-out" $keepout_colour outline]
 lappend units [list {} $entries]
+if {[dict get $spare_counts unused] + [dict get $spare_counts used] > 0} {
+  set entries [list [list "unused ([dict get $spare_counts unused])" [dict get $spare_colours unused] fill]]
+  if {[dict get $spare_counts used] > 0} {
+    lappend entries [list "used by the revision ([dict get $spare_counts used])" [dict get $spare_colours used] fill]
+  }
+  lappend units [list "Spare groups:" $entries]
+}
 foreach edge {north west south east} {
   set entries {}
   foreach {label colour} $edge_groups($edge) {
@@ -258,6 +298,11 @@ set legend_height [expr {$row + 10 - $image_height}]
 # The marks go in as one argument, because the ImageMagick security policy
 # here refuses to read a draw file.
 set palette {#000000 #303030 #606060 #909090 #b8b8b8 #e0e0e0 #ffffff}
+if {[dict get $spare_counts used] > 0} {
+  # Give up two greys for the spare colour, so that 16 colours still hold all
+  set palette {#000000 #606060 #909090 #e0e0e0 #ffffff}
+  lappend palette [dict get $spare_colours used]
+}
 foreach {master colour} $macro_colours {
   lappend palette $colour
 }
