@@ -123,14 +123,17 @@ metal-handoff-views: metal-handoff
 metal-signoff-inputs: metal-final metal-handoff flow-macro-libs
 
 # The project's own checks on the revision: bench, reset, scan, BIST,
-# targets and mode buffers on the revision's RTL and netlist, the spare
-# report with the spares as mapped, the timing models, and the routed
-# netlist's equivalence with the revision's RTL
+# targets and mode buffers on the revision's RTL and netlist, the
+# four-state bench on the routed netlist too, the spare report with the
+# spares as mapped, the timing models, and the routed netlist's equivalence
+# with the revision's RTL
 METAL_CHECKS = CHECK_NETLIST=$(METAL_RESULTS)/6_final.v CHECK_DEF=$(METAL_RESULTS)/6_final.def CHECK_CHAINS=$(ECO_CHAINS) \
   CHECK_FLOORPLAN_ARGS=--routed CHECK_RTL="$(METAL_RTL)" CHECK_WORK=build/checks-metal BENCH_DESIGN=eco/metal_design.json
 metal-own-checks:
 	verdict=0; \
 	$(MAKE) --no-print-directory own-checks $(METAL_CHECKS) || verdict=1; \
+	$(MAKE) --no-print-directory check-bench $(METAL_CHECKS) CHECK_RTL=$(METAL_RESULTS)/6_final.v \
+	  CHECK_WORK=build/checks-metal-netlist || verdict=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(METAL_RESULTS)/6_final.def SPARE_EXPECT_USED=$(METAL_USED) \
 	  SPARE_MAP=build/checks-metal/spares.rst || verdict=1; \
 	$(METAL_HANDOFF) check-abstract || verdict=1; \
