@@ -48,3 +48,16 @@ signoff-900-02,2026-12-20,0e00da4,signoff,0.015,0.000,0.010,0,0,8160,"grade-03 l
 release-1.3,2026-12-21,1abb158,signoff,0.015,0.000,0.010,0,0,8160,"make signoff from a clean clone: SIGNOFF PASS vmu (31) and vmu_eco (32), SIGNOFF FAIL vmu_900 under --release only on the listed bench items (27 passed; bench, coverage, mutants, gatesim); all three DEFs equal to route-09, eco-05 and grade-03; every own check passed on all three layouts; 71 min"
 bench-periods,2026-12-21,c132f0e,function,,,,,,,"bench derives the resets window and BIST captures from the clock periods: vmu_900 bench 12 of 12 runs, gatesim 24 of 24, coverage 98.7%/94.1%, mutants 29/30 and 19/20, faults 8 of 8; vmu and vmu_eco unchanged at 1.25 ns (same checked lines), ready_one_edge_early and bist_done_early caught at both periods"
 release-1.3.1,2026-12-21,c132f0e,signoff,0.015,0.000,0.010,0,0,8160,"make signoff from a clean clone: SIGNOFF PASS vmu (31), vmu_eco (32) and vmu_900 (31; bench, gatesim, coverage and mutants pass at 1.111 ns) under --release; all three DEFs equal to route-09, eco-05 and grade-03; every own check passed on all three layouts; 81 min"
+spare-01,2026-12-21,9564c2c,routed,,,,0,0,8296,"first spare plan on eco-05 (scripts of 9564c2c before the placement rule): 1,275 spares routed clean, utilization 57.9%; spare report failed: 1,565 cells beyond 13 um, worst 34.43 um under the load-queue register files; a second try stopped on DPL-0006 (19 spares off the site grid)"
+spare-02,2026-12-21,9564c2c,routed,0.063,0.000,0.009,0,0,8296,"spare base: 100 groups, 28 points moved to the place nearest their cells, 1,212 fill cells out, 200 tie nets routed clean; every cell within 17.29 um of a group (12.14 um outside the load-queue channels); eco-05's timing, IR and power unchanged"
+signoff-spare-01,2026-12-21,9564c2c,signoff,0.063,0.000,0.009,0,0,8296,"spare-02 under --release: 29 passed, only the record without a row; frozen placement, logic, ports, pins, pin order and outline against eco-05; IR 1.86%; 18 min"
+signoff-spare-02,2026-12-21,3712843,signoff,,,,,,,"record run of the spare base, stopped by the machine running out of memory while two other runs shared it; run again alone as signoff-spare-03"
+metal-01,2026-12-21,bada2a7,routed,0.0097,0.000,0.0095,0,0,8296,"cones as copied, no fanout bound, on spare-01's base: 80 spares; capture SS +9.7 ps (strobe inverter driving 7 spares, 126 ps)"
+metal-02,2026-12-21,bada2a7,routed,,,,0,0,8296,"metal-01's mapping on spare-02's base: 80 spares, not timed; its routed netlist proved equal to the revision's RTL (own equivalence check, 3 min)"
+metal-03,2026-12-21,bada2a7,routed,-0.0423,,0.0095,0,0,8296,"four loads a net: 86 spares; capture SS -42.3 ps on two x1 inverters in series on the credits strobe, 10 to 20 um apart"
+metal-04,2026-12-21,bada2a7,routed,-0.0482,,,0,0,8296,"four loads, arrival times from the spare base in synthesis, latest gates placed first: 85 spares; capture SS -48.2 ps"
+metal-05,2026-12-21,bada2a7,routed,-0.0347,,,0,0,8296,"eight loads, arrival times: 82 spares; capture SS -34.7 ps"
+metal-06,2026-12-21,bada2a7,routed,-0.0286,,,0,0,8296,"as metal-05, AND or OR before a register on one AO22: 77 spares; capture SS -28.6 ps, strobe tapped at u_ring._0988_"
+metal-07,2026-12-21,bada2a7,routed,0.0239,0.000,0.0095,0,0,8296,"revision: cones as copied, sixteen loads, AO22 merge, latest gates first on LVT: 75 spares in 14 groups, 277 pins moved, 193 nets routed again clean; capture SS +23.9 ps by the static timer (+37.2 in sign-off)"
+signoff-metal-01,2026-12-21,bada2a7,signoff,0.037,0.000,0.009,0,0,8296,"metal-07 under --release: 30 passed, only the record without a row; frozen base layers, ports, pins, pin order, outline; goals 0 cells changed, 199 nets rerouted (at most 400); faults 3 of 3; 16 min"
+signoff-metal-02,2026-12-21,3712843,signoff,0.037,0.000,0.009,0,0,8296,"record run of the revision: SIGNOFF PASS vmu_metal (31 passed), wrote its rows of runs/signoff.csv; 22 min beside other runs"

@@ -59,3 +59,23 @@ vmu_eco,setup_slack_ns,0.063172
 vmu_eco,synth_cells,39572
 vmu_eco,timed_endpoints,96918
 vmu_eco,wire_length_um,400692
+vmu_metal,bench_cycles,4721
+vmu_metal,bench_head_latency_cycles,5
+vmu_metal,bench_load_elems_per_cycle,4
+vmu_metal,bench_power_window_end_ns,4914
+vmu_metal,bench_power_window_start_ns,2063
+vmu_metal,bench_store_elems_per_cycle,2
+vmu_metal,bench_unaligned_load_elems_per_cycle,4
+vmu_metal,cell_area_um2,8296.02
+vmu_metal,core_area_um2,18895.1
+vmu_metal,die_area_um2,19530.8
+vmu_metal,excepted_endpoints,17888
+vmu_metal,exceptions,17
+vmu_metal,hold_slack_ns,0.008901
+vmu_metal,max_delays_ns,11.25
+vmu_metal,period_ns,1.25
+vmu_metal,power_mw,39.949
+vmu_metal,setup_slack_ns,0.037202
+vmu_metal,synth_cells,39560
+vmu_metal,timed_endpoints,96918
+vmu_metal,wire_length_um,403874
