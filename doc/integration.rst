@@ -975,8 +975,9 @@ Release 1.4's layouts hold spare cells, so that a later change of the
 masks. The layouts of releases 1.1 and 1.2 and of the 900 MHz grade hold
 none, and any change to them needs new base layers.
 
-There are 100 groups on a staggered grid of 10 rows of 10, and every
-standard cell lies within about 12 um of one. Each group holds ``INVx1``,
+There are 100 groups on a staggered grid of 10 rows of 10. Every standard
+cell lies within 12.1 um of a group, apart from those in the hold-buffer
+channels between the load-queue register files, which lie within 17.3 um. Each group holds ``INVx1``,
 ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``AO22x1``
 in RVT, ``INVx1``, ``BUFx2`` and ``NAND2x1`` in LVT, and a ``TIELOx1`` and a
 ``TIEHIx1``. Every fourth group also holds two ``SDFHx1`` flops and an
@@ -987,9 +988,10 @@ their area, grid, names and ties.
 A metal change on these layouts keeps to these limits:
 
 * No cell can be added, moved or resized. A change uses the spares that the
-  revision has not used. The spare map, written with the hand-off views,
-  lists every group with its cells and their places, and which cells the
-  revision used.
+  revision has not used. The spare maps, ``doc/layout/spare/spares.rst``
+  and ``doc/layout/metal/spares.rst``, list every group with its place and
+  cells, and the second marks the 75 cells that the revision uses and the
+  nets that they drive.
 * AND, OR, XOR and XNOR are built from the group's cells, and hold fixes use
   the spare buffers.
 * The threshold voltage is a base layer, so a path that needs LVT at

@@ -1100,7 +1100,12 @@ a pitch of about 19.5 um across and 9.7 um up, with alternate rows offset by
 half a pitch. Each group's cells lie in the filler space nearest its grid
 point, outside the monitor keep-out and its 1 um halo, and outside the 5 um
 hold-buffer channels in front of the register files' pin edges (section
-Floorplan). Every standard cell lies within about 12 um of a logic group.
+Floorplan). A grid point that falls in a register file, its channel or the
+keep-out moves to the clear place that is nearest, at its farthest, to the
+cells that the point serves. Every standard cell lies within 12.1 um of a
+logic group, apart from those in the hold-buffer channels between the
+load-queue register files, which are closed to the groups and lie within
+17.3 um (run spare-02).
 
 .. list-table:: Spare names and connections
    :header-rows: 1
@@ -1131,8 +1136,9 @@ into the nearest chain that keeps the 24 chains within 8 flops of each other,
 so scan stays full (section Test structures).
 
 A later change can use every spare cell that the revision has not used. The
-spare map, written with the hand-off views, lists every group with its cells
-and their places, and which cells the revision used.
+spare map of each layout, written with its hand-off views, lists every group
+with its cells and their places, and which cells the revision used (75 in
+14 groups, run metal-07).
 
 Derivations
 -----------

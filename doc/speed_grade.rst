@@ -214,6 +214,10 @@ Power and IR drop
 Layout and views
 ----------------
 
+.. image:: images/vmu_900_routed.png
+   :width: 600
+   :alt: Layout of the 900 MHz grade (run grade-03): register files, monitor keep-out and edge pin groups over the placement
+
 The grade's flow is the released one with the grade's settings
 (``grade/config.mk``) and constraints, in a work folder of its own
 (``build/flow900``), so its scan chain file, placed layout and power
