@@ -43,9 +43,10 @@ are release 1.2's with the changes of ``eco/metal_revision.patch``, which
 ``make metal-source`` writes into ``build/metal/src/doc``. The 900 MHz grade
 stays as release 1.3.1 signed it off.
 
-For the 800 MHz part you take the views of the layout that you place. For
-release 1.4's metal revision they stand in ``views/metal/``, and the spare
-base's in ``views/spare/``, under the same names as release 1.2's below. The
+For the 800 MHz part of release 1.4 you take the metal revision's views in
+``views/metal/``, the layout that the release ships. The spare base's views
+in ``views/spare/`` serve only a chip that places the spare base itself, and
+each view has the same name as release 1.2's below. The
 LEF pins of both equal release 1.2's, so either takes the same place in your
 floorplan. The Liberty models, insertion delays and SDCs are each layout's
 own.
