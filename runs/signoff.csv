@@ -79,3 +79,23 @@ vmu_metal,setup_slack_ns,0.037202
 vmu_metal,synth_cells,39560
 vmu_metal,timed_endpoints,96918
 vmu_metal,wire_length_um,403874
+vmu_spare,bench_cycles,4721
+vmu_spare,bench_head_latency_cycles,5
+vmu_spare,bench_load_elems_per_cycle,4
+vmu_spare,bench_power_window_end_ns,4914
+vmu_spare,bench_power_window_start_ns,2063
+vmu_spare,bench_store_elems_per_cycle,2
+vmu_spare,bench_unaligned_load_elems_per_cycle,4
+vmu_spare,cell_area_um2,8296.02
+vmu_spare,core_area_um2,18895.1
+vmu_spare,die_area_um2,19530.8
+vmu_spare,excepted_endpoints,17888
+vmu_spare,exceptions,17
+vmu_spare,hold_slack_ns,0.008901
+vmu_spare,max_delays_ns,11.25
+vmu_spare,period_ns,1.25
+vmu_spare,power_mw,39.9527
+vmu_spare,setup_slack_ns,0.06316
+vmu_spare,synth_cells,39572
+vmu_spare,timed_endpoints,96918
+vmu_spare,wire_length_um,401580
