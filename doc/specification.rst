@@ -1225,7 +1225,7 @@ depends on the part (section Metal revision):
      - Busy time 1
      - Busy time 2
    * - 8 (``32'h8888_8888``)
-     - Releases 1.1 and 1.2, the 900 MHz grade
+     - Releases 1.1 and 1.2, the 900 MHz grade, release 1.4's spare base
      - ``c`` up to 6
      - ``c`` up to 14
    * - 6 (``32'h6666_6666``)

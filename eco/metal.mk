@@ -135,7 +135,7 @@ metal-own-checks:
 	$(MAKE) --no-print-directory check-bench $(METAL_CHECKS) CHECK_RTL=$(METAL_RESULTS)/6_final.v \
 	  CHECK_WORK=build/checks-metal-netlist || verdict=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(METAL_RESULTS)/6_final.def SPARE_EXPECT_USED=$(METAL_USED) \
-	  SPARE_MAP=build/checks-metal/spares.rst || verdict=1; \
+	  SPARE_MAP=build/checks-metal/spares.rst SPARE_TITLE="Spare groups of the release 1.4 metal revision" || verdict=1; \
 	$(METAL_HANDOFF) check-abstract || verdict=1; \
 	$(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(METAL_RESULTS)/6_final.v SYNTH_DIR=$(METAL_SYNTH_DIR) \
 	  RTL_SOURCES="$(METAL_RTL)" EQUIV_DIR=$(METAL_WORK)/equiv || verdict=1; \

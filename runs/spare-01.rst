@@ -1,5 +1,5 @@
 Run spare-01: first spare plan on release 1.2's layout
-=====================================================
+======================================================
 
 The first insertion of the spare groups into eco-05's routed database, by
 ``scripts/spare_plan.py`` and ``eco/spares.tcl`` before commit 9564c2c (four
@@ -39,11 +39,11 @@ check failed (19)``): a free stretch that began at the edge of a channel
 was off the site grid. Each spare's place is now rounded onto the sites of
 the core. Run spare-02 is the result.
 
-====================================  ==============  ==============
-figure                                spare-01        spare-02
-====================================  ==============  ==============
-cells farther than 13 um from a group 1,565           364
-largest distance to a group           34.43 um        17.29 um
-largest, outside the load-queue block not measured    12.14 um
-fill cells taken out                  1,191           1,212
-====================================  ==============  ==============
+========================================  ==============  ==============
+figure                                    spare-01        spare-02
+========================================  ==============  ==============
+cells farther than 13 um from a group     1,565           364
+largest distance to a group               34.43 um        17.29 um
+largest, outside the load-queue block     not measured    12.14 um
+fill cells taken out                      1,191           1,212
+========================================  ==============  ==============
