@@ -1,6 +1,110 @@
 Adhafera-VMU release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into the 800 MHz part and makes a first change
+on them in metal and vias alone. It holds two layouts of the 800 MHz part,
+released together, and leaves the 900 MHz grade as release 1.3.1 signed it
+off:
+
+* The spare base (configuration ``signoff/vmu_spare.toml``, run spare-02,
+  views in ``views/spare/``) is release 1.2's layout with 100 spare groups
+  in its filler space. Its function, its placement, logic, ports, pins and
+  outline are release 1.2's.
+* The metal revision (``signoff/vmu_metal.toml``, run metal-07, views in
+  ``views/metal/``) is the spare base changed in metal and vias only. Its
+  ``ID`` reads ``32'h564D_5502``, its IDCODE is ``32'h2ADA_F001`` and its
+  ``CREDITS`` register resets to ``32'h6666_6666``, six credits a port.
+
+Release 1.4 is commit ``ed30498``, and the run that shows it is
+release-1.4, in which ``make signoff`` from a clean clone rebuilt release
+1.1, release 1.2's ECO, the 900 MHz grade, the spare base and the metal
+revision bit for bit and ended ``SIGNOFF PASS`` for ``vmu``, ``vmu_eco``,
+``vmu_900``, ``vmu_spare`` and ``vmu_metal`` under the release bars, with
+every project check passing on all five layouts (123 minutes).
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells: 1,275 cells, 119.6 um2, in 100 logic groups of seven RVT and
+  three LVT cells and two ties, with two ``SDFHx1`` and an ``ICGx1`` in
+  every fourth group. They sit on a staggered grid of 10 by 10 outside the
+  keep-out and the register files' hold-buffer channels, every input tied to
+  the group's own tie cells and every output open. The spare flops sit on no
+  chain, and the chain check exempts a scan flop only if its clock is tied.
+  The routed utilization goes from 57.3% to 57.9% (bound 58.5%). The
+  specification, section Spare cells, and the integration notes, section
+  Spare cells, describe them, and ``doc/layout/spare/spares.rst`` maps them.
+* Metal revision: the change request of the specification, section Metal
+  revision, as a patch of its own (``eco/metal_revision.patch``) after the
+  released ECO's, with RTL, model, bench and document hunks. 28 registers
+  take a new next state. Their cones were synthesized from the revision's
+  RTL and mapped onto 75 spares in 14 groups near their loads; 277 pins
+  moved, no cell was added, removed, resized or moved, and sign-off counted
+  199 nets rerouted. ``doc/layout/metal/spares.rst`` marks the spares used.
+* Reset credits: six credits keep a port at full rate while the memory
+  returns a credit within 10 cycles at a busy time of 2 and within 4 at a
+  busy time of 1. Releases 1.1 and 1.2 and the 900 MHz grade reset to
+  eight, so a chip whose memory holds fewer than eight requests a port must
+  write and commit ``CREDITS`` before the first dispatch on them. The
+  interface and the integration notes, sections Parts, give every part's
+  values.
+* Bench: ``+test=ring`` reads ``ID`` and every ``CREDITS`` field after reset
+  against the model and checks that each port stops at its reset credits;
+  ``+test=resets`` reads every ``CREDITS`` field after a ring reset in
+  mid-traffic. Three deliberate test bugs, each keeping one released value,
+  are caught.
+
+.. list-table:: Release 1.4's layouts against release 1.2's
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (eco-05)
+     - Spare base (spare-02)
+     - Metal revision (metal-07)
+   * - Setup slack, SS, worst mode
+     - +63.2 ps
+     - +63.2 ps
+     - +37.2 ps (capture), +63.1 ps (func, bist)
+   * - Hold slack, FF
+     - +8.9 ps
+     - +8.9 ps
+     - +8.9 ps
+   * - Static IR drop (estimate)
+     - 1.86%
+     - 1.86%
+     - 1.86%
+   * - Hold buffers, share of cell area
+     - 5.15%
+     - 5.07%
+     - 5.07%
+   * - Cell area in sign-off
+     - 8,176.5 um2
+     - 8,296.0 um2
+     - 8,296.0 um2
+   * - Routed utilization (floorplan check)
+     - 57.3%
+     - 57.9%
+     - 57.9%
+   * - Cells added, nets rerouted
+     - 402, 909 (against release 1.1)
+     - 1,275, 265 (against eco-05)
+     - 0, 199 (against the spare base)
+
+In the metal revision's slow Liberty the ring inputs' setup to ``ring_clk``
+grows by up to 128 ps and the ring clock's minimum period by 161 ps, against
+its 10 ns period, and ``tms``'s setup by up to 7 ps; no other pin moves by
+more than 5 ps. The spare base's models move by at most 2 ps. The LEF's pins
+of both layouts equal release 1.2's.
+
+Open items
+~~~~~~~~~~
+
+None. The two surviving mutants (29 and 107) are release 1.1's, and no
+input can reach them under the specification (``runs/mutants.rst``).
+
 Release 1.3.1
 -------------
 

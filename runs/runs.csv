@@ -61,4 +61,5 @@ metal-06,2026-12-21,bada2a7,routed,-0.0286,,,0,0,8296,"as metal-05, AND or OR be
 metal-07,2026-12-21,bada2a7,routed,0.0239,0.000,0.0095,0,0,8296,"revision: cones as copied, sixteen loads, AO22 merge, latest gates first on LVT: 75 spares in 14 groups, 277 pins moved, 193 nets routed again clean; capture SS +23.9 ps by the static timer (+37.2 in sign-off)"
 signoff-metal-01,2026-12-21,bada2a7,signoff,0.037,0.000,0.009,0,0,8296,"metal-07 under --release: 30 passed, only the record without a row; frozen base layers, ports, pins, pin order, outline; goals 0 cells changed, 199 nets rerouted (at most 400); faults 3 of 3; 16 min"
 signoff-metal-02,2026-12-21,3712843,signoff,0.037,0.000,0.009,0,0,8296,"record run of the revision: SIGNOFF PASS vmu_metal (31 passed), wrote its rows of runs/signoff.csv; 22 min beside other runs"
-signoff-spare-03,2026-12-21,8ee2679,signoff,0.063,0.000,0.009,0,0,8296,"record run of the spare base, alone: SIGNOFF PASS vmu_spare (30 passed), wrote its rows of runs/signoff.csv; 16 min"
+signoff-spare-03,2026-12-21,f18268c,signoff,0.063,0.000,0.009,0,0,8296,"record run of the spare base, alone: SIGNOFF PASS vmu_spare (30 passed), wrote its rows of runs/signoff.csv; 16 min"
+release-1.4,2026-12-21,ed30498,signoff,0.037,0.000,0.009,0,0,8296,"make signoff from a clean clone: SIGNOFF PASS vmu (31), vmu_eco (32), vmu_900 (31), vmu_spare (31) and vmu_metal (32) under --release; DEFs equal to route-09, eco-05, grade-03, spare-02 and metal-07; every own check passed on all five layouts; 123 min"
