@@ -52,13 +52,10 @@ def read_components(def_path):
 
 
 def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
+    """Exported settings of a flow settings file, includes followed, as the floorplan check reads them."""
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+    from check_floorplan import read_settings as read_flow_settings
+    return read_flow_settings(path)
 
 
 def main():

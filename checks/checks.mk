@@ -125,6 +125,25 @@ own-checks-bad: $(CELL_MODEL_LIST) spare-report-bad
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/routed.def --config $(CHECK_FLOW_CONFIG) \
 	  --chains tests/cases/floorplan_bad/chains.csv --routed > $(BAD_WORK)/floorplan_routed.log
 	grep -q "FAIL  no M1 to M7 shape in the keep-out or halo (2," $(BAD_WORK)/floorplan_routed.log
+	@echo "bad input: a 2:1 die under the 3:2 derivative's settings"
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_3to2_bad/two_to_one.def --config derivative/config.mk \
+	  --chains tests/cases/floorplan_3to2_bad/chains.csv > $(BAD_WORK)/floorplan_two_to_one.log
+	grep -q "FAIL  die 197.640 x 98.820 um is 3:2 with the long edges north and south" $(BAD_WORK)/floorplan_two_to_one.log
+	@echo "bad input: two north pins three tracks apart on M5 under the derivative's settings"
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_3to2_bad/three_tracks.def --config derivative/config.mk \
+	  --chains tests/cases/floorplan_3to2_bad/chains.csv > $(BAD_WORK)/floorplan_three_tracks.log
+	grep -q "FAIL  every pin 4 tracks or more from the next on its layer (1 closer, first: mreq_valid\[0\] and mreq_write\[0\] on M5 0.144 um apart, 3.0 tracks)" \
+	  $(BAD_WORK)/floorplan_three_tracks.log
+	grep -q "pass  every pin on its edge's layers (north M5 M7 M3;" $(BAD_WORK)/floorplan_three_tracks.log
+	@echo "bad input: north pins on M3 under the 800 MHz part's settings"
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_3to2_bad/three_tracks.def --config flow/config.mk \
+	  --chains tests/cases/floorplan_3to2_bad/chains.csv > $(BAD_WORK)/floorplan_m3_released.log
+	grep -q "FAIL  every pin on its edge's layers (north M5 M7; south M5 M7; west M4 M6) (2 off: mreq_credit\[0\] on M3, mrsp_valid\[0\] on M3)" \
+	  $(BAD_WORK)/floorplan_m3_released.log
+	@echo "bad input: settings whose include cannot be followed"
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_3to2_bad/three_tracks.def --config tests/cases/floorplan_3to2_bad/unfollowed_include.mk \
+	  --chains tests/cases/floorplan_3to2_bad/chains.csv > $(BAD_WORK)/floorplan_unfollowed_include.log
+	grep -q "FAIL  the check could not run: ValueError(\"cannot follow the include" $(BAD_WORK)/floorplan_unfollowed_include.log
 	@echo "bad input: spare flop on a design clock and on no chain, beside one with a tied clock"
 	! python3 scripts/check_floorplan.py --def tests/cases/check_scan/used_spare_off_chain/placed.def \
 	  --config $(CHECK_FLOW_CONFIG) --chains tests/cases/check_scan/used_spare_off_chain/chains.csv > $(BAD_WORK)/floorplan_spare_flop.log

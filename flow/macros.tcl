@@ -95,16 +95,24 @@ proc place_row {row low high} {
     set x [expr {max($centre - $macro_width / 2.0, $right + $gap)}]
     set right [expr {$x + $macro_width}]
     set previous $orient
-    lappend placed [list $inst $x $y $orient]
+    lappend placed [list $inst $x $y $orient $gap]
   }
   set edge [expr {$right + ($previous eq "MY" ? $channel : 0)}]
   set overrun [expr {$edge - $high}]
+  set snapped_right ""
   foreach entry $placed {
-    lassign $entry inst x y orient
+    lassign $entry inst x y orient gap
     if {$overrun > 0} {
       set x [expr {$x - $overrun}]
     }
     set x [snap $x 0.432]
+
+    # Rounding to the grid must not narrow the channel or halo before the
+    # macro: step it east by a grid step where it would
+    if {$snapped_right ne "" && $x < $snapped_right + $gap - 1e-6} {
+      set x [expr {$x + 0.432}]
+    }
+    set snapped_right [expr {$x + [um [[$inst getMaster] getWidth]]}]
     set y [snap_down $y 2.16]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM

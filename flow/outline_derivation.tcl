@@ -24,15 +24,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Solve the 2:1 die for the utilization over the core less the keep-out.
-# With the die H high and 2H wide, (2H - 2m)(H - 2m) is the core area.
+# Solve the die of the settings' aspect ratio (2:1 unless DIE_ASPECT says
+# otherwise) for the utilization over the core less the keep-out. With the
+# die H high and aH wide, (aH - 2m)(H - 2m) is the core area.
+set aspect [expr {[info exists ::env(DIE_ASPECT)] ? $::env(DIE_ASPECT) : 2.0}]
 lassign $::env(KEEPOUT_SIZE) keepout_width keepout_height
 set halo $::env(KEEPOUT_HALO)
 set keepout_area [expr {($keepout_width + 2 * $halo) * ($keepout_height + 2 * $halo)}]
 set placed_area [expr {($cell_area + $scan_growth) * $::env(FLOORPLAN_CELL_GROWTH) + $macro_area}]
 set core_area [expr {$placed_area / $::env(FLOORPLAN_UTILIZATION) + $keepout_area}]
 set margin $::env(FLOORPLAN_CORE_MARGIN)
-set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_area))) / 4}]
+set b [expr {2 * $margin * ($aspect + 1)}]
+set height [expr {($b + sqrt($b * $b - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
 
 # Snap the height to rows, and compare with the fixed outline
 foreach lib [[ord::get_db] getLibs] {
@@ -42,7 +45,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
-set width [expr {2 * $height}]
+set width [expr {$aspect * $height}]
 lassign $::env(CORE_AREA) core_x1 core_y1 core_x2 core_y2
 set fixed_core [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - $keepout_area}]
 puts [format "Outline: cells %.1f um2 (scan swap adds %.1f), macros %.1f um2" $cell_area $scan_growth $macro_area]

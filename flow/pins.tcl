@@ -16,31 +16,29 @@ proc layer_pitch {layer_name} {
 }
 
 # Place the ports in order along one stretch of an edge. Layers are taken
-# from the list in turn until each pin has PIN_TRACKS_PER_PIN tracks, and
-# the pins share fewer tracks only where all layers are full.
+# from the list in turn until each pin has PIN_TRACKS_PER_PIN tracks. A
+# stretch that all its layers cannot give that many tracks a pin stops the
+# flow: the pins never share fewer tracks.
 proc place_segment {edge layers start end ports} {
   lassign [die_size] width height
   set length [expr {$end - $start}]
-  for {set tracks $::env(PIN_TRACKS_PER_PIN)} {$tracks >= 2} {incr tracks -1} {
-    set slots {}
-    set used {}
-    foreach layer $layers {
-      set step [expr {$tracks * [layer_pitch $layer]}]
-      set count [expr {int($length / $step)}]
-      for {set i 0} {$i < $count} {incr i} {
-        lappend slots [list [expr {$start + ($i + 0.5) * $step}] $layer]
-      }
-      lappend used $layer
-      if {[llength $slots] >= [llength $ports]} {
-        break
-      }
+  set tracks $::env(PIN_TRACKS_PER_PIN)
+  set slots {}
+  set used {}
+  foreach layer $layers {
+    set step [expr {$tracks * [layer_pitch $layer]}]
+    set count [expr {int($length / $step)}]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend slots [list [expr {$start + ($i + 0.5) * $step}] $layer]
     }
+    lappend used $layer
     if {[llength $slots] >= [llength $ports]} {
       break
     }
   }
   if {[llength $slots] < [llength $ports]} {
-    utl::error FLW 901 "[llength $ports] pins do not fit $edge from $start to $end on $layers"
+    utl::error FLW 901 [format "%d pins do not fit %s from %.2f to %.2f um on %s at %d tracks a pin (%d slots)" \
+      [llength $ports] $edge $start $end $layers $tracks [llength $slots]]
   }
   set slots [lsort -real -index 0 $slots]
   set slot_count [llength $slots]
@@ -80,12 +78,15 @@ proc response_channel {j} {
     [bus_bits mrsp_data [expr {64 * $j}] [expr {64 * $j + 63}]]]
 }
 
+# Layers of the north edge's pins, opened in turn as a segment fills
+set north_layers [expr {[info exists ::env(PIN_NORTH_LAYERS)] ? $::env(PIN_NORTH_LAYERS) : {M5 M7}}]
+
 # North, west of the keep-out: request ports 0 to 3
 set west_end [expr {$keepout_x1 - 1.0}]
 set share [expr {($west_end - $corner_gap) / 4.0}]
 for {set k 0} {$k < 4} {incr k} {
   set start [expr {$corner_gap + $k * $share}]
-  place_segment north {M5 M7} $start [expr {$start + $share}] [request_port $k]
+  place_segment north $north_layers $start [expr {$start + $share}] [request_port $k]
 }
 
 # North, east of the keep-out: response channels, then request ports 4 to 7
@@ -102,10 +103,10 @@ for {set k 4} {$k < 8} {incr k} {
 set request_count [expr {4 * [llength [lindex $requests 0]]}]
 set response_end [expr {$east_start + ($east_end - $east_start) * [llength $responses] \
   / double([llength $responses] + $request_count)}]
-place_segment north {M5 M7} $east_start $response_end $responses
+place_segment north $north_layers $east_start $response_end $responses
 set share [expr {($east_end - $response_end) / 4.0}]
 foreach ports $requests {
-  place_segment north {M5 M7} $response_end [expr {$response_end + $share}] $ports
+  place_segment north $north_layers $response_end [expr {$response_end + $share}] $ports
   set response_end [expr {$response_end + $share}]
 }
 

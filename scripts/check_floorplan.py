@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fractions
 import glob
 import os
 import re
@@ -16,6 +17,8 @@ EDGES = {
     "south": ("disp_", "st_", "vrf_", "clk", "rst_n"),
     "west": ("ring_", "tck", "trst_n", "tms", "tdi", "tdo", "scan_"),
 }
+# Pin layers of each edge unless the settings give PIN_EDGE_LAYERS
+PIN_LAYERS = {"north": "M5 M7", "south": "M5 M7", "west": "M4 M6"}
 ORIENT_FLIPS_X = {"N": False, "FN": True, "S": True, "FS": False}
 
 
@@ -29,14 +32,61 @@ class Report:
             self.failures += 1
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    """Exported settings of a flow settings file, its includes followed.
+
+    Later lines override earlier ones, as in make; '?=' sets only what is
+    not set yet. An include must name its file through the settings
+    folder's own variable (NAME := $(abspath $(dir $(lastword
+    $(MAKEFILE_LIST))))) or plainly; anything else cannot be followed and
+    stops the check.
+    """
+    settings = {} if settings is None else settings
+    folders = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            match = re.match(r"\s*(\w+)\s*:=\s*\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)\s*$", line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                folders[match.group(1)] = os.path.dirname(os.path.abspath(path))
+                continue
+            match = re.match(r"\s*-?include\s+(\S+)\s*$", line)
+            if match:
+                target = re.sub(r"\$\((\w+)\)", lambda name: folders.get(name.group(1), name.group(0)), match.group(1))
+                if "$" in target:
+                    raise ValueError("cannot follow the include %r in %s" % (match.group(1), path))
+                read_settings(os.path.normpath(target), settings)
+                continue
+            match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
+            if match:
+                name, kind, value = match.groups()
+                if kind == "?" and name in settings:
+                    continue
+                settings[name] = value
     return settings
+
+
+def read_pitches(lef_dir):
+    """Routing pitch of each metal layer from the technology LEF."""
+    pitches = {}
+    for path in sorted(glob.glob(os.path.join(lef_dir, "*tech*.lef"))):
+        layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 2 and words[0] == "LAYER":
+                    layer = words[1]
+                elif layer and words and words[0] == "PITCH" and layer not in pitches:
+                    pitches[layer] = float(words[-2] if words[-1] == ";" else words[-1].rstrip(";"))
+                elif words[:1] == ["END"] and len(words) > 1 and words[1] == layer:
+                    layer = None
+    if not pitches:
+        raise ValueError("no layer pitch in a technology LEF under %s" % lef_dir)
+    return pitches
+
+
+def aspect_name(aspect):
+    ratio = fractions.Fraction(aspect).limit_denominator(10)
+    return "%d:%d" % (ratio.numerator, ratio.denominator)
 
 
 def read_lef_masters(lef_dir):
@@ -281,7 +331,9 @@ def keepout_box(die, settings, halo):
 def check_outline(design, settings, report, tolerance, routed, routed_growth):
     print("Outline and utilization")
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
-    report.check(abs(width - 2 * height) < 0.001, "die %.3f x %.3f um is 2:1 with the long edges north and south" % (width, height))
+    aspect = float(settings.get("DIE_ASPECT", "2"))
+    report.check(abs(width - aspect * height) < 0.001, "die %.3f x %.3f um is %s with the long edges north and south"
+                 % (width, height, aspect_name(aspect)))
     core = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
             max(row[2] for row in design.rows), max(row[3] for row in design.rows))
     halo = keepout_box(design.die, settings, True)
@@ -340,7 +392,7 @@ def check_keepout(design, settings, report, routed):
     report.check(not shapes, "no M1 to M7 shape in the keep-out or halo%s" % (" (%d, first %s)" % (len(shapes), shapes[0]) if shapes else ""))
 
 
-def check_pins(design, settings, report):
+def check_pins(design, settings, pitches, report):
     print("Pins")
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     halo = keepout_box(design.die, settings, True)
@@ -368,6 +420,34 @@ def check_pins(design, settings, report):
         print("  %s: %d pins on %s" % (edge, counts[edge], " ".join(sorted(layers[edge]))))
     report.check(not wrong, "every port on the edge of its interface%s" % (" (%s)" % ", ".join(wrong[:5]) if wrong else ""))
     report.check(not above_keepout, "no pin above the keep-out%s" % (" (%s)" % ", ".join(above_keepout[:5]) if above_keepout else ""))
+
+    # Each edge's pins on its layers, and every pin with its number of tracks
+    # to the next pin on its layer along the edge
+    allowed = {edge: settings.get("PIN_%s_LAYERS" % edge.upper(), default).split() for edge, default in PIN_LAYERS.items()}
+    tracks = int(settings["PIN_TRACKS_PER_PIN"])
+    off_layer = []
+    crowded = []
+    by_layer = {}
+    for name, pin in design.pins.items():
+        if pin["location"] is None:
+            continue
+        x, y = pin["location"]
+        edge = min({"north": height - y, "south": y, "west": x, "east": width - x}.items(), key=lambda item: item[1])[0]
+        if edge not in allowed or pin["layer"] not in allowed[edge]:
+            off_layer.append("%s on %s" % (name, pin["layer"]))
+        by_layer.setdefault((edge, pin["layer"]), []).append((x if edge in ("north", "south") else y, name))
+    for (edge, layer), placed in sorted(by_layer.items()):
+        placed.sort()
+        step = tracks * pitches[layer]
+        for (position, name), (next_position, next_name) in zip(placed, placed[1:]):
+            if next_position - position < step - 0.0015:
+                crowded.append("%s and %s on %s %.3f um apart, %.1f tracks" % (
+                    name, next_name, layer, next_position - position, (next_position - position) / pitches[layer]))
+    report.check(not off_layer, "every pin on its edge's layers (%s)%s" % (
+        "; ".join("%s %s" % (edge, " ".join(layers)) for edge, layers in allowed.items()),
+        " (%d off: %s)" % (len(off_layer), ", ".join(off_layer[:5])) if off_layer else ""))
+    report.check(not crowded, "every pin %d tracks or more from the next on its layer%s" % (
+        tracks, " (%d closer, first: %s)" % (len(crowded), crowded[0]) if crowded else ""))
     top = settings["MAX_ROUTING_LAYER"]
     high = [name for name, pin in design.pins.items() if pin["layer"] and LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index(top)]
     report.check(not high, "every pin on %s or below" % top)
@@ -546,7 +626,7 @@ def main():
         design = Design(args.def_path, read_lef_masters(args.lef_dir))
         check_outline(design, settings, report, args.utilization_tolerance, args.routed, args.routed_growth)
         check_keepout(design, settings, report, args.routed)
-        check_pins(design, settings, report)
+        check_pins(design, settings, read_pitches(args.lef_dir), report)
         check_macros(design, settings, report)
         check_chains(design, settings, args.chains, report)
         check_layers(design, settings, limits, report)
