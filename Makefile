@@ -17,6 +17,7 @@ include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk
 include grade/grade.mk
+include derivative/derivative.mk
 
 # Lock, design description, bench, mutants and coverage, on the sources alone
 SIGNOFF_JOBS ?= 8

@@ -56,7 +56,7 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb scripts/check_placed.tcl
 
 # Floorplan and scan targets of the placed design
 flow-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
 	  --chains $(FLOW_WORK)/vmu_scan_chains.csv
 
 flow-ci: flow-check flow-sources
@@ -200,3 +200,15 @@ flow-clocks-cts: $(FLOW_RESULTS)/4_cts.odb scripts/clock_report.tcl
 flow-clocks: flow-clocks-cts $(FLOW_RESULTS)/6_final.def scripts/clock_report.tcl
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=6_clock_report_$(CLOCK_REPORT_CORNER) CLOCK_REPORT_STAGE=final \
 	  CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef
+
+# The flow's own stages and a script of the project's, for a layout that a
+# caller's rules put together in a flow variant
+.PHONY: flow-run-script flow-finish-stage flow-gds-stage
+flow-run-script:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(RUN_SCRIPT) RUN_LOG_NAME_STEM=$(RUN_LOG_NAME_STEM)
+
+flow-finish-stage:
+	$(FLOW_MAKE) do-finish
+
+flow-gds-stage:
+	$(FLOW_MAKE) do-gds

@@ -160,6 +160,14 @@ def main():
         served = logic[nearest == index]
         candidates = numpy.array([(px + dx * step, py + dy * step) for dx in range(-reach, reach + 1)
                                   for dy in range(-reach, reach + 1) if clear(px + dx * step, py + dy * step)])
+
+        # A point that serves no cell goes to the nearest clear place
+        if len(served) == 0:
+            nearest_clear = int(numpy.argmin(numpy.hypot(candidates[:, 0] - px, candidates[:, 1] - py)))
+            points[index] = tuple(int(value) for value in candidates[nearest_clear])
+            print(f"spare plan: group {index} moved from ({px / units:.1f}, {py / units:.1f}) "
+                  f"to ({points[index][0] / units:.1f}, {points[index][1] / units:.1f}) um, serving no cell", flush=True)
+            continue
         others = numpy.array([point for other, point in enumerate(points) if other != index])
         elsewhere = numpy.sqrt(((served[:, None, :] - others[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
         here = numpy.sqrt(((served[None, :, :] - candidates[:, None, :]) ** 2).sum(axis=2))
