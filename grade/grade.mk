@@ -22,6 +22,10 @@ ENDPOINT_TITLE   ?= Release 1.2's routed layout at 1.111 ns
 ENDPOINT_BOUND   ?= 0
 ENDPOINT_WATCH   ?= st_mask* st_valid vrf_ready mreq_credit* disp_* st_* vrf_* mreq_* mrsp_*
 ENDPOINT_WATCH_OUT ?= disp_* st_* vrf_* mreq_*
+ENDPOINT_IDEAL_CLOCKS ?= 0
+ENDPOINT_ODB     ?=
+ENDPOINT_TIMER   ?= sta -no_init -no_splash -exit
+ENDPOINT_PLAN    ?= grade
 ENDPOINT_SCENES  := $(foreach mode,$(GRADE_MODES),$(mode):setup:SS $(mode):hold:SS $(mode):hold:FF)
 
 .PHONY: grade-endpoints
@@ -32,13 +36,13 @@ grade-endpoints: flow-macro-libs scripts/report_endpoints.tcl scripts/endpoint_c
 	  scene={}; mode=$${scene%%:*}; rest=$${scene#*:}; check=$${rest%%:*}; corner=$${rest#*:}; \
 	  if [ $$corner = SS ]; then libs="$(call GRADE_KIT_LIBS,SS)"; else libs="$(call GRADE_KIT_LIBS,FF)"; fi; \
 	  TIMING_LIBS="$$libs $(MACRO_LIBS)" TIMING_NETLIST=$(ENDPOINT_NETLIST) TIMING_SPEF=$(ENDPOINT_SPEF) \
-	  TIMING_SDC=$(GRADE_CONSTRAINTS)/$$mode.sdc ENDPOINT_CHECK=$$check ENDPOINT_SLACK_BELOW=$(ENDPOINT_BOUND) ENDPOINT_WATCH="$(ENDPOINT_WATCH)" \
+	  TIMING_SDC=$(GRADE_CONSTRAINTS)/$$mode.sdc TIMING_ODB=$(ENDPOINT_ODB) TIMING_RC_SCRIPT=$(FLOW_HOME)/platforms/asap7/setRC.tcl ENDPOINT_CHECK=$$check ENDPOINT_SLACK_BELOW=$(ENDPOINT_BOUND) ENDPOINT_WATCH="$(ENDPOINT_WATCH)" \
 	  ENDPOINT_WATCH_OUT="$(ENDPOINT_WATCH_OUT)" \
-	  ENDPOINT_LABEL=$$mode/$$corner ENDPOINT_OUTPUT=$(ENDPOINT_WORK)/$$mode-$$check-$$corner.csv \
-	  sta -no_init -no_splash -exit scripts/report_endpoints.tcl > $(ENDPOINT_WORK)/$$mode-$$check-$$corner.log 2>&1 \
+	  ENDPOINT_IDEAL_CLOCKS=$(ENDPOINT_IDEAL_CLOCKS) ENDPOINT_LABEL=$$mode/$$corner ENDPOINT_OUTPUT=$(ENDPOINT_WORK)/$$mode-$$check-$$corner.csv \
+	  $(ENDPOINT_TIMER) scripts/report_endpoints.tcl > $(ENDPOINT_WORK)/$$mode-$$check-$$corner.log 2>&1 \
 	  || { echo "grade-endpoints: $$scene failed, see $(ENDPOINT_WORK)/$$mode-$$check-$$corner.log"; exit 255; }'
 	cat $(ENDPOINT_WORK)/*.log | grep '^report_endpoints:' | tee $(ENDPOINT_WORK)/summary.txt
-	python3 scripts/endpoint_classes.py --title "$(ENDPOINT_TITLE)" --bound $(ENDPOINT_BOUND) --output $(ENDPOINT_WORK)/classes.rst \
+	python3 scripts/endpoint_classes.py --plan $(ENDPOINT_PLAN) --title "$(ENDPOINT_TITLE)" --bound $(ENDPOINT_BOUND) --output $(ENDPOINT_WORK)/classes.rst \
 	  $(foreach scene,$(ENDPOINT_SCENES),$(ENDPOINT_WORK)/$(subst :,-,$(scene)).csv)
 	cat $(ENDPOINT_WORK)/classes.rst
 

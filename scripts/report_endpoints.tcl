@@ -1,13 +1,24 @@
 # Every setup or hold endpoint of one mode and corner under a slack bound,
-# on a routed netlist and its parasitics, as a table of comma-separated values
+# on a netlist and its parasitics, as a table of comma-separated values
 
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(TIMING_NETLIST)
-link_design vmu
-read_spef $::env(TIMING_SPEF)
-set ::clock_tree_built 1
+
+# Read a routed netlist with its parasitics, or a placed database with
+# wire parasitics estimated from where its cells stand
+if {[info exists ::env(TIMING_ODB)] && $::env(TIMING_ODB) ne ""} {
+  read_db $::env(TIMING_ODB)
+  source $::env(TIMING_RC_SCRIPT)
+  estimate_parasitics -placement
+} else {
+  read_verilog $::env(TIMING_NETLIST)
+  link_design vmu
+  read_spef $::env(TIMING_SPEF)
+}
+# Propagated clocks on a netlist with its trees; ideal ones on a placed
+# netlist without them, when ENDPOINT_IDEAL_CLOCKS is 1
+set ::clock_tree_built [expr {[info exists ::env(ENDPOINT_IDEAL_CLOCKS)] && $::env(ENDPOINT_IDEAL_CLOCKS) ? 0 : 1}]
 read_sdc $::env(TIMING_SDC)
 
 set check $::env(ENDPOINT_CHECK)
@@ -65,3 +76,11 @@ foreach {variable direction option} {ENDPOINT_WATCH input -from ENDPOINT_WATCH_O
 
 # Say how many, so that an empty table is seen to be a result and not a failure
 puts "report_endpoints: $label $check: $count endpoints under $bound ps"
+
+# The worst endpoint, failing or not
+set worst [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+if {[llength $worst]} {
+  set path [lindex $worst 0]
+  puts [format "report_endpoints: %s %s worst %.1f ps at %s from %s" $label $check [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+}
