@@ -136,10 +136,11 @@ flow-final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
 ROUTED_PICTURE ?= doc/images/vmu_routed.png
 ROUTED_PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
 ROUTED_PICTURE_SPARES ?= 0
+ROUTED_PICTURE_PIN_LAYERS ?= 0
 flow-routed-picture: $(ROUTED_PICTURE_DEF) scripts/routed_image.tcl
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ROUTED_PICTURE_DEF) LAYOUT_IMAGE=$(FLOW_WORK)/vmu_routed_full.png \
-	  LAYOUT_SPARES=$(ROUTED_PICTURE_SPARES) \
+	  LAYOUT_SPARES=$(ROUTED_PICTURE_SPARES) LAYOUT_PIN_LAYERS=$(ROUTED_PICTURE_PIN_LAYERS) \
 	  LAYOUT_WIDTH=1000 openroad -no_splash -gui -exit scripts/routed_image.tcl
 	magick $(FLOW_WORK)/vmu_routed_full.png -colors 16 PNG8:$(ROUTED_PICTURE)
 
@@ -176,11 +177,12 @@ flow-cells: $(FLOW_RESULTS)/6_final.def
 KIT_LIB_DIR    ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_KIT_LIBS  := $(foreach vt,RVT LVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
+PATHS_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
 PATHS_SPEF     ?= $(FLOW_RESULTS)/6_final.spef
 PATHS_SDC      ?= constraints/func.sdc
 PATHS_REPORT   ?= $(FLOW_WORK)/critical_paths.txt
 flow-paths: $(FLOW_RESULTS)/6_final.def flow-macro-libs scripts/report_critical_paths.tcl
-	TIMING_LIBS="$(SLOW_KIT_LIBS) $(MACRO_LIBS)" TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v \
+	TIMING_LIBS="$(SLOW_KIT_LIBS) $(MACRO_LIBS)" TIMING_NETLIST=$(PATHS_NETLIST) \
 	  TIMING_SDC=$(PATHS_SDC) TIMING_SPEF=$(PATHS_SPEF) \
 	  sta -no_init -no_splash -exit scripts/report_critical_paths.tcl > $(PATHS_REPORT)
 	grep -A 40 'Critical paths: ten worst' $(PATHS_REPORT) | head -14

@@ -26,6 +26,7 @@ ENDPOINT_IDEAL_CLOCKS ?= 0
 ENDPOINT_ODB     ?=
 ENDPOINT_TIMER   ?= sta -no_init -no_splash -exit
 ENDPOINT_PLAN    ?= grade
+ENDPOINT_LIST_BELOW ?=
 ENDPOINT_SCENES  := $(foreach mode,$(GRADE_MODES),$(mode):setup:SS $(mode):hold:SS $(mode):hold:FF)
 
 .PHONY: grade-endpoints
@@ -43,6 +44,7 @@ grade-endpoints: flow-macro-libs scripts/report_endpoints.tcl scripts/endpoint_c
 	  || { echo "grade-endpoints: $$scene failed, see $(ENDPOINT_WORK)/$$mode-$$check-$$corner.log"; exit 255; }'
 	cat $(ENDPOINT_WORK)/*.log | grep '^report_endpoints:' | tee $(ENDPOINT_WORK)/summary.txt
 	python3 scripts/endpoint_classes.py --plan $(ENDPOINT_PLAN) --title "$(ENDPOINT_TITLE)" --bound $(ENDPOINT_BOUND) --output $(ENDPOINT_WORK)/classes.rst \
+	  $(if $(ENDPOINT_LIST_BELOW),--list-below $(ENDPOINT_LIST_BELOW)) \
 	  $(foreach scene,$(ENDPOINT_SCENES),$(ENDPOINT_WORK)/$(subst :,-,$(scene)).csv)
 	cat $(ENDPOINT_WORK)/classes.rst
 

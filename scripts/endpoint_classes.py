@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--bound", type=float, default=0.0, help="slack bound of the tables, ps")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--list-below", type=float, default=None,
+                        help="list only the endpoints under this slack, ps (default: every one)")
     parser.add_argument("tables", nargs="+")
     args = parser.parse_args()
     global CLASSES
@@ -165,10 +167,20 @@ def main():
                                                     key=lambda kv: (names.index(kv[0][0]), kv[0][1], min(kv[1]))):
         table.append([name, check, start, end, str(len(slacks)), f"{min(slacks):.1f}"])
     lines += rst_table(table)
-    lines += ["", "Every endpoint", "--------------", "",
-              "Worst slack over the scenes, the start of that path, and the scenes where it fails.", "", "::", ""]
-    for end, (name, slack, start, where) in sorted(endpoints.items(), key=lambda kv: (names.index(kv[1][0]), kv[1][1])):
-        lines.append(f"   {name:16s} {slack:7.1f}  {end}  from {start}  [{', '.join(where)}]")
+    listed = sorted(((end, entry) for end, entry in endpoints.items()
+                     if args.list_below is None or entry[1] < args.list_below),
+                    key=lambda kv: (names.index(kv[1][0]), kv[1][1]))
+    if args.list_below is None:
+        lines += ["", "Every endpoint", "--------------", "",
+                  "Worst slack over the scenes, the start of that path, and the scenes where it fails.", "", "::", ""]
+    else:
+        title = f"Endpoints under {args.list_below:+g} ps"
+        lines += ["", title, "-" * len(title), "",
+                  f"{len(listed)} of the {len(endpoints)} endpoints. Worst slack over the scenes, the start of that "
+                  "path, and the scenes where it is under the bound.", "", "::", ""]
+    width = max([16] + [len(name) for name in names])
+    for end, (name, slack, start, where) in listed:
+        lines.append(f"   {name:{width}s} {slack:7.1f}  {end}  from {start}  [{', '.join(where)}]")
     lines.append("")
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines))

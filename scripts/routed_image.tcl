@@ -29,8 +29,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 
-# Save the placement with a margin for the pin bars
-set margin 3.6
+# Save the placement with a margin for the pin bars, and for a second row
+# of bars with the pins' layers when LAYOUT_PIN_LAYERS is 1
+set pin_layers [expr {[info exists ::env(LAYOUT_PIN_LAYERS)] && $::env(LAYOUT_PIN_LAYERS)}]
+set margin [expr {$pin_layers ? 9.6 : 3.6}]
 set area [list -$margin -$margin [expr {$die_width + $margin}] [expr {$die_height + $margin}]]
 set layout [file rootname $::env(LAYOUT_IMAGE)]_layout.png
 save_image -area $area -width $::env(LAYOUT_WIDTH) $layout
@@ -204,6 +206,52 @@ foreach group $groups {
   }
 }
 
+# Draw thinner bars outside the first over each run of pins on one layer,
+# a row for each layer of the edge, in a grey of its own
+set layer_colours {M3 "#ffffff" M4 "#b8b8b8" M5 "#909090" M6 "#e0e0e0" M7 "#606060"}
+set layer_labels {}
+if {$pin_layers} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {$x < 0.5} {
+      lappend layer_offsets(west,$layer) $y
+    } elseif {$y > $die_height - 0.5} {
+      lappend layer_offsets(north,$layer) $x
+    } elseif {$y < 0.5} {
+      lappend layer_offsets(south,$layer) $x
+    } else {
+      lappend layer_offsets(east,$layer) $y
+    }
+  }
+  set layer_width 1.6
+  foreach key [lsort [array names layer_offsets]] {
+    lassign [split $key ,] edge layer
+    set colour [dict get $layer_colours $layer]
+    set row [lsearch [lsort [array names layer_offsets $edge,*]] $key]
+    set outer [expr {$bar_gap + $bar_width + 0.4 + $row * ($layer_width + 0.2)}]
+    foreach run [pin_runs [lsort -real $layer_offsets($key)]] {
+      lassign $run low high count
+      switch $edge {
+        west  { set box [list [expr {-$outer - $layer_width}] $low [expr {-$outer}] $high] }
+        east  { set box [list [expr {$die_width + $outer}] $low [expr {$die_width + $outer + $layer_width}] $high] }
+        north { set box [list $low [expr {$die_height + $outer}] $high [expr {$die_height + $outer + $layer_width}]] }
+        south { set box [list $low [expr {-$outer - $layer_width}] $high [expr {-$outer}]] }
+      }
+      lappend marks "fill $colour" "stroke #000000" "stroke-width 1" "rectangle [pixel_box {*}$box]" "stroke none"
+      puts [format "Routed picture: %-5s %4d pins on the %-5s edge, %6.1f to %6.1f um" $layer $count $edge $low $high]
+    }
+    if {$layer ni $layer_labels} {
+      lappend layer_labels $layer
+    }
+  }
+}
+
 # Outline the keep-out, which is a placement blockage and may also have
 # routing obstructions over the same box. Macro halos are left out.
 set keepouts {}
@@ -254,6 +302,13 @@ if {[dict get $spare_counts unused] + [dict get $spare_counts used] > 0} {
     lappend entries [list "used by the revision ([dict get $spare_counts used])" [dict get $spare_colours used] fill]
   }
   lappend units [list "Spare groups:" $entries]
+}
+if {$layer_labels ne {}} {
+  set entries {}
+  foreach layer [lsort $layer_labels] {
+    lappend entries [list $layer [dict get $layer_colours $layer] fill]
+  }
+  lappend units [list "Pin layers (outer bars):" $entries]
 }
 foreach edge {north west south east} {
   set entries {}
