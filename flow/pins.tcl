@@ -15,12 +15,92 @@ proc layer_pitch {layer_name} {
   return [um [$layer getPitch]]
 }
 
+# Offset in microns of the track of a layer nearest an offset along an edge
+proc track_offset {edge layer offset} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge eq "west"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set index [expr {max(0, min($count - 1, round(([dbu $offset] - $origin) / double($step))))}]
+  return [um [expr {$origin + $index * $step}]]
+}
+
+# Rank of each signal pin along its edge in a layout's abstract, from the
+# centre of its first shape
+proc pin_ranks {lef} {
+  set width ""
+  set places {}
+  set name ""
+  set file [open $lef]
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE {
+        lassign $words -> width -> height
+      }
+      PIN {
+        set name [lindex $words 1]
+        set signal 0
+        set shape ""
+      }
+      USE {
+        if {$name ne ""} {
+          set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+        }
+      }
+      RECT {
+        if {$name ne "" && $shape eq ""} {
+          set shape [lrange $words 1 4]
+        }
+      }
+      END {
+        if {$name ne "" && [lindex $words 1] eq $name} {
+          if {$signal} {
+            if {$shape eq "" || $width eq ""} {
+              utl::error FLW 904 "pin $name in $lef has no shape or the abstract no SIZE before it"
+            }
+            lassign $shape x1 y1 x2 y2
+            set x [expr {($x1 + $x2) / 2.0}]
+            set y [expr {($y1 + $y2) / 2.0}]
+            set distances [list north [expr {$height - $y}] south $y west $x east [expr {$width - $x}]]
+            set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+            lappend places [list $edge [expr {$edge in {north south} ? $x : $y}] $name]
+          }
+          set name ""
+        }
+      }
+    }
+  }
+  close $file
+  set ranks [dict create]
+  foreach place [lsort -real -index 1 $places] {
+    lassign $place edge offset name
+    dict set ranks $name [dict size $ranks]
+  }
+  puts "Pins: [dict size $ranks] signal pins ranked along their edges from [file tail $lef]"
+  return $ranks
+}
+
 # Place the ports in order along one stretch of an edge. Layers are taken
 # from the list in turn until each pin has PIN_TRACKS_PER_PIN tracks. A
 # stretch that all its layers cannot give that many tracks a pin stops the
 # flow: the pins never share fewer tracks.
 proc place_segment {edge layers start end ports} {
   lassign [die_size] width height
+
+  # Follow the order of a released layout's abstract, where one is given
+  if {[info exists ::pin_ranks]} {
+    set ranked {}
+    foreach port $ports {
+      if {![dict exists $::pin_ranks $port]} {
+        utl::error FLW 905 "$port is not in $::env(PIN_ORDER_LEF)"
+      }
+      lappend ranked [list [dict get $::pin_ranks $port] $port]
+    }
+    set ports [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
+  }
   set length [expr {$end - $start}]
   set tracks $::env(PIN_TRACKS_PER_PIN)
   set slots {}
@@ -40,6 +120,16 @@ proc place_segment {edge layers start end ports} {
     utl::error FLW 901 [format "%d pins do not fit %s from %.2f to %.2f um on %s at %d tracks a pin (%d slots)" \
       [llength $ports] $edge $start $end $layers $tracks [llength $slots]]
   }
+
+  # Where pins of neighbouring slots on different layers would land in the
+  # other order on their tracks, order the slots by the track that each
+  # lands on, when PIN_ORDER_BY_TRACK is 1
+  if {[info exists ::env(PIN_ORDER_BY_TRACK)] && $::env(PIN_ORDER_BY_TRACK)} {
+    set slots [lmap slot $slots {
+      lassign $slot offset layer
+      list [track_offset $edge $layer $offset] $layer
+    }]
+  }
   set slots [lsort -real -index 0 $slots]
   set slot_count [llength $slots]
   set port_count [llength $ports]
@@ -54,6 +144,12 @@ proc place_segment {edge layers start end ports} {
   }
   puts [format "Pins: %-5s %7.2f to %7.2f um, %4d pins on %s, %d tracks a pin (%.0f%% of slots)" \
     $edge $start $end $port_count $used $tracks [expr {100.0 * $port_count / $slot_count}]]
+}
+
+# Take the order along each edge from a released abstract, when
+# PIN_ORDER_LEF names one
+if {[info exists ::env(PIN_ORDER_LEF)] && $::env(PIN_ORDER_LEF) ne ""} {
+  set ::pin_ranks [pin_ranks $::env(PIN_ORDER_LEF)]
 }
 
 # Silence the note for each pin that lands on its track
