@@ -63,3 +63,7 @@ signoff-metal-01,2026-12-21,bada2a7,signoff,0.037,0.000,0.009,0,0,8296,"metal-07
 signoff-metal-02,2026-12-21,3712843,signoff,0.037,0.000,0.009,0,0,8296,"record run of the revision: SIGNOFF PASS vmu_metal (31 passed), wrote its rows of runs/signoff.csv; 22 min beside other runs"
 signoff-spare-03,2026-12-21,f18268c,signoff,0.063,0.000,0.009,0,0,8296,"record run of the spare base, alone: SIGNOFF PASS vmu_spare (30 passed), wrote its rows of runs/signoff.csv; 16 min"
 release-1.4,2026-12-21,ed30498,signoff,0.037,0.000,0.009,0,0,8296,"make signoff from a clean clone: SIGNOFF PASS vmu (31), vmu_eco (32), vmu_900 (31), vmu_spare (31) and vmu_metal (32) under --release; DEFs equal to route-09, eco-05, grade-03, spare-02 and metal-07; every own check passed on all five layouts; 123 min"
+d3to2-01,2026-12-21,1f6d548,detailed placement,0.0619,0.000,-0.0121,,,7700,"3:2 derivative, first placement: floorplan check pass at 54.1%, every north segment on M5, M7 and M3 at four tracks; ideal clocks, SS setup worst +61.9 ps, no setup endpoint under +30 ps; hold under +30 ps only in the classes the routed ECO repairs"
+signoff-3to2-01,2026-12-21,6991b10,signoff,0.0487,0.000,0.0097,8,0,8205,"first routed layout of the derivative: 30 passed, frozen pin order failed on 105 pins (the revision's layout holds 20 M5 and M7 pairs out of list order, the derivative swapped 37 on their tracks); IR 1.97%"
+d3to2-02,2026-12-21,62c46b6,routed,0.0544,0.000,0.0100,7,0,8185,"derivative with the revision's pin order and slots ordered by track: global route 7 tracks over, none along the north edge; 100 spare groups in the filler, 57.4% routed, hold buffers 4.62%, every cell within 17.07 um of a group"
+signoff-3to2-02,2026-12-21,626c97c,signoff,0.0596,0.000,0.0096,7,0,8185,"record run of the derivative: SIGNOFF PASS vmu_3to2 (31 passed), wrote its rows of runs/signoff.csv; IR 1.96%, 39.6 mW; every own check passed; 19 min"

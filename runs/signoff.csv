@@ -19,6 +19,27 @@ vmu,setup_slack_ns,0.063191
 vmu,synth_cells,39707
 vmu,timed_endpoints,96830
 vmu,wire_length_um,394739
+vmu_3to2,bench_cycles,4721
+vmu_3to2,bench_head_latency_cycles,5
+vmu_3to2,bench_load_elems_per_cycle,4
+vmu_3to2,bench_power_window_end_ns,4914
+vmu_3to2,bench_power_window_start_ns,2063
+vmu_3to2,bench_store_elems_per_cycle,2
+vmu_3to2,bench_unaligned_load_elems_per_cycle,4
+vmu_3to2,cell_area_um2,8185.05
+vmu_3to2,core_area_um2,18862.9
+vmu_3to2,die_area_um2,19473.5
+vmu_3to2,die_aspect,1.5
+vmu_3to2,excepted_endpoints,17896
+vmu_3to2,exceptions,17
+vmu_3to2,hold_slack_ns,0.009589
+vmu_3to2,max_delays_ns,11.25
+vmu_3to2,period_ns,1.25
+vmu_3to2,power_mw,39.6177
+vmu_3to2,setup_slack_ns,0.059553
+vmu_3to2,synth_cells,39560
+vmu_3to2,timed_endpoints,96922
+vmu_3to2,wire_length_um,383138
 vmu_900,bench_cycles,4731
 vmu_900,bench_head_latency_cycles,5
 vmu_900,bench_load_elems_per_cycle,4
