@@ -5,7 +5,9 @@ The design plan was checked against the statement of work before design work
 began, by working concrete cases through it and recomputing its budgets. Each
 row below is a case that failed, with the fix that the design now carries and
 the test or run that covers it. Rows R1 to R9 were found in the first pass and
-rows R10 to R15 in a second pass over the revised plan. Every fault held for
+rows R10 to R15 in a second pass over the revised plan. Rows D1 to D3, in
+section `3:2 derivative`_, come from the review of the plan of release 1.5's
+3:2 derivative. Every fault held for
 the plan and is addressed in the design as the Adhafera-VMU interface and the
 Adhafera-VMU specification describe.
 
@@ -457,3 +459,78 @@ Metal revision, describes the result.
        and FF.
      - The revision's sign-off slack in every mode and corner, and its size
        goals (signoff-metal-01).
+
+3:2 derivative
+--------------
+
+The plan of release 1.5, a layout of release 1.4's 800 MHz part in a 3:2
+outline, was checked against the statement of work, the specification's sections
+Floorplan, Pins, Power grid and bumps and Spare cells, the floorplan, pin,
+grid, bump and spare scripts, the floorplan check and the sign-off command's
+frozen comparisons before the derivative was laid out. It found three
+high-severity faults, and the derivative carries each fix. The north edge's
+pin segments and slots, the keep-out and bump rules, the macros' fit, the
+pin order with a third layer, the spare area against the routed bound and
+the unchanged constraints were recomputed and held, with two figures
+corrected: each request port's segment overflows M5 and M7 on its own, and
+the drain's segment uses 94% of its M5 slots. The Adhafera-VMU
+specification, section 3:2 derivative, describes the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The floorplan check failed every die whose width is not twice its
+       height ("die ... is 2:1"). It always read the released flow settings,
+       so it compared the derivative with the 197.64 x 98.82 um die, and it
+       read only ``export`` lines, so a settings file that includes the
+       released one and overrides it left it without keep-out or
+       utilization settings, and it could not run. It checked neither pin
+       layers nor tracks, and the released pin script dropped to three
+       tracks a pin without stopping when a segment was full.
+     - high
+     - The aspect ratio is a setting, ``DIE_ASPECT`` (2 for the released
+       parts, 1.5 for the derivative), and each part's check reads that
+       part's settings with includes followed. M3 is the north edge's third
+       layer (``PIN_NORTH_LAYERS`` = M5 M7 M3) and no pin goes over the
+       keep-out's shadow. The pin script stops with an error where a pin
+       would get fewer than four tracks, and the check holds each edge's
+       pins to its layers and every pin to four tracks.
+     - The floorplan check on the derivative's placed and routed layouts
+       and on the released layouts, and its bad inputs
+       ``tests/cases/floorplan_3to2_bad``, which fail it (``make
+       own-checks-bad``)
+   * - D2
+     - The outline as first written missed the die-area goal. Release 1.2's
+       19,530.8 um2 at 3:2 is 171.16 x 114.11 um, on neither the site nor
+       the row grid. Rounding the height up to 423 rows and keeping 3:2
+       gives 19,563 or 19,569 um2, and 171.126 x 114.21 um gives
+       19,544.3 um2, each over ``die_area_um2`` at most 19,540 um2.
+     - high
+     - The die is stated exactly, 170.91 x 113.94 um (3,165 sites by 422
+       rows, 3:2, 19,473.5 um2), and the core, keep-out, halo, pin segments
+       and bump sites are derived from it.
+     - The sign-off goals ``die_area_um2`` and ``die_aspect`` of
+       ``signoff/vmu_3to2.toml``, and the floorplan check's utilization
+       bounds on the derivative's placed and routed layouts
+   * - D3
+     - Spare cells put in at placement join the scan chains. The scan
+       stitcher runs after global placement and stitches every ``SDFH``
+       instance, so spare flops placed before it are stitched behind
+       lockup latches on their tied clocks, the scan check fails and the
+       spare report counts them as used. Placed after it but before the
+       clock tree, a fixed spare flop stops the tree step, and without that
+       protection repair may buffer the spares' tie nets, which the spare
+       report rejects.
+     - high
+     - The spares go into the filler of the derivative's routed layout with
+       the spare base's scripts, as in run spare-02.
+     - The chain check (``make check-targets``), the scan shift simulation
+       (``make check-scan``) and the spare report on the derivative's
+       routed layout

@@ -62,6 +62,22 @@ own.
      - ``views/spare/``
    * - Release 1.4 metal revision
      - ``views/metal/``
+   * - Release 1.5 3:2 derivative
+     - ``views/3to2/``
+
+Release 1.5 adds a 3:2 derivative of release 1.4's 800 MHz part, for a chip
+that gives the block a 3:2 slot with the long edges north and south. It is a
+layout of its own, 170.91 x 113.94 um, of the metal revision's function, so
+its ``ID``, IDCODE and ``CREDITS`` reset value are the metal revision's (see
+`Parts`_). It keeps the released ports on the same edges and in the same
+order along each edge, so your buses keep their bit order, but its outline,
+pin places, pin layers on the north edge, keep-out and bump sites are its
+own, and it takes a place of its own in your floorplan. Its views stand in
+``views/3to2/`` and ``build/handoff-3to2`` under the same names as the
+800 MHz part's, its tables in ``doc/layout/3to2/``, and section
+`3:2 derivative`_ gives what differs from the 2:1 parts. Everything else on
+this page holds for it as for the metal revision. The released parts stay as
+releases 1.4 and 1.3.1 signed them off.
 
 Parts
 -----
@@ -92,8 +108,14 @@ the reset value of ``CREDITS``:
      - ``32'h564D_5502``
      - ``32'h2ADA_F001``
      - ``32'h6666_6666``, 6 credits a port
+   * - Release 1.5 3:2 derivative, 800 MHz
+     - ``32'h564D_5502``
+     - ``32'h2ADA_F001``
+     - ``32'h6666_6666``, 6 credits a port
 
 The spare base has release 1.2's function, so it has release 1.2's values.
+The 3:2 derivative has the metal revision's function and values. The two
+differ in layout alone, which neither ``ID`` nor the IDCODE shows.
 Release 1.1 differs from the later parts in ``BUSY`` alone (1 to 15 cycles
 against 1 to 31), which ``ID`` does not show. The Adhafera-VMU interface,
 section Parts, gives the same table.
@@ -106,7 +128,8 @@ that reset to 8 credits, and on every part if it holds fewer than six. An
 instruction that the block takes before its core sees the commit runs with
 the reset credits (the Adhafera-VMU interface, section Configuration fetch).
 Read ``ID`` (ring address ``0x00``), or the IDCODE's version field (bits
-31:28) over JTAG, to tell the metal revision from the parts that reset to 8.
+31:28) over JTAG, to tell the metal revision and the 3:2 derivative from the
+parts that reset to 8.
 Six credits keep a port at full rate while your memory returns a credit
 within 10 cycles at a busy time of 2 and within 4 at a busy time of 1 (the
 Adhafera-VMU specification, section Request credit loop).
@@ -190,6 +213,8 @@ as the Adhafera-VMU specification derives in section Area and outline.
 
 .. include:: layout/eco/outline.rst
 
+The 3:2 derivative's outline and keep-out are in section `3:2 derivative`_.
+
 Pins
 ----
 
@@ -203,7 +228,8 @@ positions of the centres of its first and last bits along the edge. The LEF
 holds each bit's exact shape.
 
 The north edge has no pins over the keep-out and its halo. The east edge has
-no pins.
+no pins. The 3:2 derivative adds M3 as a third layer on its north edge (see
+`3:2 derivative`_).
 
 .. include:: layout/eco/pins.rst
 
@@ -258,7 +284,8 @@ At the workload's 39.8 mW the block dropped 1.86% on ``VDD`` and 1.48% on
 What the chip adds between its supply and the landings (the bumps, the package
 and any grid above M9) is not in these figures and must fit within the chip's
 own share. The current per rail and per bump is in the Adhafera-VMU
-specification, section IR drop.
+specification, section IR drop. The 3:2 derivative's bump sites are its own
+(see `3:2 derivative`_).
 
 Clocks
 ------
@@ -974,7 +1001,9 @@ Spare cells
 Release 1.4's layouts hold spare cells, so that a later change of the
 800 MHz part can be made in metal and vias alone and your chip keeps its base
 masks. The layouts of releases 1.1 and 1.2 and of the 900 MHz grade hold
-none, and any change to them needs new base layers.
+none, and any change to them needs new base layers. The 3:2 derivative of
+release 1.5 holds the same groups on a grid of its own (see
+`3:2 derivative`_).
 
 There are 100 groups on a staggered grid of 10 rows of 10. Every standard
 cell lies within 12.1 um of a group, apart from those in the hold-buffer
@@ -1005,3 +1034,190 @@ A metal change on these layouts keeps to these limits:
   ones (release 1.2's ECO took the wires off 684 nets, and sign-off counted
   909 rerouted), so the whole block is timed again in all four modes at SS
   and FF, and its Liberty models and SDCs are written again.
+
+3:2 derivative
+--------------
+
+Release 1.5's 3:2 derivative is release 1.4's 800 MHz part, with the metal
+revision's function, laid out again in a 3:2 outline. This section gives
+what a chip that places it needs beyond the rest of this page. The
+Adhafera-VMU specification, section 3:2 derivative, derives its outline,
+pins, grid, spares and budgets.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's views are its own. Its LEF differs from the 2:1 parts' in
+its die, pins and obstructions, and its Liberty models, insertion delays and
+SDCs come from its own layout, so take none of them from another part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - Content
+   * - LEF abstract
+     - ``views/3to2/vmu.lef``
+     - As under `Views`_, on the derivative's die, with its pins on M3, M4,
+       M5 and M7
+   * - Liberty, SS and FF
+     - ``views/3to2/vmu_slow.lib``, ``views/3to2/vmu_fast.lib``
+     - Timing models of the functional mode, see `Timing models`_
+   * - Constraints, one file per mode
+     - ``views/3to2/vmu_func.sdc``, ``vmu_shift.sdc``, ``vmu_capture.sdc``,
+       ``vmu_bist.sdc``
+     - The block's own modes, with the reference registers of the port
+       budgets resolved on the derivative's layout
+   * - GDS
+     - ``build/handoff-3to2/vmu.gds``
+     - The merged layout, with the register files as abstracts
+   * - Netlist
+     - ``build/handoff-3to2/vmu.v``
+     - The routed netlist with scan chains, clock trees, repair buffers and
+       spare cells, without tap, fill and supply connections
+   * - Parasitics
+     - ``build/handoff-3to2/vmu.spef``
+     - The layout's SPEF
+   * - Scan chains
+     - ``build/flow3to2/vmu_scan_chains.csv``
+     - The order of every chain, see `Scan test`_
+   * - Bump landings
+     - ``signoff/vmu_3to2.power.toml``
+     - The drop analysis's sources, written by ``make derivative-power``
+       from the derivative's routed layout
+
+The derivative's tables stand in ``doc/layout/3to2/``: ``outline.rst``
+(die, core, pin shapes, keep-out and supply pins), ``pins.rst`` (every bus
+or slice of a bus with its layers and the positions of its first and last
+bits), ``bumps.rst`` (bump sites and rails), ``chains.rst`` (chain lengths)
+and ``spares.rst`` (the spare map). They are generated from the
+derivative's routed layout, like the committed views, and sign-off's rebuilt
+check holds the committed copies of the views and tables equal to the ones
+just built (``make derivative-handoff-views`` writes them).
+
+Outline and keep-out of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 170.91 x 113.94 um, a 3:2 rectangle with its long edges north
+and south, and its lower left corner is the origin of the DEF and the LEF.
+The core is inset by 1.08 um (four rows) on every side, x 1.08 to 169.83 um
+and y 1.08 to 112.86 um. The die is fixed; it is not sized from the netlist.
+
+The monitor site follows the released rule of `Monitor keep-out`_: 24 x 18
+um, its west edge a third of the die width from the block's west edge and
+its north edge 20 um below the block's north edge. It spans x 56.97 to
+80.97 um and y 75.94 to 93.94 um, and with its 1 um halo x 55.97 to 81.97
+um and y 74.94 to 94.94 um. The block places no cell and routes nothing on
+M1 to M7 in the site or its halo, and its LEF obstructs both on those
+layers. Its M8 and M9 straps cross the site, and you may take the monitor's
+supply from them.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the released ports on the released edges, in exactly
+the order along each edge of the metal revision's layout (its abstract,
+``views/metal/vmu.lef``), so each bus keeps its bit order. Where two
+neighbouring pins of that layout lie within a few nanometres on M5 and M7,
+the derivative keeps their order too. The pins
+are placed at four routing tracks each, and no pin lies over the keep-out
+and its halo. The east edge has no pins.
+
+.. list-table:: Pin segments of the derivative
+   :header-rows: 1
+
+   * - Edge
+     - Segment (um)
+     - Ports
+     - Layers
+   * - North
+     - x 2.08 to 54.97, a quarter for each port
+     - ``mreq_`` ports 0 to 3
+     - M5, M7, M3
+   * - North
+     - x 82.97 to 117.82
+     - ``mrsp_``
+     - M5, M7, M3
+   * - North
+     - x 117.82 to 168.83, a quarter for each port
+     - ``mreq_`` ports 4 to 7
+     - M5, M7, M3
+   * - South
+     - x 2.08 to 59.82
+     - ``st_``
+     - M5
+   * - South
+     - x 59.82 to 111.09
+     - ``disp_``, with ``clk`` and ``rst_n`` in the middle
+     - M5
+   * - South
+     - x 111.09 to 168.83
+     - ``vrf_``
+     - M5
+   * - West
+     - y 2.08 to 111.86, from the south
+     - ``scan_``, TAP, ``ring_``
+     - M4
+
+The north edge is shorter than on the 2:1 parts, and M5 and M7 alone cannot
+give its 1,288 pins four tracks each, so every north segment also takes M3.
+The three layers alternate within a bus, so your route to the memory
+crossbar must reach pins on M3 as well as on M5 and M7. The south and west
+edges keep one layer each. ``doc/layout/3to2/pins.rst`` gives each bus's
+layers and positions, and the LEF holds each bit's exact shape.
+
+Supply and bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins and grid are those of `Supply and bumps`_, laid over the
+derivative's die, and its bump sites follow the same rule. On its die they
+lie at x = 10.455, 60.455, 110.455 and 160.455 um and y = 31.97 and
+81.97 um, eight sites, four a rail:
+
+.. list-table:: Bump sites of the derivative, 16 um landings on a 50 um checkerboard
+   :header-rows: 1
+
+   * - y (um)
+     - x = 10.455
+     - x = 60.455
+     - x = 110.455
+     - x = 160.455
+   * - 81.97
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+   * - 31.97
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+
+You must place the chip's bumps at these sites when you place the
+derivative. The ``VDD`` bump at (60.455, 81.97) um lies over the monitor
+site; its current reaches the cells through the M8 and M9 straps and the via
+stacks outside the halo. The derivative is held to the same 2.4% of static
+drop at the workload's power, and dropped 1.96% on ``VDD`` and 1.76% on
+``VSS`` on its routed layout (signoff-3to2-02, an estimate). ``doc/layout/3to2/bumps.rst``
+gives the sites as generated from the routed layout.
+
+Timing, test and spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs at the 800 MHz part's clocks with the 800 MHz part's
+port budgets (`Port timing`_). Its insertion delays are in its own Liberty
+models, and your tree balances its clock pin against those.
+
+Its TAP, BIST and scan test are the metal revision's, and the IDCODE reads
+``32'h2ADA_F001``. Its 24 chains are stitched for its own placement, so
+their order and lengths are its own: on its first placed layout (run
+d3to2-01) they hold 454 and 455 flops, and ``doc/layout/3to2/chains.rst``
+gives the lengths of the layout that release 1.5 ships.
+
+It holds the spare groups of `Spare cells`_, with the same cells, ties and
+names, on a grid derived from its own core, and its unused spare flops are
+scan flops on no chain with their clock tied low. A later change of the
+derivative can therefore be made in metal and vias alone, under the limits
+of `Spare cells`_. ``doc/layout/3to2/spares.rst`` maps its groups.

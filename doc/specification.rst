@@ -1726,3 +1726,391 @@ whose memory holds fewer than eight requests a port must therefore write
 ``ID`` register tells the revision from them. The spare base has release
 1.2's function and so release 1.2's values. The values of every part are in
 the Adhafera-VMU interface, section Parts.
+
+3:2 derivative
+--------------
+
+Release 1.5 adds a layout of its own of release 1.4's 800 MHz part, for a
+chip that lays its cores out in a squarer tile and gives the block a 3:2
+slot of about the same area, with the long edges north and south. Its
+function is the metal revision's (section Metal revision): ``ID`` reads
+``32'h564D_5502``, the IDCODE is ``32'h2ADA_F001`` and ``CREDITS`` resets to
+``32'h6666_6666``, six credits a port. It changes no RTL and is synthesized
+from the metal revision's sources. The released parts stay as they are.
+
+The derivative keeps the metal revision's ports on the same edges, in the
+same order along each edge (run metal-07), so the chip's buses keep their
+bit order. Its pin shapes, placement and logic are new. Its sign-off
+configuration is ``signoff/vmu_3to2.toml``, whose limits are the 800 MHz
+part's word for word, with two goals for the outline: die area at most
+19,540 um2 and width over height from 1.49 to 1.51. Its flow settings,
+``derivative/config.mk``, take the 800 MHz part's and change only the die,
+the aspect ratio and the north edge's pin layers, and its layout is built in
+a work folder of its own (``build/flow3to2``). Figures that this section
+does not derive from the outline come from the derivative's first placed
+layout, run d3to2-01.
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The die is 170.91 x 113.94 um, 3,165 sites of 0.054 um by 422 rows of
+0.27 um, exactly 3:2 and 19,473.5 um2. It is the 3:2 rectangle on the site
+and row grid nearest release 1.2's 19,530.8 um2 (section Floorplan) that
+stays under the 19,540 um2 goal. A 3:2 die of release 1.2's area would be
+171.16 x 114.11 um, which lies on neither grid: 114.11 um is 422.6 rows.
+A 3:2 die is 0.405 um, 7.5 sites, wide for each row, so it lies on the site
+grid only with an even number of rows. 422 rows give 3,165 sites and
+19,473.5 um2, under the goal. 423 rows would need 3,172.5 sites, and the
+nearest die on the grid, 3,172 sites by 423 rows, is 19,563 um2, over the
+goal. The flow states the die as fixed figures (``DIE_AREA`` and
+``CORE_AREA``) and the aspect ratio as ``DIE_ASPECT`` = 1.5, which the
+outline derivation and the floorplan check take in place of the released
+2:1.
+
+The core is inset by 1.08 um (four rows) on each side, as in the 800 MHz
+part, and spans x 1.08 to 169.83 um and y 1.08 to 112.86 um. The outline
+derivation of section Area and outline, solved for a 3:2 die, finds on
+run d3to2-01 that the netlist (6,335.4 um2 of cells, 795.2 um2 more after
+the scan swap, 2,221.6 um2 of macros) would need 171.315 x 114.210 um
+(423 rows) for 54% exactly, and expects 54.1% placed on the fixed die.
+
+.. list-table:: Outline of the derivative and of the 800 MHz part
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz part
+     - 3:2 derivative
+   * - Die
+     - 197.64 x 98.82 um, 3,660 sites by 366 rows
+     - 170.91 x 113.94 um, 3,165 sites by 422 rows
+   * - Die area
+     - 19,530.8 um2
+     - 19,473.5 um2
+   * - Core
+     - x 1.08 to 196.56, y 1.08 to 97.74 um
+     - x 1.08 to 169.83, y 1.08 to 112.86 um
+   * - Core area
+     - 18,895.1 um2
+     - 18,862.9 um2
+   * - Core less the keep-out and its halo
+     - 18,375.1 um2
+     - 18,342.9 um2
+   * - Keep-out
+     - x 65.88 to 89.88, y 60.82 to 78.82 um
+     - x 56.97 to 80.97, y 75.94 to 93.94 um
+   * - Keep-out with its 1 um halo
+     - x 64.88 to 90.88, y 59.82 to 79.82 um
+     - x 55.97 to 81.97, y 74.94 to 94.94 um
+
+The monitor keep-out follows the released rule: 24 x 18 um, its west edge a
+third of the die width (56.97 um) from the west edge and its north edge
+20 um below the north die edge. No cell is placed in it and no wire on M1 to
+M7 enters it or its halo. Power straps on M8 and M9 may cross it.
+
+Regions and macros
+~~~~~~~~~~~~~~~~~~
+
+The regions are the 800 MHz part's (section Floorplan), laid over the new
+outline. The die is 15.1 um taller and 26.7 um narrower, so the north and
+south regions are shorter from west to east and the middle of the die is
+deeper.
+
+.. list-table:: Regions of the derivative
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North-west, west of the keep-out (x 1.08 to 55.97 um)
+     - Request pins and port registers of ports 0 to 3, bank queues 0 to 3
+   * - North, middle
+     - Issue logic of all eight banks, around and below the keep-out. The
+       20 um strip over the keep-out (y 93.94 to 113.94 um) has no pins and
+       holds only cells that serve the neighbouring regions
+   * - North, east of the keep-out (pins x 82.97 to 117.82 um)
+     - Response pins and input registers, SEC-DED and crossbar, running
+       south to the load data queue
+   * - North-east (pins x 117.82 to 168.83 um)
+     - Request pins and port registers of ports 4 to 7, bank queues 4 to 7
+   * - South-west (pins x 2.08 to 59.82 um)
+     - Store data queue macros, ``st_`` pins, store data fan-out towards both
+       bank groups
+   * - South, centre (pins x 59.82 to 111.09 um)
+     - Dispatch queue, range table, address generator and address buffer,
+       ``disp_`` pins, ``clk`` and ``rst_n``
+   * - South-east (pins x 111.09 to 168.83 um)
+     - Load data queue macros, write buffers, drain, ``vrf_`` pins
+   * - West (pins y 2.08 to 111.86 um)
+     - Ring node, TAP, BIST controller, scan ports
+
+The floorplan script places the macros by the released rules: each over the
+pins of the port it serves, facing the middle of the die, with a channel of
+at least 5 um on its pin side for hold buffers, the bank queues' tops aimed
+12 um below the north edge and the data queues 6 um above the south edge,
+each then moved down onto a 2.16 um grid. The places are those of the
+floorplan log of run d3to2-01:
+
+.. list-table:: Macro placement of the derivative (d3to2-01)
+   :header-rows: 1
+
+   * - Macros
+     - Place (lower left corner)
+     - Orientation
+     - Width used
+   * - Bank queues 0 to 3
+     - Under their request port's pins, at x = 2.160, 15.552, 28.512 and
+       41.904 um, y = 84.24 um
+     - Mirrored, pins east
+     - 4 x (6.08 + 5) = 44.3 um of 54.9 um
+   * - Bank queues 4 to 7
+     - Under their request port's pins, at x = 117.936, 130.464, 143.424
+       and 155.952 um, y = 84.24 um
+     - Pins west
+     - 44.3 um of 86.9 um
+   * - Store data queue 0 and 1
+     - Over their ``st_data`` pins, at x = 13.392 and 41.472 um,
+       y = 4.32 um
+     - Mirrored, pins east
+     - 2 x (8.36 + 5) = 26.7 um of 84.4 um
+   * - Load data queue 0 to 3
+     - Over their lanes of the ``vrf_data`` pins, at x = 118.800, 132.192,
+       145.584 and 158.976 um, y = 4.32 um
+     - Pins west
+     - 4 x (8.36 + 5) = 53.4 um of 84.4 um
+
+For the bank queues the width available is the core west of the keep-out's
+halo (x 1.08 to 55.97 um) and east of it beyond a further 1 um (x 82.97 to
+169.83 um). For the data queues it is the half of the core on their side of
+the die's centre line. The bank queues' tops lie at 101.04 um, 12.9 um below
+the north edge as in the 800 MHz part. The floorplan check finds every
+macro facing the middle with at least 5 um free on its pin side.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Pins of the derivative (d3to2-01)
+   :header-rows: 1
+
+   * - Edge
+     - Segment (um)
+     - Ports
+     - Pins
+     - Layers used
+     - Slots used
+   * - North
+     - x 2.08 to 54.97, a quarter (13.22 um) for each port
+     - ``mreq_`` ports 0 to 3
+     - 480
+     - M5, M7, M3
+     - 57%
+   * - North
+     - x 82.97 to 117.82
+     - ``mrsp_``
+     - 328
+     - M5, M7, M3
+     - 59%
+   * - North
+     - x 117.82 to 168.83, a quarter (12.75 um) for each port
+     - ``mreq_`` ports 4 to 7
+     - 480
+     - M5, M7, M3
+     - 59%
+   * - South
+     - x 2.08 to 59.82 (to 35% of the width)
+     - ``st_``
+     - 132
+     - M5
+     - 44%
+   * - South
+     - x 59.82 to 111.09 (to 65%)
+     - ``disp_``, with ``clk`` and ``rst_n`` in the middle
+     - 99
+     - M5
+     - 37%
+   * - South
+     - x 111.09 to 168.83
+     - ``vrf_``
+     - 281
+     - M5
+     - 94%
+   * - West
+     - y 2.08 to 111.86, from the south
+     - ``scan_``, TAP, ``ring_``
+     - 74
+     - M4
+     - 13%
+
+The segments follow the released rules (section Pins): they end 1 um short
+of the core corners and of the keep-out halo, the east part of the north
+edge is shared between the response channels and ports 4 to 7 in proportion
+to their pins, and no pin lies over the keep-out's shadow. The order of the
+pins along each edge is the released one, and the pins of a segment take
+its slots in that order from west to east (from south to north on the west
+edge), so where a segment opens more than one layer, the layers alternate
+within a bus. The last column is the share of the slots at four tracks on
+the layers used, as the floorplan of run d3to2-01 reports it.
+
+The pin script gives every pin four tracks. It takes an edge's layers in
+turn (M5, M7 and then M3 on the north edge, as ``PIN_NORTH_LAYERS`` sets
+them for the derivative; M5 then M7 on the south edge; M4 then M6 on the
+west edge) and opens the next layer only when those already open cannot
+give each pin of the segment four tracks. Where all of them cannot, it
+stops with an error that names the segment, its layers and its slots: no
+pin gets fewer than four tracks. The floorplan check holds each edge's pins
+to that edge's layers and every pin to four tracks or more from the next on
+its layer.
+
+Pin fit of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pitches are those of section Pin fit, with M3 at 36 nm. At four tracks
+per pin M5 takes 5.2 pins per um, M7 3.9 and M3 6.9, so M5 and M7 take 9.1
+and the three together 16.1.
+
+The north edge is the derivative's tightest edge. It carries the same 1,288
+pins, and west and east of the keep-out's halo, less 1 um at each end of
+each part, it keeps 52.89 um (x 2.08 to 54.97) and 85.86 um (x 82.97 to
+168.83), 138.75 um in all. There M5 and M7 give 1,263 slots at four tracks,
+fewer than the pins: the edge would need 102% of them, where the 800 MHz
+part uses 86%. The pin script fills each segment on its own, and even a west
+request port's quarter, the longer of the two kinds, falls short: its 13.22
+um give 68 slots on M5 and 51 on M7, 119 for its 120 pins. An east request
+port's 12.75 um give 115 and the response channels' 34.85 um give 317 for
+328 pins. M3 therefore opens as the third layer in every north segment,
+before any pin would get fewer than four tracks. With M3 the west ports have
+210 slots each (57% used), the east ports 203 (59%) and the response
+channels 559 (59%).
+
+The south edge keeps M5 alone. Its densest segment, the drain, holds 281
+pins in 300 M5 slots over 57.74 um (94%, against 81% in the 800 MHz part),
+and the west edge's 74 pins take 13% of the M4 slots over 109.78 um.
+
+Grid and bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the released layer plan of section Power grid and bumps,
+unchanged, laid over the new outline: rails on M1 and M2, the macros' own
+supply pins on M4, straps on M5 and M6, via stacks only on M7, and power
+alone on M8 and M9, at the released widths and pitches. Across the
+derivative's die that gives 20 M9 straps of each net, and the floorplan
+check finds 29% of M8 and 37% of M9 for each rail on run d3to2-01 (at least
+15% each). The rails, the M5 and M6 straps and the via stacks stop at the
+keep-out halo.
+
+The bump sites follow the released rule, x = W/2 ± (25 + 50i) and
+y = H/2 ± (25 + 50j), wherever a 16 um landing centred on the site lies on
+the die. On the derivative's die that gives x = 10.455, 60.455, 110.455 and
+160.455 um and y = 31.97 and 81.97 um: eight sites, four a rail, with the
+die centre (85.455, 56.97) between four of them. The site nearest the
+south-west corner is VDD and the rails alternate along both rows and
+columns. ``make flow-power`` generates the landings from the routed DEF into
+the derivative's own ``signoff/vmu_3to2.power.toml``.
+
+.. list-table:: Bump sites on the derivative's die
+   :header-rows: 1
+
+   * - y
+     - x = 10.455 um
+     - x = 60.455 um
+     - x = 110.455 um
+     - x = 160.455 um
+   * - 81.97 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 31.97 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The VDD site at (60.455, 81.97) um lies over the keep-out, as one site does
+in the 800 MHz part. Its current flows on the M8 and M9 straps to via stacks
+outside the halo. Sign-off holds the static drop to 2.4% at the workload's
+power (section IR drop). The derivative's routed layout drops 1.96% on
+VDD and 1.76% on VSS at 39.6 mW (signoff-3to2-02, an estimate, since the
+register files' power is taken from their typical views).
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the spare groups of section Spare cells, with the
+same contents: 100 logic groups, two ``SDFHx1`` and an ``ICGx1`` in every
+fourth, 1,275 cells and 119.6 um2, named and tied as there. Their grid is
+derived from the new core: 10 rows of 10, staggered, at a pitch of
+16.875 um across and 11.178 um up, with the released rules for grid points
+that fall in a register file, its hold-buffer channel, the keep-out or its
+halo. The grid point that falls in the keep-out serves no cell and moves to
+the nearest clear place. Every standard cell lies within 17.07 um of a logic
+group on the derivative's routed layout (run d3to2-02); the farthest lie in
+the hold-buffer channels of the load data queue's register files, as in the
+spare base.
+
+The spares go into the filler of the derivative's routed layout, with the
+spare base's scripts (``scripts/spare_plan.py`` and ``eco/spares.tcl``), as
+for the spare base in run spare-02, and not at placement. The scan stitcher
+runs after global placement and takes every ``SDFH`` instance it finds, so a
+spare flop placed before it would be stitched into a chain, behind a lockup
+latch on its tied clock. Placed after it but before the clock tree, fixed
+spare flops stop the tree step, and the repair steps could buffer the
+spares' tie nets, which the spare report rejects. In the routed layout's
+filler the spares are tied, on no chain, exempt from the chain check only by
+their tied clocks, and reported by the spare report. The Adhafera-VMU design
+review, section 3:2 derivative (D3), gives the case.
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan check takes utilization as for the 800 MHz part, standard
+cells and macros over the core less the keep-out and its halo (18,342.9 um2
+here), and holds the placed layout within 54 ± 1.5% and the routed one to
+at most 58.5%.
+
+.. list-table:: Utilization of the derivative
+   :header-rows: 1
+
+   * - Layout
+     - Utilization
+     - Bound
+   * - Placed, run d3to2-01
+     - 54.1% (7,700 um2 of cells, 2,222 um2 of macros)
+     - 52.5 to 55.5%
+   * - Spare cells, 119.6 um2
+     - about 0.65 points
+     -
+   * - Routed, spares included, run d3to2-02
+     - 57.4% (8,306 um2 of cells)
+     - at most 58.5%
+
+The core less the keep-out is 32 um2 smaller than the 800 MHz part's, which
+costs about 0.1 point against the same cells. Release 1.4's spare base,
+release 1.2's layout with the same spares, reads 57.9% routed.
+
+Timing
+~~~~~~
+
+The derivative takes the 800 MHz part's constraints per mode unchanged:
+``clk`` at 1.25 ns (10 ns in shift), uncertainty 35 ps for setup and 10 ps
+for hold, 5% on-chip variation, hold checked at SS and FF in every mode, and
+the same port budgets (section Clocks, and the Adhafera-VMU integration,
+section Port timing). Clock trees and the 24 scan chains are built for the
+new placement by the released scripts; on run d3to2-01 the chains hold 454
+and 455 flops.
+
+The outline moves some distances. The die is 15.1 um taller, so the
+response channels' path south to the load data queue, which carries the
+head latency (section Head latency, +92.8 ps at SS on release 1.1's final
+layout in signoff-07), and the store data's path north to the request
+ports grow by about 15 um. The die is 26.7 um narrower, so paths from west to east
+shorten. The first placed timing (``make derivative-placed-timing``) lists
+every endpoint under +30 ps by class with its fix. On the derivative's
+routed layout the worst setup slack is +59.6 ps at SS and the worst hold
+slack +9.6 ps at FF (signoff-3to2-02), and the head-latency path holds
++55.7 ps at SS (run d3to2-02).
+
+The global route's overflow and congestion along the north edge, where M3
+carries pins, and in the strip over the keep-out are read with
+``make derivative-congestion``. On run d3to2-02 the global route ended with
+7 tracks of overflow on 7 gcell edges, none of them along the north edge:
+4 edges lie in the strip over the keep-out and 2 beside its halo, at its
+north corners, and detailed routing ended with no violation.
