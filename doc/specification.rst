@@ -1943,10 +1943,18 @@ The segments follow the released rules (section Pins): they end 1 um short
 of the core corners and of the keep-out halo, the east part of the north
 edge is shared between the response channels and ports 4 to 7 in proportion
 to their pins, and no pin lies over the keep-out's shadow. The order of the
-pins along each edge is the released one, and the pins of a segment take
-its slots in that order from west to east (from south to north on the west
-edge), so where a segment opens more than one layer, the layers alternate
-within a bus. The last column is the share of the slots at four tracks on
+pins along each edge is exactly that of the metal revision's layout (run
+metal-07), which the pin script reads from its committed abstract
+(``PIN_ORDER_LEF``). That layout holds 20 pairs of neighbouring north pins,
+one on M5 and one on M7 at most 20 nm apart, in the other order from the
+script's list, because the pin placer moves each pin onto its layer's
+nearest track, and the chip's buses follow that layout. The pins of a
+segment take its slots in that order from west to east (from south to north
+on the west edge), with the slots ordered by the track that each pin lands
+on (``PIN_ORDER_BY_TRACK``), so where a segment opens more than one layer,
+the layers alternate within a bus and no two pins change places. Sign-off
+holds the order against the metal revision's DEF (``[frozen]`` pin order,
+signoff-3to2-02). The last column is the share of the slots at four tracks on
 the layers used, as the floorplan of run d3to2-01 reports it.
 
 The pin script gives every pin four tracks. It takes an edge's layers in
