@@ -54,3 +54,15 @@ equiv-final: $(FINAL_NETLIST)
 synth_cells = cells=$$(python3 scripts/liberty_cells.py --except $(4) -- $(SLOW_KIT_LIBS)) && \
   $(SYNTH_EXE) --top $(1) $(foreach lib,$(SLOW_KIT_LIBS),--lib $(lib)) $$(printf -- '--dont-use %s ' $$cells) \
   --sdc $(5) -o $(3) $(2) > $(3:.v=.log) 2>&1 || { cat $(3:.v=.log); exit 1; }
+
+# The lockup latch rule of the equivalence job must pass a latch buffered
+# to a scan input and fail one whose output also reaches a data input or a
+# gate
+LOCKUP_CASES := tests/cases/equiv_lockup
+LOCKUP_CHECK  = python3 tools/equiv/check.py --lockups-only --stages - --work - --sources - --netlist
+.PHONY: equiv-lockups-bad
+equiv-lockups-bad:
+	$(LOCKUP_CHECK) $(LOCKUP_CASES)/buffered_to_scan_input.v
+	! $(LOCKUP_CHECK) $(LOCKUP_CASES)/buffered_to_data_input.v
+	! $(LOCKUP_CHECK) $(LOCKUP_CASES)/beside_a_gate.v
+	@echo "equiv-lockups-bad: the lockup latch rule failed on both bad inputs"

@@ -55,20 +55,43 @@ def prepare_netlist(source, target):
     return text
 
 
+def net_uses(text, net):
+    """Each use of a net: the pin it sits on ('.A(' and so on), or '' where it stands bare."""
+    pattern = r"(\.\w+\(\s*)?(?<![\w\\$.])" + re.escape(net) + r"(?![\w\[$])"
+    return [pin.replace(" ", "") for pin in re.findall(pattern, text)]
+
+
+def buffer_outputs(text, net):
+    """The output nets of the buffers whose input is this net."""
+    return re.findall(r"^\s*(?:BUF|HB)\w*\s+\S+\s*\(\s*\.A\(\s*" + re.escape(net)
+                      + r"\s*\),\s*\.Y\(\s*(\\\S+|[\w\[\]]+)\s*\)\);", text, re.M)
+
+
 def check_lockups(text, source):
-    # Accept a lockup latch only where its output feeds scan inputs alone, since scan_en is held low
+    # Accept a lockup latch only where its output feeds scan inputs alone,
+    # since scan_en is held low. Repair may buffer that output, so follow
+    # plain buffers to their loads.
     latches = re.findall(r"^\s*\w+\s+(" + LOCKUP_PREFIX + r"\w+)\s*\((.*?)\);", text, re.S | re.M)
+    buffered = 0
     for name, pins in latches:
         output = re.search(r"\.Q\(\s*(\\\S+|[\w\[\]]+)\s*\)", pins)
         if not output:
             sys.exit(f"equiv: lockup latch {name} in {source} has no output Q")
-        net = re.escape(output.group(1))
-        uses = [pin.replace(" ", "") for pin in re.findall(r"(\.\w+\(\s*)?(?<![\w\\$.])" + net + r"(?![\w\[$])", text)]
-        loads = [pin for pin in uses if pin not in ("", ".Q(")]
-        if uses.count("") > 1 or uses.count(".Q(") != 1 or any(pin != ".SI(" for pin in loads):
-            sys.exit(f"equiv: lockup latch {name} in {source} drives {output.group(1)} off the scan path")
+        nets = [(output.group(1), ".Q(")]
+        while nets:
+            net, driver = nets.pop()
+            uses = net_uses(text, net)
+            loads = [pin for pin in uses if pin not in ("", driver)]
+            if uses.count("") > 1 or uses.count(driver) != 1:
+                sys.exit(f"equiv: lockup latch {name} in {source} drives {net} off the scan path")
+            followed = buffer_outputs(text, net) if ".A(" in loads else []
+            if any(pin not in (".SI(", ".A(") for pin in loads) or loads.count(".A(") != len(followed):
+                sys.exit(f"equiv: lockup latch {name} in {source} drives {net} off the scan path")
+            nets += [(follow, ".Y(") for follow in followed]
+            buffered += len(followed)
     if latches:
-        print(f"equiv: {len(latches)} lockup latches feed scan inputs only")
+        print(f"equiv: {len(latches)} lockup latches feed scan inputs only"
+              + (f", {buffered} of their nets through buffers" if buffered else ""))
 
 
 def main():
@@ -82,7 +105,11 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--synth-exe", default="gatesyn")
     parser.add_argument("--equiv-exe", default="eqcheck")
+    parser.add_argument("--lockups-only", action="store_true", help="check the lockup latches' loads and stop")
     args = parser.parse_args()
+    if args.lockups_only:
+        check_lockups(open(args.netlist).read(), args.netlist)
+        return
 
     # Work in the real folder, with the inputs one folder below
     work = os.path.realpath(args.work)
