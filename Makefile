@@ -31,7 +31,7 @@ early: $(PLACED_DEF) flow-macro-libs
 
 # Checks of every landing, the 900 MHz grade's and the 3:2 derivative's
 # through placement, and the bench of every configuration
-ci: bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench grade-ci derivative-ci
+ci: bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench grade-ci derivative-ci equiv-lockups-bad
 
 # Whole sign-off of the level under the release bars, then the project's own
 # checks, the timing model check and the routed netlist's equivalence with the
