@@ -67,3 +67,4 @@ d3to2-01,2026-12-21,1f6d548,detailed placement,0.0619,0.000,-0.0121,,,7700,"3:2 
 signoff-3to2-01,2026-12-21,6991b10,signoff,0.0487,0.000,0.0097,8,0,8205,"first routed layout of the derivative: 30 passed, frozen pin order failed on 105 pins (the revision's layout holds 20 M5 and M7 pairs out of list order, the derivative swapped 37 on their tracks); IR 1.97%"
 d3to2-02,2026-12-21,62c46b6,routed,0.0544,0.000,0.0100,7,0,8185,"derivative with the revision's pin order and slots ordered by track: global route 7 tracks over, none along the north edge; 100 spare groups in the filler, 57.4% routed, hold buffers 4.62%, every cell within 17.07 um of a group"
 signoff-3to2-02,2026-12-21,626c97c,signoff,0.0596,0.000,0.0096,7,0,8185,"record run of the derivative: SIGNOFF PASS vmu_3to2 (31 passed), wrote its rows of runs/signoff.csv; IR 1.96%, 39.6 mW; every own check passed; 19 min"
+release-1.5,2026-12-21,c93bf43,signoff,0.0596,0.000,0.0096,7,0,8185,"make signoff from a clean clone: SIGNOFF PASS vmu (31), vmu_eco (32), vmu_900 (31), vmu_spare (31), vmu_metal (32) and vmu_3to2 (32) under --release; DEFs equal to route-09, eco-05, grade-03, spare-02, metal-07 and d3to2-02; own checks passed on all six layouts, the derivative's equivalence proof after the lockup rule fix (2a7c44f, rerun at 06fc63f); 152 min"

@@ -31,15 +31,19 @@ commit 6991b10, passed 30 checks and failed one: the frozen pin order, with
 105 pins in another order than in metal-07. Run d3to2-02 gives the cause and
 the fix.
 
-The own checks (``make derivative-own-checks``) passed on this layout: the
+The own checks (``make derivative-own-checks``) on this layout passed the
 bench in the four-state simulator on the revision's RTL and on the routed
 netlist (12 runs each), reset on both, scan shift through the 24 chains,
 BIST through the TAP with and without a stuck cell, the floorplan and
 target checks with the derivative's settings (57.4% routed), the mode
 buffers, the spare report (1,275 spares, every cell within 17.07 um of a
-group), the timing-model check of the derivative's views (56 figures, every
-port within 10 ps optimistic and 20 ps pessimistic) and the equivalence
-proof of the routed netlist against the revision's RTL.
+group) and the timing-model check of the derivative's views (56 figures,
+every port within 10 ps optimistic and 20 ps pessimistic). The equivalence
+proof of the routed netlist against the revision's RTL did not run: the
+equivalence job's lockup latch rule stopped on a repair buffer between a
+lockup latch and its scan input, which went unnoticed until release-1.5.
+With the rule fixed (commit 2a7c44f) the proof passed on the same layout
+(release-1.5).
 
 Against the metal revision
 --------------------------
