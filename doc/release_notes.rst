@@ -1,6 +1,101 @@
 Adhafera-VMU release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the 3:2 derivative: release 1.4's 800 MHz part, with the
+metal revision's function, laid out again in a 3:2 outline of 170.91 x
+113.94 um for a chip that gives the block a squarer slot of about the same
+area. The configuration is ``signoff/vmu_3to2.toml``, the layout is run
+d3to2-02 and the views are in ``views/3to2/``. Releases 1.1, 1.2, 1.3.1 and
+both layouts of release 1.4 stay as they were, with their views unchanged.
+
+Release 1.5 is commit ``c93bf43``, and the run that shows it is
+release-1.5, in which ``make signoff`` from a clean clone rebuilt release
+1.1, release 1.2's ECO, the 900 MHz grade, the spare base, the metal
+revision and the derivative bit for bit and ended ``SIGNOFF PASS`` for
+``vmu``, ``vmu_eco``, ``vmu_900``, ``vmu_spare``, ``vmu_metal`` and
+``vmu_3to2`` under the release bars (152 minutes). Every project check
+passed on the five released layouts. On the derivative every one passed
+but the routed netlist's equivalence proof, which the equivalence job's
+lockup latch rule stopped at a repair buffer; with the rule fixed (commit
+2a7c44f, no layout or view changed) ``make derivative-own-checks`` passed
+whole in the same clone.
+
+What changed
+~~~~~~~~~~~~
+
+* Outline: the die is 3,165 sites by 422 rows, 19,473.5 um2, exactly 3:2,
+  under the goal of 19,540 um2. The keep-out, its halo, the macro regions
+  and the bump sites follow from the outline by the released rules
+  (specification, section 3:2 derivative).
+* Pins: every port stays on its edge, in the metal revision's order along
+  the edge. The north edge keeps 138.75 um beside the keep-out's halo for
+  1,288 pins, so each north segment takes M3 after M5 and M7, and every pin
+  keeps four tracks. The pin script stops with an error where a segment
+  cannot give four tracks a pin. Pin order is taken from the metal
+  revision's abstract, because that layout holds 20 pairs of neighbouring M5
+  and M7 pins in the other order from the script's list.
+* Floorplan check: the die's aspect ratio is a setting, each part's check
+  reads its own settings with includes followed, and each edge's pins are
+  held to their layers and to four tracks. It fails on four new bad inputs.
+* Released scripts gained variables (``DIE_ASPECT``, ``PIN_NORTH_LAYERS``,
+  ``PIN_ORDER_LEF``, ``PIN_ORDER_BY_TRACK``, ``ROUTED_PICTURE_PIN_LAYERS``,
+  ``PATHS_NETLIST`` and the endpoint report's), whose defaults leave the
+  released floorplans and placements as they were. The macro script steps a
+  macro east by one grid step where rounding would narrow its channel; the
+  released macro positions are unchanged by it.
+* Spares: 100 groups, 1,275 cells and 119.6 um2, put into the routed
+  layout's filler with the spare base's scripts. Every standard cell lies
+  within 17.07 um of a group.
+* CI runs the derivative's lock, design and bench checks and its floorplan
+  and placement with the floorplan check, and the equivalence job's lockup
+  latch rule on its three cases.
+* The equivalence job's lockup latch rule follows plain buffers from a
+  latch's output to its loads, which must still all be scan inputs: the
+  derivative's repair put buffers there on three chains.
+
+.. list-table:: The derivative against the metal revision
+   :header-rows: 1
+
+   * - Figure
+     - Metal revision (signoff-metal-02)
+     - 3:2 derivative (signoff-3to2-02)
+   * - Setup slack, SS, worst mode
+     - +37.2 ps (capture), +63.1 ps (func, bist)
+     - +59.6 ps (func, bist), +59.8 ps (capture)
+   * - Hold slack, FF
+     - +8.9 ps
+     - +9.6 ps
+   * - Static IR drop (estimate)
+     - 1.86%
+     - 1.96% (VDD), 1.76% (VSS)
+   * - Power at the workload (estimate)
+     - 39.9 mW
+     - 39.6 mW
+   * - Hold buffers, share of cell area
+     - 5.07%
+     - 4.62%
+   * - Routed utilization
+     - 57.9%
+     - 57.4%
+   * - Signal wire length
+     - 403,874 um
+     - 383,138 um
+
+Open items and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The head-latency path holds +55.7 ps at SS in the derivative (run
+  d3to2-02), 37 ps less than in release 1.1's layout, because the response
+  channels run about 15 um farther south.
+* Seven tracks of global-route overflow remain at the keep-out's north
+  corners; detailed routing ends clean.
+* As in every release, paths through the register files, the power and the
+  IR drop rest on their typical-only views; mutants 29 and 107 survive, and
+  IDCODE's manufacturer field is zero.
+
 Release 1.4
 -----------
 
