@@ -90,8 +90,9 @@ if {![llength [get_clocks -quiet clk]]} {
   error "synthesis: the constraints in $sdc define no clock clk"
 }
 
-# Derate cells by a further 5% late, to leave room for what placement and the clock tree lose
-set_timing_derate -late 1.10 -cell_delay
+# Derate cells late beyond the constraints' own 5%, to leave room for what
+# placement and the clock tree lose: a further 5% unless a part sets less
+set_timing_derate -late [setting SYNTH_LATE_DERATE 1.10] -cell_delay
 
 # Build the netlist, with stages for the equivalence check
 file delete -force $out/stages
