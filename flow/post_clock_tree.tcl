@@ -12,6 +12,11 @@ report_clock_latency
 # Check that the register files hang on the register tree
 source [file join [file dirname [info script]] macro_clocks.tcl]
 
+# Reorder the scan chains by clock leaf, where the part's settings ask for it
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "1"} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
 # Repair setup and hold at both corners, then legalize. Hold is left to the
 # ECO where HOLD_REPAIR is eco.
 if {$::env(HOLD_REPAIR) eq "eco"} {
