@@ -18,6 +18,7 @@ include eco/spare.mk
 include eco/metal.mk
 include grade/grade.mk
 include derivative/derivative.mk
+include lowpower/lowpower.mk
 
 # Lock, design description, bench, mutants and coverage, on the sources alone
 SIGNOFF_JOBS ?= 8
