@@ -30,16 +30,16 @@ bench:
 early: $(PLACED_DEF) flow-macro-libs
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# Checks of every landing, the 900 MHz grade's and the 3:2 derivative's
-# through placement, and the bench of every configuration
-ci: bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench grade-ci derivative-ci equiv-lockups-bad
+# Checks of every landing, the 900 MHz grade's, the 3:2 derivative's and the
+# low-power part's through placement, and the bench of every configuration
+ci: bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench grade-ci derivative-ci lp-ci equiv-lockups-bad
 
 # Whole sign-off of the level under the release bars, then the project's own
 # checks, the timing model check and the routed netlist's equivalence with the
 # RTL, which run even when the sign-off fails. The functional ECO on that
 # layout follows with its own sign-off and checks, then the 900 MHz grade's
-# layout, release 1.4's spare base and its metal revision, and release
-# 1.5's 3:2 derivative, each with its own.
+# layout, release 1.4's spare base and its metal revision, release 1.5's
+# 3:2 derivative and release 1.6's low-power part, each with its own.
 FINAL_CHECKS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_FLOORPLAN_ARGS=--routed
 
 SIGNOFF_FLAGS ?= --release
@@ -55,6 +55,7 @@ signoff: flow-signoff-inputs handoff
 	  $(MAKE) signoff-spare || verdict=1; \
 	  $(MAKE) signoff-metal || verdict=1; \
 	  $(MAKE) signoff-3to2 || verdict=1; \
+	  $(MAKE) signoff-lp || verdict=1; \
 	  exit $$verdict
 
 # Each check of the layout and its views, on its bad input
