@@ -23,6 +23,7 @@ SIM_OPTIONS ?= tools/sim_options.f
 simulate = $(SIM_EXE) sim -f $(SIM_OPTIONS) $(1) --top $(2) $(3)
 sim_file_list = -f $(1)
 sim_include = -I $(1)
+sim_dump = -vcd $(1)
 
 # Synthesis
 .PHONY: synth
