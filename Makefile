@@ -13,6 +13,7 @@ include flow/flow.mk
 include handoff/handoff.mk
 include murphi/model.mk
 include checks/checks.mk
+include scripts/power_estimate.mk
 include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk

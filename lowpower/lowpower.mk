@@ -8,6 +8,7 @@ LOWPOWER_RTL      := $(addprefix $(LOWPOWER_SRC)/,$(RTL_SOURCES))
 LOWPOWER_SYNTH_DIR ?= $(LOWPOWER_WORK)/synth
 LOWPOWER_CONFIG   := signoff/vmu_lp.toml
 LOWPOWER_SETTINGS_FILE := lowpower/config.mk
+LOWPOWER_DESIGN   := lowpower/design.json
 
 # Late derate of synthesis beyond the constraints' own
 LOWPOWER_LATE_DERATE ?= 1.10
@@ -206,3 +207,14 @@ lp-power-table:
 .PHONY: lp-bist-rtl
 lp-bist-rtl: lp-source
 	$(MAKE) --no-print-directory check-bist CHECK_NETLIST="$(LOWPOWER_RTL)" CHECK_WORK=build/checks-lp-rtl
+
+# The project's own power estimate at the typical corner, from the workload
+# simulated on the routed netlist, beside sign-off's figure
+.PHONY: metal-power-estimate lp-power-estimate
+metal-power-estimate:
+	$(MAKE) --no-print-directory power-estimate ESTIMATE_NETLIST=$(METAL_RESULTS)/6_final.v ESTIMATE_DESIGN=eco/metal_design.json \
+	  ESTIMATE_WORK=build/estimate-metal ESTIMATE_REFERENCE=$(METAL_POWER_SIGNOFF)/report.json
+
+lp-power-estimate:
+	$(MAKE) --no-print-directory power-estimate ESTIMATE_NETLIST=$(LOWPOWER_SPARE_RESULTS)/6_final.v ESTIMATE_DESIGN=$(LOWPOWER_DESIGN) \
+	  ESTIMATE_WORK=build/estimate-lp ESTIMATE_REFERENCE=$(POWER_SIGNOFF)/report.json
