@@ -68,3 +68,12 @@ signoff-3to2-01,2026-12-21,6991b10,signoff,0.0487,0.000,0.0097,8,0,8205,"first r
 d3to2-02,2026-12-21,62c46b6,routed,0.0544,0.000,0.0100,7,0,8185,"derivative with the revision's pin order and slots ordered by track: global route 7 tracks over, none along the north edge; 100 spare groups in the filler, 57.4% routed, hold buffers 4.62%, every cell within 17.07 um of a group"
 signoff-3to2-02,2026-12-21,626c97c,signoff,0.0596,0.000,0.0096,7,0,8185,"record run of the derivative: SIGNOFF PASS vmu_3to2 (31 passed), wrote its rows of runs/signoff.csv; IR 1.96%, 39.6 mW; every own check passed; 19 min"
 release-1.5,2026-12-21,c93bf43,signoff,0.0596,0.000,0.0096,7,0,8185,"make signoff from a clean clone: SIGNOFF PASS vmu (31), vmu_eco (32), vmu_900 (31), vmu_spare (31), vmu_metal (32) and vmu_3to2 (32) under --release; DEFs equal to route-09, eco-05, grade-03, spare-02, metal-07 and d3to2-02; own checks passed on all six layouts, the derivative's equivalence proof after the lockup rule fix (2a7c44f, rerun at 06fc63f); 152 min"
+lp-baseline,2026-12-21,b72ce30,routed,,,,,0,,"metal-07 rebuilt bit for bit (DEF md5 c4e46119), sign-off power check only: 39.949 mW, 10.863 mW of it in standard cells; 2,271 ungated registers on clk take 2.508 of the 4.427 mW of register power; power table by class, unit and clock gate"
+lp-01,2026-12-21,2d027ea,routed,0.0457,0.000,0.0107,,0,,"working tree: clock-gate patch version 1 (99 gates), released settings; 39.133 mW, registers -1.022 and clock tree +0.187 mW against metal-07; power check only"
+lp-02,2026-12-21,2d027ea,routed,0.0483,0.000,0.0027,,0,,"working tree: as lp-01 with synthesis late derate 1.05; 38.853 mW, other logic +0.012 and clock tree -0.299 mW against lp-01, a placement effect; power check only"
+lp-03,2026-12-21,2d027ea,routed,0.0539,0.000,0.0101,,0,,"working tree: patch version 2 (drain lanes), skew limit 30 ps; 39.080 mW, 1,334 clock buffers, clock tree 2.666 mW; power check only"
+lp-03s,2026-12-21,2d027ea,routed,0.0490,0.000,0.0101,,0,,"working tree: lp-03's placement, tree at -max_skew 40; 38.629 mW (-0.452 against lp-03), clock tree 2.291 mW in 834 cells; 50 ps failed the register-file clock check; power check only"
+lp-04a,2026-12-21,2d027ea,routed,0.0698,0.000,0.0098,,0,,"working tree: patch version 3 (register-file collars), derate 1.10, skew 40 ps; 38.299 mW, collar registers 0.000 mW; 4,724 ECO hold buffers; power check only"
+lp-04b,2026-12-21,2d027ea,routed,0.0540,0.000,0.0133,,0,,"working tree: lp-04a's placement with SCAN_REORDER=1; 38.293 mW (-0.006), scan-input hold buffers 1,914 to 430, ECO hold buffers 3,382, setup before the ECO +45.1 ps against +69.7; power check only"
+lp-05a,2026-12-21,2d027ea,routed,0.0575,0.000,0.0100,,0,,"working tree: as lp-04a with synthesis late derate 1.05; 38.455 mW (+0.156 against lp-04a), other logic +0.120 mW; power check only"
+lp-05b,2026-12-21,2d027ea,routed,0.0518,0.000,0.0118,,0,,"working tree: lp-05a's placement with SCAN_REORDER=1; 38.454 mW (-0.001), scan-input hold buffers 2,278 to 414, ECO hold buffers 2,792; power check only"
