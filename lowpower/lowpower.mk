@@ -165,9 +165,10 @@ lp-early: lp-place
 lp-equiv-place: lp-place
 	$(LOWPOWER_FLOW) equiv-place
 
-# Checks of every landing: lock, design and bench of the low-power part, its
-# floorplan and placement with the floorplan check
-lp-ci: lp-bench lp-place
+# Checks of every landing: lock, design and bench of the low-power part, the
+# proof of its patched RTL against the revision's, and its floorplan and
+# placement with the floorplan check
+lp-ci: lp-bench lp-gate-proof lp-place
 
 # Ten worst setup paths, cell shares, clock latency and skew, and the
 # routed picture with the macros, keep-out, pins by layer and spare groups
