@@ -81,9 +81,9 @@ set_load 5 [all_outputs]
 set_load 10 $north_outputs
 
 # Count the budgets from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_request_path.u_range_table.g_entry[8].last[9]$_DFF_P_/CLK}]]
-set ring_outside [list -clock clk -reference_pin [get_pins {u_request_path.u_range_table.g_entry[8].last[9]$_DFF_P_/CLK}]]
-set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.state[3]$_DFF_PN0_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_request_path.u_agu.out_address[135]$_DFF_P_/CLK}]]
+set ring_outside [list -clock clk -reference_pin [get_pins {u_request_path.u_agu.out_address[135]$_DFF_P_/CLK}]]
+set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.data_shift[16]$_DFFE_PN0P_/CLK}]]
 
 # North edge
 set_input_delay {*}$core_outside -max $north_budget $north_inputs
