@@ -204,9 +204,11 @@ lp-power-table:
 	  --against $(METAL_POWER_SIGNOFF) --against-netlist $(METAL_RESULTS)/6_final.v --against-title "Metal revision" \
 	  --output $(LOWPOWER_WORK)/power.rst --csv $(LOWPOWER_WORK)/power.csv
 
-# BIST through the TAP, with and without a stuck cell, on the patched RTL
+# BIST through the TAP, with and without a stuck cell, on the patched RTL as
+# it stands, so that a fault planted in it stays
 .PHONY: lp-bist-rtl
-lp-bist-rtl: lp-source
+lp-bist-rtl:
+	test -d $(LOWPOWER_SRC) || $(MAKE) --no-print-directory lp-source
 	$(MAKE) --no-print-directory check-bist CHECK_NETLIST="$(LOWPOWER_RTL)" CHECK_WORK=build/checks-lp-rtl
 
 # The project's own power estimate at the typical corner, from the workload

@@ -192,7 +192,10 @@ name = "lp_lane_gate_no_select"
 build = "make lp-source && patch -p1 -d build/lp/src < tests/faults/lp_lane_gate_no_select.patch"
 fails = "bench"
 
+# The bench runs BIST on fault-free register files alone, so the collar
+# gate's fault is caught by the own BIST check with a stuck cell
 [[fault]]
 name = "lp_collar_gate_no_command"
 build = "make lp-source && patch -p1 -d build/lp/src < tests/faults/lp_collar_gate_no_command.patch"
-fails = "bench"
+command = "make lp-bist-rtl"
+says = "bist: FAIL"
