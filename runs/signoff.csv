@@ -80,6 +80,26 @@ vmu_eco,setup_slack_ns,0.063172
 vmu_eco,synth_cells,39572
 vmu_eco,timed_endpoints,96918
 vmu_eco,wire_length_um,400692
+vmu_lp,bench_cycles,4721
+vmu_lp,bench_head_latency_cycles,5
+vmu_lp,bench_load_elems_per_cycle,4
+vmu_lp,bench_power_window_end_ns,4914
+vmu_lp,bench_power_window_start_ns,2063
+vmu_lp,bench_store_elems_per_cycle,2
+vmu_lp,bench_unaligned_load_elems_per_cycle,4
+vmu_lp,cell_area_um2,8385.21
+vmu_lp,core_area_um2,18895.1
+vmu_lp,die_area_um2,19530.8
+vmu_lp,excepted_endpoints,18816
+vmu_lp,exceptions,17
+vmu_lp,hold_slack_ns,0.009545
+vmu_lp,max_delays_ns,11.25
+vmu_lp,period_ns,1.25
+vmu_lp,power_mw,38.164
+vmu_lp,setup_slack_ns,0.068606
+vmu_lp,synth_cells,40871
+vmu_lp,timed_endpoints,97386
+vmu_lp,wire_length_um,403173
 vmu_metal,bench_cycles,4721
 vmu_metal,bench_head_latency_cycles,5
 vmu_metal,bench_load_elems_per_cycle,4
