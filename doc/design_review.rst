@@ -7,7 +7,8 @@ row below is a case that failed, with the fix that the design now carries and
 the test or run that covers it. Rows R1 to R9 were found in the first pass and
 rows R10 to R15 in a second pass over the revised plan. Rows D1 to D3, in
 section `3:2 derivative`_, come from the review of the plan of release 1.5's
-3:2 derivative. Every fault held for
+3:2 derivative, and rows P1 to P5, in section `Low-power part`_, from the
+plan of release 1.6's low-power part. Every fault held for
 the plan and is addressed in the design as the Adhafera-VMU interface and the
 Adhafera-VMU specification describe.
 
@@ -534,3 +535,88 @@ specification, section 3:2 derivative, describes the result.
      - The chain check (``make check-targets``), the scan shift simulation
        (``make check-scan``) and the spare report on the derivative's
        routed layout
+
+Low-power part
+--------------
+
+The plan of release 1.6, power recovery on a new layout of the metal
+revision's function, was checked against the metal revision's power by
+class, unit and clock gate (run lp-baseline), the flow's settings and the
+project's checks, and each lever was then measured on routed layouts (runs
+lp-01 to lp-05b). Rows P1 to P5 are the cases that changed the plan. The
+Adhafera-VMU specification, section Low-power part, describes the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan left the registers' clock gates to synthesis. A gate that
+       synthesis infers ties its test enable low, so in scan shift a
+       register whose enable is low holds its value and its chain breaks.
+     - high
+     - The gates are written in the RTL (``lowpower/clock_gates.patch``),
+       each the project's ``vmu_clock_gate`` with ``scan_en`` as its test
+       enable like the released gates, in front of a group whose next state
+       holds while the enable is low, and they are proved register by
+       register against the revision's RTL with the gates taken as enables.
+     - The gate proof of the patched RTL against the revision's (``make
+       lp-gate-proof``), the scan shift simulation through the 24 chains
+       (``make check-scan``), BIST with and without a stuck cell (``make
+       lp-bist-rtl``, ``make check-bist``) and the faults of
+       ``signoff/vmu_lp.toml``, with the count gate's miss of the
+       register-file read listed
+   * - P2
+     - The plan counted on threshold voltage, but sign-off takes power at
+       the typical corner, where the standard cells leak about 0.013 mW,
+       0.1% of their 10.863 mW. An estimate on the slow libraries would
+       show a saving that sign-off never sees.
+     - low
+     - No change of threshold voltage. The project's own estimate uses the
+       typical corner and the workload's activity, and it was set once
+       beside sign-off's figure on metal-07.
+     - The standard cells' leakage in run lp-baseline, and the own estimate
+       on metal-07 (``make metal-power-estimate``: 40.108 against
+       39.949 mW)
+   * - P3
+     - The plan held the routed ECO's setup target responsible for
+       upsizing, but the ECO has never repaired setup in this lineage. The
+       margin comes from synthesis's late derate of 1.10 over the
+       constraints' own, and area cut at synthesis can take the placed
+       utilization under the floorplan check's floor.
+     - medium
+     - The derate was measured on two placements and rejected, and
+       synthesis keeps 1.10 (``LOWPOWER_LATE_DERATE``). The setup guard is
+       a sign-off goal, ``setup_slack_ns`` at least +20 ps.
+     - The two pairs of run lp-02, the setup goal of
+       ``signoff/vmu_lp.toml`` in sign-off, and the placed utilization
+       bound of the floorplan check
+   * - P4
+     - A saving judged before routing misses what the clock tree and the
+       ECO add. In lp-01 the registers took 1.022 mW less, but the tree grew
+       by 0.187 mW to reach the new gates.
+     - high
+     - Each lever is judged with sign-off's power check on the routed
+       layout after the ECO and the spares, against metal-07 (``make
+       lp-power-table``), and a lever smaller than the placement's noise on
+       two placements.
+     - The power tables of runs lp-01 to lp-05b and lp-07
+   * - P5
+     - The plan asked for fewer, slower delay cells, but the platform bars
+       ASAP7's delay cells, so hold repair keeps BUFx2, and the chains were
+       already stitched in placement order. The scan-path hold buffers come
+       from chain neighbours on different clock leaves.
+     - low
+     - The chains were reordered after the tree so that neighbours share a
+       leaf (``flow/scan_reorder.tcl``), which removed most hold buffers on
+       scan inputs but saved no power, since those take 0.039 mW, and cost
+       setup before the ECO (+69.7 to +45.1 ps). ``SCAN_REORDER`` stays 0.
+     - The hold buffers on scan inputs of runs lp-04b and lp-05b (1,914 to
+       430 and 2,278 to 414), and the chain check (``make check-targets``)
+       and the scan shift simulation (``make check-scan``), which a
+       reordered layout must pass

@@ -64,6 +64,8 @@ own.
      - ``views/metal/``
    * - Release 1.5 3:2 derivative
      - ``views/3to2/``
+   * - Release 1.6 low-power part
+     - ``views/lp/``
 
 Release 1.5 adds a 3:2 derivative of release 1.4's 800 MHz part, for a chip
 that gives the block a 3:2 slot with the long edges north and south. It is a
@@ -78,6 +80,13 @@ own, and it takes a place of its own in your floorplan. Its views stand in
 `3:2 derivative`_ gives what differs from the 2:1 parts. Everything else on
 this page holds for it as for the metal revision. The released parts stay as
 releases 1.4 and 1.3.1 signed them off.
+
+Release 1.6 adds a low-power part: a new layout of the metal revision's
+function with added clock gates, for the metal revision's place in the 2:1
+floorplan. Its outline, pins, pin order, keep-out and bumps are the
+revision's, so it drops into the same place, and its views stand in
+``views/lp/`` and ``build/handoff-lp``. Section `Low-power part`_ gives
+what it changes for your chip.
 
 Parts
 -----
@@ -114,8 +123,10 @@ the reset value of ``CREDITS``:
      - ``32'h6666_6666``, 6 credits a port
 
 The spare base has release 1.2's function, so it has release 1.2's values.
-The 3:2 derivative has the metal revision's function and values. The two
-differ in layout alone, which neither ``ID`` nor the IDCODE shows.
+The 3:2 derivative and release 1.6's low-power part have the metal
+revision's function and values. They differ from the revision in layout
+alone, and the low-power part also in its clock gates, which neither ``ID``
+nor the IDCODE shows.
 Release 1.1 differs from the later parts in ``BUSY`` alone (1 to 15 cycles
 against 1 to 31), which ``ID`` does not show. The Adhafera-VMU interface,
 section Parts, gives the same table.
@@ -128,8 +139,8 @@ that reset to 8 credits, and on every part if it holds fewer than six. An
 instruction that the block takes before its core sees the commit runs with
 the reset credits (the Adhafera-VMU interface, section Configuration fetch).
 Read ``ID`` (ring address ``0x00``), or the IDCODE's version field (bits
-31:28) over JTAG, to tell the metal revision and the 3:2 derivative from the
-parts that reset to 8.
+31:28) over JTAG, to tell the metal revision, the 3:2 derivative and the
+low-power part from the parts that reset to 8.
 Six credits keep a port at full rate while your memory returns a credit
 within 10 cycles at a busy time of 2 and within 4 at a busy time of 1 (the
 Adhafera-VMU specification, section Request credit loop).
@@ -1221,3 +1232,121 @@ names, on a grid derived from its own core, and its unused spare flops are
 scan flops on no chain with their clock tied low. A later change of the
 derivative can therefore be made in metal and vias alone, under the limits
 of `Spare cells`_. ``doc/layout/3to2/spares.rst`` maps its groups.
+
+Low-power part
+--------------
+
+Release 1.6's low-power part is release 1.4's 800 MHz part, with the metal
+revision's function, laid out again with added clock gates so that it takes
+less power at the workload. This section gives what a chip that
+places it needs beyond the rest of this page. The Adhafera-VMU
+specification, section Low-power part, describes the gates and derives the
+power.
+
+The part drops into the metal revision's place in your floorplan. Its
+outline, ports, pin shapes, pin order along each edge, keep-out and bump
+landings are the revision's, and sign-off holds the outline, ports, pins and
+pin order against the revision's layout (run metal-07). Its LEF pins equal
+the revision's, 1,876 pins with none different, so a floorplan and a route
+made for the metal revision take it unchanged. Its ``ID`` reads
+``32'h564D_5502``, its IDCODE is ``32'h2ADA_F001`` and ``CREDITS`` resets to
+six credits a port, the revision's values (see `Parts`_). Everything else on
+this page holds for it as for the metal revision.
+
+Views of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models, insertion delays and SDCs come from the part's
+layout, so take them from its views and not from the revision's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - Content
+   * - LEF abstract
+     - ``views/lp/vmu.lef``
+     - As under `Views`_, with pins equal to ``views/metal/vmu.lef``
+   * - Liberty, SS and FF
+     - ``views/lp/vmu_slow.lib``, ``views/lp/vmu_fast.lib``
+     - Timing models of the functional mode, see `Timing models`_
+   * - Constraints, one file per mode
+     - ``views/lp/vmu_func.sdc``, ``vmu_shift.sdc``, ``vmu_capture.sdc``,
+       ``vmu_bist.sdc``
+     - The block's own modes, with the reference registers of the port
+       budgets resolved on the part's layout
+   * - GDS
+     - ``build/handoff-lp/vmu.gds``
+     - The merged layout, with the register files as abstracts
+   * - Netlist
+     - ``build/handoff-lp/vmu.v``
+     - The routed netlist with scan chains, clock trees, clock gates, repair
+       buffers and spare cells, without tap, fill and supply connections
+   * - Parasitics
+     - ``build/handoff-lp/vmu.spef``
+     - The layout's SPEF
+   * - Scan chains
+     - ``build/flowlp/vmu_scan_chains.csv``
+     - The order of every chain, see `Scan test`_
+   * - Bump landings
+     - ``signoff/vmu.power.toml``
+     - The metal revision's landings, which the part keeps
+
+The part's tables stand in ``doc/layout/lp/``. Its outline, pin and bump
+tables equal the metal revision's, and ``chains.rst`` and ``spares.rst``
+give its chain lengths and spare map. ``make lp-handoff-views`` writes
+the committed views and tables, and sign-off's rebuilt check holds them
+equal to the ones just built.
+
+Power of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take the part's power from the table below for your chip's budget. Each
+figure is an estimate, because the register files' power comes from their
+typical-only views.
+
+.. list-table:: Power at the workload for the chip budget
+   :header-rows: 1
+
+   * - Figure
+     - Metal revision
+     - Low-power part
+   * - Power of one unit
+     - 39.9 mW (lp-baseline)
+     - 38.2 mW (lp-07-power)
+   * - Of it in the register files
+     - 29.1 mW
+     - 29.1 mW
+   * - Eight units of a chip
+     - 319.6 mW
+     - 305.3 mW
+   * - Static IR drop, worst rail
+     - 1.86% (signoff-metal-02)
+     - 1.76% (signoff-lp-01)
+
+The eight units of a chip take 14.3 mW less than with the metal revision.
+The part is held to the same 2.4% of static drop at the workload's power
+(`Supply and bumps`_), on the same bump sites.
+
+Timing, test and spares of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part runs at the 800 MHz part's clocks with the 800 MHz part's port
+budgets (`Port timing`_). Its clock tree is new, built with a skew limit
+of 40 ps, and its insertion delays are in its Liberty models, so your tree
+balances its clock pin against those.
+
+Its TAP, BIST and scan test are the metal revision's. The new clock gates
+take ``scan_en`` as their test enable, like the released gates, so all
+registers are clocked in scan shift and the test procedures on this page
+are unchanged. Its 24 chains are stitched for the new placement. They hold 454
+and 455 flops with four lockup latches, and ``doc/layout/lp/chains.rst``
+gives each chain.
+
+It holds the spare groups of `Spare cells`_, 1,275 cells in 100 groups on
+lp-07 with the same cells, ties and names, and ``doc/layout/lp/spares.rst``
+maps them.
+A later change of the part can therefore be made in metal and vias alone,
+under the limits of `Spare cells`_.

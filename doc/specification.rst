@@ -485,6 +485,9 @@ loops are unrolled, and they gate 8,572 of the design's registers:
      - 37 or 38, 32, 149, 33
      - Ring domain, west middle
 
+The low-power part adds the 117 gate cells listed in section Low-power part
+to these, and its tree is built with a skew limit of 40 ps.
+
 The flow's clock report (``make flow-clocks``) gives, for each clock of the
 functional mode at SS, the spread of late arrivals at the registers and
 register files, the largest clock slew at a register, the tree's cells and
@@ -2122,3 +2125,356 @@ carries pins, and in the strip over the keep-out are read with
 7 tracks of overflow on 7 gcell edges, none of them along the north edge:
 4 edges lie in the strip over the keep-out and 2 beside its halo, at its
 north corners, and detailed routing ended with no violation.
+
+Low-power part
+--------------
+
+Release 1.6 adds a layout of release 1.4's 800 MHz part that takes less
+power at the workload, for the metal revision's place in the 2:1 chip
+floorplan. Its function is the metal revision's (section Metal revision):
+``ID`` reads ``32'h564D_5502``, the IDCODE is ``32'h2ADA_F001`` and
+``CREDITS`` resets to six credits a port. Its RTL adds clock gates in front
+of register groups that already hold their value in most cycles, and
+changes no register's value in any cycle. The outline, ports, pin shapes,
+pin order, keep-out, bump landings and power sources
+(``signoff/vmu.power.toml``) are the revision's, and so are the 800 MHz
+part's targets. Placement, logic, clock tree and wires are new.
+
+The configuration is ``signoff/vmu_lp.toml``. Sign-off holds the ports, pin
+shapes, pin order and outline against the revision's layout (run metal-07)
+as ``[frozen]`` comparisons. The limits are the 800 MHz part's with three
+goals:
+
+* at most 38.8 mW at the workload,
+* a worst setup slack of at least +20 ps at SS, which guards the paths that
+  rest on the register files' typical-only views,
+* a die of at most 19,540 um2.
+
+The RTL is the metal revision's with ``lowpower/clock_gates.patch`` applied
+after the revision's patch. The layout settings, ``lowpower/config.mk``,
+take the 800 MHz part's and change only the clock tree's skew limit, and
+the layout is built in ``build/flowlp``. The
+spare groups of section Spare cells go into the routed layout's filler, as
+for the 3:2 derivative: 1,275 cells in 100 groups on layout lp-07.
+
+The final layout, lp-07, takes 1.785 mW less than the metal revision at the
+workload. That is 16.4% of the power in the standard cells, and 14.3 mW over
+the eight units of a chip.
+
+Power of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check on metal-07, rebuilt bit for bit, gives 39.949 mW at
+the workload (run lp-baseline). The register files take 29.086 mW of it.
+27.000 mW of that is the macro power stated in section Units and sizing,
+and the rest comes from the macros' views, which a new layout hardly
+moves. The savings must therefore come from the standard cells:
+
+.. list-table:: Standard cells of the metal revision at the workload (lp-baseline)
+   :header-rows: 1
+
+   * - Class
+     - Power (mW)
+     - Share
+   * - Registers
+     - 4.427
+     - 40.8%
+   * - Other logic
+     - 2.989
+     - 27.5%
+   * - Clock tree
+     - 2.474
+     - 22.8%
+   * - Port buffers
+     - 0.578
+     - 5.3%
+   * - Hold buffers, 0.039 mW of it on scan inputs
+     - 0.318
+     - 2.9%
+   * - Clock gates
+     - 0.076
+     - 0.7%
+   * - Standard cells
+     - 10.863
+     - 100%
+
+The 2,271 registers on ``clk`` that no gate drives take 2.508 mW of the
+register power. The leakage of the standard cells is about 0.013 mW at the
+typical corner, so a change of threshold voltage cannot recover power.
+
+Levers
+~~~~~~
+
+Each lever was estimated from lp-baseline before it was tried. Its saving
+was then measured with sign-off's power check on the routed layout after
+the ECO (runs lp-01 to lp-05b), because the clock tree and the hold buffers
+are known only there. Each layout was synthesized and placed afresh, and
+the clock tree alone moved by up to 0.3 mW from one placement to the next,
+so a lever whose estimate is smaller than that was measured on two
+placements.
+
+.. list-table:: Levers of the low-power part
+   :header-rows: 1
+
+   * - Lever
+     - Estimate (lp-baseline)
+     - Measured
+     - Decision
+   * - Clock gates in the RTL (below)
+     - About 1.3 mW less in the registers, less about 0.06 mW for the new
+       gates
+     - Registers 4.427 to 3.088 mW, gates 0.076 to 0.145 mW (lp-07)
+     - Adopted
+   * - Synthesis late derate of 1.05 in place of 1.10
+     - At most about 0.15 mW of the 2.989 mW in other logic
+     - 0.281 mW less from lp-01 to lp-02, with 0.012 mW more in other logic
+       and 0.299 mW less in the tree of the new placement. 0.156 mW more
+       from lp-04a to lp-05a
+     - Rejected, synthesis keeps 1.10
+   * - Clock tree skew limit of 40 ps in place of 30 ps
+     - Some tenths of a mW of the tree's 2.474 mW
+     - 0.451 mW less on one placement, lp-03 to lp-03s
+     - Adopted, ``CTS_ARGS`` = ``-max_skew 40``
+   * - Scan chains reordered after the tree so that neighbours share a
+       clock leaf (``flow/scan_reorder.tcl``)
+     - At most 0.04 mW, the hold buffers on scan inputs
+     - 0.006 mW less from lp-04a to lp-04b, 0.001 mW from lp-05a to lp-05b
+     - Rejected, ``SCAN_REORDER`` = 0
+   * - Placement of the long crossbar, drain and store data buses
+     - Not made
+     - Not tried in this release
+     - Open
+
+The derate gained nothing in other logic on either placement. Synthesis
+already relaxes its clock for the whole block because a ring path misses by
+9%, and the smaller derate took only 0.9% and 0.1% off the synthesized
+area.
+
+With the new gates and the released limit of 30 ps, the tree builder held
+the skew by balancing the gated branches against the free ones. Layout
+lp-03 had 1,334 clock buffers, and its ungated trunk of 209 buffers at a
+fanout of 2.6 took 1.451 mW. At 40 ps the same placement (lp-03s) took 834
+tree cells and 2.291 mW, and 4,517 hold buffers against 4,663. A limit of
+50 ps failed the flow's register-file clock check, which holds each
+register-file clock pin within 30 ps (``MACRO_CLOCK_SKEW``) of the
+registers' mean late arrival. At 40 ps the register files stay within it.
+
+Reordering the chains cut the hold buffers on scan inputs from 1,914 to 430
+and from 2,278 to 414, but those buffers take only 0.039 mW in metal-07,
+and the worst setup slack before the ECO fell from +69.7 to +45.1 ps
+(lp-04a to lp-04b). The flow keeps the chains in placement order.
+
+Clock gates of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch adds 10 gates to the RTL, 117 ``ICGx1`` cells once the generate
+loops are unrolled, in front of 2,198 registers. Each is the project's gate,
+``vmu_clock_gate``, with ``scan_en`` as its test enable like the released
+gates, so all registers are clocked in scan shift. Each gate drives a group
+whose next state equals its present state whenever the enable is low.
+
+.. list-table:: Clock gates of the low-power part
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Cells
+     - Registers behind each
+     - Enabled on
+     - Enabled (lp-07)
+   * - Load data queue status
+     - ``u_ldq.g_status[].u_status_gate``
+     - 64
+     - 8 (4 arrived, 4 error bits)
+     - Reset, a write to the group, a drain of the group at the head
+     - 1.5%
+   * - Memory request fields
+     - ``u_mem_req.g_port[].u_request_gate``
+     - 8
+     - 45 (address 37, tag 8)
+     - Reset, a send, a field not yet zero
+     - 67.2%
+   * - Memory request data
+     - ``u_mem_req.g_port[].u_data_gate``
+     - 8
+     - 72 (data 64, check bits 8)
+     - Reset, a store send, a field not yet zero
+     - 33.6%
+   * - Bank queue counts
+     - ``g_bank[].u_bank_queue.u_count_gate``
+     - 8
+     - 24 (counts, pointers, lower valid flags)
+     - Reset, push, pop, register-file read, move up
+     - 68.9%
+   * - Issue ports
+     - ``u_issue.g_port[].u_port_gate``
+     - 8
+     - 9 (credit, timer)
+     - Reset, credit reload, send, returned credit, running timer
+     - 83.5%
+   * - Error counters
+     - ``u_count_gate`` of the corrected and uncorrectable counters
+     - 2
+     - 16
+     - Reset, an event
+     - 0%
+   * - Drain read stage
+     - ``u_drain.u_read_gate``
+     - 1
+     - 24
+     - An issue
+     - 34.6%
+   * - Drain lanes
+     - ``u_drain.g_lane[].u_lane_gate``, behind the released data gate
+     - 4
+     - 64
+     - Reset, lane selected, lane not yet zero
+     - 34.9%
+   * - Register-file collars
+     - ``u_collar_gate`` in each register-file wrapper
+     - 14
+     - 12 in ``vmu_rf_32x46``, 13 in ``vmu_rf_64x64`` (command and compare
+       registers)
+     - Reset, a change of the engine's command, a change of the compare
+       stage's next value
+     - 0% outside BIST
+
+A memory request field loads zero in each cycle without a send, so it
+holds once it reads zero. The drain lanes' gates sit behind the released
+data gate, which is enabled in every cycle of the workload. With the
+released gates the block has 280 gate cells, and 329 registers on ``clk``
+stay ungated (lp-04a).
+
+The collar registers have no reset, and the memory request fields clear
+only when clocked. Their gates therefore also open in reset (the
+register-file wrappers take ``core_reset_sync_n``), so that the collars
+take the engine's idle command and the request fields clear, as they did
+when clocked in every cycle. Without the reset term a four-state
+simulation of the routed netlist hangs. The collars power up unknown, so
+the enable that compares them with the command is unknown, and the kit's
+flop models hold a flop at unknown while its gate's enable is unknown.
+
+The equivalence checker matches the registers of two netlists one to one,
+and stops at the new gates, whose registers it finds without a partner.
+The patched RTL is therefore proved register by register equal to the
+revision's with each gate taken as an enable of its registers, by
+``scripts/gate_proof.py`` with Yosys (``make lp-gate-proof``). The locked
+bench's 12 runs pass on the patched RTL (``make lp-bench``, 17 of 17
+items of sign-off's bench check), and in the four-state simulator on the
+patched RTL and on the routed netlist of lp-07 (run signoff-lp-01).
+
+Sign-off's fault list holds the revision's three faults and one for each
+kind of new gate (``tests/faults/lp_*.patch``), each an enable that misses
+one load condition. The bench catches the revision's three and the eight
+faults of the gates outside the collars. A count gate that misses only the
+register-file read is not caught, because the read ahead is then only
+delayed, and it stays a listed miss. For the collars, no single term left
+out of the enable was seen by the bench or by the project's BIST check,
+because another command bit changes in every cycle in which one does. The
+collar enable is therefore written as the two named conditions of the
+table, and its fault drops the command change. With the reset term the
+collars start from the idle command, so the bench's BIST run, on
+fault-free register files, passes with that fault. Sign-off runs the
+project's BIST check with a stuck cell on the patched RTL for it
+(``make lp-bist-rtl``), which fails on it. All 12 faults were caught in
+sign-off (run signoff-lp-01).
+
+Clock tree of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by the settings of section Clock trees with a skew limit
+of 40 ps (``CTS_ARGS`` = ``-max_skew 40`` in ``lowpower/config.mk``). The
+register files stay sinks of the register tree within 30 ps of the
+registers' mean late arrival. On lp-07 the tree step reports 727 clock
+buffers, latencies from 226.8 to 262.6 ps, 35.8 ps of skew and a slew of
+45.5 ps, and the tree takes 1.975 mW in 738 cells at the workload.
+
+The ECO after routing resized 15 cells and inserted 4,761 hold buffers for
+a worst hold slack of +10.0 ps at FF, and the worst setup slack at SS stayed
+at +63.6 ps (+63.7 ps before the ECO) on lp-07. Sign-off reads +68.6 ps
+and +9.5 ps (run signoff-lp-01).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Layout lp-07 is ``make lp-final`` at commit ``473bbe8`` with four threads
+(DEF md5 ``b2301187``). Sign-off's power check gives 38.164 mW at the
+workload on it (run lp-07-power, and the same in run signoff-lp-01):
+
+.. list-table:: Standard cells of the low-power part at the workload (lp-07-power)
+   :header-rows: 1
+
+   * - Class
+     - Power (mW)
+     - Against metal-07 (mW)
+   * - Registers
+     - 3.088
+     - -1.339
+   * - Other logic
+     - 2.960
+     - -0.030
+   * - Clock tree
+     - 1.975
+     - -0.499
+   * - Port buffers
+     - 0.575
+     - -0.003
+   * - Hold buffers, 0.053 mW of it on scan inputs
+     - 0.340
+     - +0.023
+   * - Clock gates
+     - 0.145
+     - +0.069
+   * - Standard cells
+     - 9.084
+     - -1.778
+
+The project's own estimate (``make lp-power-estimate``) simulates the
+workload on the routed netlist and takes the power at the typical corner
+from the open timer (OpenSTA) with the flow's SPEF. On metal-07 it reads
+40.108 mW against sign-off's 39.949 mW (+0.4%), because the flow's SPEF
+holds about 10% more wire capacitance than sign-off's extraction. It was
+not run on the final layout.
+
+.. list-table:: Power and IR drop of the low-power part and the metal revision
+   :header-rows: 1
+
+   * - Figure
+     - Metal revision
+     - Low-power part
+   * - Power at the workload, sign-off's power check
+     - 39.949 mW (lp-baseline)
+     - 38.164 mW (lp-07-power)
+   * - Of it in the register files
+     - 29.086 mW
+     - 29.080 mW
+   * - Eight units of a chip
+     - 319.6 mW
+     - 305.3 mW
+   * - Own estimate at the typical corner
+     - 40.108 mW (metal-07)
+     - Not made on the final layout
+   * - Worst setup slack at SS, sign-off
+     - +37.2 ps (signoff-metal-02)
+     - +68.6 ps (signoff-lp-01)
+   * - Static IR drop, worst rail
+     - 1.86% (signoff-metal-02)
+     - 1.76% (signoff-lp-01)
+
+The power and the drop rest on the register files' typical-only views and
+are estimates, as for the other parts. The drop is held to 2.4% at the
+workload's power (section IR drop), and less power draws less current
+through the same bumps and grid.
+
+Proposals not made
+~~~~~~~~~~~~~~~~~~
+
+Two further gates would save power, but each lets a register keep a value
+while it is not used, and so changes port values in idle cycles. The
+Adhafera-VMU interface, section Ports, requires those ports to read zero
+while they send nothing, so both are only written down:
+
+* Memory request fields that hold their last value in place of zero while
+  nothing is sent. The request and data gates would then be enabled in
+  33.6% and about 17% of the cycles, for about 0.2 mW less.
+* Drain lanes that hold while ``vrf_valid`` is low, for about 0.06 mW less.
