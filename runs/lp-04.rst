@@ -160,17 +160,22 @@ lp-04a  3           1.10       40  no       38.299     +69.8        +9.8        
 lp-04b  3           1.10       40  yes      38.293     +54.0        +13.3       3,382
 lp-05a  3           1.05       40  no       38.455     +57.5        +10.0       4,370
 lp-05b  3           1.05       40  yes      38.454     +51.8        +11.8       2,792
-lp-06   3, final    1.10       40  no       FINAL-TBD  FINAL-TBD    FINAL-TBD   FINAL-TBD
+lp-07   3, reset    1.10       40  no       38.164     +63.6        +10.0       4,761
 ======  ========  ======  =======  =======  =========  ===========  ==========  ================
 
-Layout lp-06 in build/flowlp is the final layout of the committed settings,
-and its sign-off, with the collar gate's fault, is FINAL-TBD.
+Layout lp-06, whose routed netlist hung in the four-state bench, was the
+first build of the committed settings. Its collar registers have no reset,
+and their gates' enables stayed unknown in four states. The final layout,
+lp-07 in build/flowlp, adds a reset term to the collar and memory request
+gates (run lp-07), and its sign-off passed with the collar gate's fault
+caught by the own BIST check (run signoff-lp-01).
 
 Not checked
 -----------
 
 Every layout here was judged on power alone. Only sign-off's power check ran
 on them, and no full sign-off, so the reordered chains of lp-04b and lp-05b
-and the routed collar gates were not checked by sign-off. Setup and hold are
-the flow's ECO figures. The collar gates' BIST behaviour was checked on the
-patched RTL only.
+and the routed collar gates of these layouts were not checked by sign-off.
+Setup and hold are the flow's ECO figures. The collar gates' BIST behaviour
+was checked here on the patched RTL only. Sign-off and the own checks on
+the final layout, BIST included, are in run signoff-lp-01.

@@ -77,3 +77,6 @@ lp-04a,2026-12-21,2d027ea,routed,0.0698,0.000,0.0098,,0,,"working tree: patch ve
 lp-04b,2026-12-21,2d027ea,routed,0.0540,0.000,0.0133,,0,,"working tree: lp-04a's placement with SCAN_REORDER=1; 38.293 mW (-0.006), scan-input hold buffers 1,914 to 430, ECO hold buffers 3,382, setup before the ECO +45.1 ps against +69.7; power check only"
 lp-05a,2026-12-21,2d027ea,routed,0.0575,0.000,0.0100,,0,,"working tree: as lp-04a with synthesis late derate 1.05; 38.455 mW (+0.156 against lp-04a), other logic +0.120 mW; power check only"
 lp-05b,2026-12-21,2d027ea,routed,0.0518,0.000,0.0118,,0,,"working tree: lp-05a's placement with SCAN_REORDER=1; 38.454 mW (-0.001), scan-input hold buffers 2,278 to 414, ECO hold buffers 2,792; power check only"
+lp-06,2026-12-21,d44b22e,routed,0.0535,0.000,0.0103,,0,,"make lp-final with the committed settings (DEF md5 f4c85f29): 38.298 mW (lp-06-power); routed netlist hung in the four-state bench (test=workload, watchdog at cycle 5731, collar registers unknown behind their gates); sign-off stopped after routing"
+lp-07,2026-12-21,473bbe8,routed,0.0636,0.000,0.0100,,0,8385,"final layout: collar and memory request gates also open in reset; DEF md5 b2301187; 38.164 mW (lp-07-power), 1.785 mW under metal-07; 727 clock buffers, skew 35.8 ps; ECO resized 15 cells, 4,761 hold buffers"
+signoff-lp-01,2026-12-21,339678d,signoff,0.0686,0.000,0.0095,,0,8385,"make signoff-lp SIGNOFF_FLAGS=--record on lp-07: SIGNOFF PASS vmu_lp (31 passed), record written (20 rows of runs/signoff.csv); faults 12 of 12, the collar fault by the own BIST check; IR 1.76%, 38.164 mW; own checks all passed, equivalence proof included; 43 min"
