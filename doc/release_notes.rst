@@ -1,6 +1,131 @@
 Adhafera-VMU release notes
 ==========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds the low-power part: release 1.4's 800 MHz part, with the
+metal revision's function and added clock gates, laid out again for the
+revision's place in the 2:1 chip floorplan. Its outline, ports, pins,
+pin order, keep-out, bumps, ``ID`` and IDCODE are the revision's. The
+configuration is ``signoff/vmu_lp.toml``, the layout is run lp-07 and the
+views are in ``views/lp/``. The released parts stay as they were, with
+their views unchanged.
+
+Release 1.6 is in progress. Layout lp-07 is built (``make lp-final`` at
+commit ``473bbe8``, DEF md5 ``b2301187``) and signed off. Run
+signoff-lp-01, ``make signoff-lp SIGNOFF_FLAGS=--record`` at commit
+``339678d``, ended ``SIGNOFF PASS vmu_lp`` with 31 checks passed, wrote the
+part's rows of ``runs/signoff.csv``, and every own check passed on the
+routed layout. The release run, ``make signoff`` from a clean clone for all
+seven layouts, has not been made, so the release has no commit and no run
+yet.
+
+What changed
+~~~~~~~~~~~~
+
+* Clock gates: ``lowpower/clock_gates.patch``, applied after the metal
+  revision's patch, adds 10 gates to the RTL, 117 ``ICGx1`` cells, in front
+  of 2,198 registers whose next state holds while the enable is low. Each
+  is ``vmu_clock_gate`` with ``scan_en`` as its test enable. The registers
+  take 3.088 mW in place of 4.427 mW, and the gates 0.145 mW in place of
+  0.076 mW (specification, section Low-power part).
+* Reset in the enables: the register-file collars, which have no reset,
+  and the memory request fields are also clocked in reset, so they start
+  from the engine's idle command and from zero. Without it the routed
+  netlist hangs in the four-state bench, because a gate with an unknown
+  enable keeps its flops unknown. The register-file wrappers take
+  ``core_reset_sync_n``.
+* Clock tree: the skew limit is 40 ps (``CTS_ARGS`` in
+  ``lowpower/config.mk``), because at 30 ps the tree builder balanced the
+  gated branches against the free ones with a long ungated trunk. The
+  register files stay within 30 ps of the registers. The tree takes
+  1.975 mW in 738 cells on lp-07, against 2.474 mW in 777 on metal-07.
+* Flow: synthesis takes its late derate from ``SYNTH_LATE_DERATE``, 1.10 by
+  default as released, and the flow can reorder scan chains by clock leaf
+  after the tree (``SCAN_REORDER``, off by default). The low-power part
+  keeps both as released, because neither saved power on two placements.
+* Proof: the equivalence checker cannot match the newly gated registers,
+  so ``scripts/gate_proof.py`` (``make lp-gate-proof``) proves the patched
+  RTL equal to the revision's register by register with each gate taken as
+  an enable.
+* Faults: sign-off's fault list adds one fault for each of the nine kinds
+  of new gate. The bench catches eight. The collar gate's fault is caught
+  by the project's BIST check with a stuck cell on the patched RTL (``make
+  lp-bist-rtl``), because the bench runs BIST on fault-free register files
+  only. A count gate that misses only the register-file read is not caught
+  by the bench and is kept as a listed miss.
+* Power tables: ``make lp-power-table`` breaks a routed layout's sign-off
+  power down by class, unit and clock gate against metal-07, and ``make
+  lp-power-estimate`` gives the project's own estimate at the typical
+  corner.
+* ``make ci`` runs the low-power part's lock, design and bench checks and
+  its placement with the floorplan check, and ``make signoff`` ends with
+  the part's sign-off (``make signoff-lp``).
+
+.. list-table:: The low-power part against the metal revision
+   :header-rows: 1
+
+   * - Figure
+     - Metal revision (signoff-metal-02)
+     - Low-power part (signoff-lp-01)
+   * - Power at the workload (estimate)
+     - 39.949 mW (lp-baseline)
+     - 38.164 mW
+   * - Of it in the standard cells
+     - 10.863 mW
+     - 9.084 mW
+   * - Own estimate at the typical corner
+     - 40.108 mW (metal-07)
+     - Not made on the final layout
+   * - Setup slack, SS, worst mode
+     - +37.2 ps (capture)
+     - +68.6 ps (func, capture, bist)
+   * - Hold slack, FF
+     - +8.9 ps
+     - +9.5 ps
+   * - Static IR drop (estimate)
+     - 1.86%
+     - 1.76% (VDD), 1.44% (VSS)
+   * - Hold buffers, share of cell area
+     - 5.07%
+     - 4.61%
+   * - Routed utilization
+     - 57.9%
+     - 58.4%
+   * - Farthest standard cell from a spare group
+     - 17.3 um
+     - 17.07 um
+
+The part takes 1.785 mW less than the metal revision at the workload, 16.4%
+of the standard cells' power, and 14.3 mW less over the eight units of a
+chip. After routing, the ECO resized 15 cells and inserted 4,761 hold
+buffers for a worst hold slack of +10.0 ps at FF, and the worst setup slack
+at SS stayed at +63.6 ps (flow figures of lp-07).
+
+Open items and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two more gates were not made, because each changes port values in idle
+  cycles, which the interface's rule that a port reads zero while it sends
+  nothing forbids. Memory request fields that hold their last value would
+  save about 0.2 mW, and drain lanes that hold while ``vrf_valid`` is low
+  about 0.06 mW.
+* The placement of the long crossbar, drain and store data buses was not
+  tried, and its saving has not been estimated.
+* Three of sign-off's mutants on the new gates survive the locked bench
+  (signoff-lp-01): an error bit of the load data queue that loads on every
+  opening of its group's gate (93), a collar write held at 1 (104) and a
+  memory request gate that misses a nonzero tag while the address is zero
+  (106). They are listed and not answered with new bench runs.
+* The release run, ``make signoff`` from a clean clone for all seven
+  layouts, and the release commit are still to be made.
+* The project's own estimate reads 0.4% above sign-off's power on
+  metal-07, because the flow's SPEF holds about 10% more wire capacitance
+  than sign-off's extraction. It was not run on the final layout.
+* As in every release, paths through the register files, the power and the
+  IR drop rest on their typical-only views.
+
 Release 1.5
 -----------
 
