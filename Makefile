@@ -34,7 +34,21 @@ early: $(PLACED_DEF) flow-macro-libs
 
 # Checks of every landing, the 900 MHz grade's, the 3:2 derivative's and the
 # low-power part's through placement, and the bench of every configuration
-ci: bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench grade-ci derivative-ci lp-ci equiv-lockups-bad
+ci:
+	$(MAKE) --no-print-directory -j4 ci-release ci-grade ci-derivative ci-lp
+
+# Four groups run side by side, each in order: every part's flow and
+# sign-off runs keep folders of their own, and the shared sources are copied
+# through private folders
+.PHONY: ci-release ci-grade ci-derivative ci-lp
+ci-release:
+	$(MAKE) --no-print-directory -j1 bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench equiv-lockups-bad
+ci-grade:
+	$(MAKE) --no-print-directory -j1 grade-ci
+ci-derivative:
+	$(MAKE) --no-print-directory -j1 derivative-ci
+ci-lp:
+	$(MAKE) --no-print-directory -j1 lp-ci
 
 # Whole sign-off of the level under the release bars, then the project's own
 # checks, the timing model check and the routed netlist's equivalence with the

@@ -13,14 +13,14 @@ ECO_CONFIG    := signoff/vmu_eco.toml
 # Copy the frozen sources and apply the patches. Files whose content is
 # unchanged keep their dates, so that what follows is not redone.
 eco-source:
-	rm -rf $(ECO_WORK)/src.new
-	mkdir -p $(ECO_WORK)/src.new $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_WORK)/src.new/
+	mkdir -p $(ECO_SRC)
+	new=$$(mktemp -d $(ECO_WORK)/src.XXXXXX) && \
+	cp -r $(ECO_COPIED) $$new/ && \
 	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_WORK)/src.new < $$patch || exit 1; \
-	done
-	rsync -rc --delete $(ECO_WORK)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_WORK)/src.new
+	  patch -p1 --quiet --no-backup-if-mismatch -d $$new < $$patch || exit 1; \
+	done && \
+	rsync -rc --delete $$new/ $(ECO_SRC)/ && \
+	rm -rf $$new
 
 # Synthesize the patched RTL as the frozen RTL was
 eco-synth: eco-source

@@ -12,14 +12,14 @@ METAL_CONFIG    := signoff/vmu_metal.toml
 # Copy the frozen sources and apply the released ECO's patch, then the
 # revision's. Files whose content is unchanged keep their dates.
 metal-source:
-	rm -rf $(METAL_WORK)/src.new
-	mkdir -p $(METAL_WORK)/src.new $(METAL_SRC)
-	cp -r $(ECO_COPIED) $(METAL_WORK)/src.new/
+	mkdir -p $(METAL_SRC)
+	new=$$(mktemp -d $(METAL_WORK)/src.XXXXXX) && \
+	cp -r $(ECO_COPIED) $$new/ && \
 	for patch in $(METAL_PATCHES); do \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(METAL_WORK)/src.new < $$patch || exit 1; \
-	done
-	rsync -rc --delete $(METAL_WORK)/src.new/ $(METAL_SRC)/
-	rm -rf $(METAL_WORK)/src.new
+	  patch -p1 --quiet --no-backup-if-mismatch -d $$new < $$patch || exit 1; \
+	done && \
+	rsync -rc --delete $$new/ $(METAL_SRC)/ && \
+	rm -rf $$new
 
 # Synthesize the revision's RTL as the frozen RTL was
 metal-synth: metal-source
