@@ -35,11 +35,13 @@ early: $(PLACED_DEF) flow-macro-libs
 # Checks of every landing, the 900 MHz grade's, the 3:2 derivative's and the
 # low-power part's through placement, and the bench of every configuration
 ci:
+	$(MAKE) --no-print-directory flow-macro-libs
 	$(MAKE) --no-print-directory -j4 ci-release ci-grade ci-derivative ci-lp
 
 # Four groups run side by side, each in order: every part's flow and
 # sign-off runs keep folders of their own, and the shared sources are copied
-# through private folders
+# through private folders. The register files' Liberty, which every
+# configuration reads, is written first.
 .PHONY: ci-release ci-grade ci-derivative ci-lp
 ci-release:
 	$(MAKE) --no-print-directory -j1 bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench equiv-lockups-bad
