@@ -25,6 +25,27 @@ sim_file_list = -f $(1)
 sim_include = -I $(1)
 sim_dump = -vcd $(1)
 
+# Placement that prices the power of a test of the ports, and a second draw
+# of the placer, for trials of the low-power part's layout. Both are off
+# unless set, and then export nothing, so the released layouts are unchanged.
+# LAYOUT_POWER_TEST names a VCD of the ports (make lp-power-test-vcd), and
+# tools/hooks/power_test.tcl gives it to global placement, repair and
+# detailed placement; LAYOUT_AREA_PER_POWER also prices the registers'
+# clock pins. LAYOUT_PLACE_SEED draws the global placement anew.
+LAYOUT_POWER_TEST ?=
+LAYOUT_POWER_SCOPE ?= vmu_tb/dut
+LAYOUT_AREA_PER_POWER ?=
+LAYOUT_PLACE_SEED ?=
+ifneq ($(LAYOUT_POWER_TEST),)
+export LAYOUT_POWER_TEST LAYOUT_POWER_SCOPE LAYOUT_AREA_PER_POWER
+export PRE_GLOBAL_PLACE_TCL = $(abspath tools/hooks/power_test.tcl)
+export PRE_RESIZE_TCL = $(abspath tools/hooks/power_test.tcl)
+export PRE_DETAIL_PLACE_TCL = $(abspath tools/hooks/power_test.tcl)
+endif
+ifneq ($(LAYOUT_PLACE_SEED),)
+export GLOBAL_PLACEMENT_ARGS = -random_seed $(LAYOUT_PLACE_SEED)
+endif
+
 # Synthesis
 .PHONY: synth
 synth: $(SYNTH_DIR)/vmu.v
