@@ -168,7 +168,7 @@ lp-equiv-place: lp-place
 # Checks of every landing: lock, design and bench of the low-power part, the
 # proof of its patched RTL against the revision's, and its floorplan and
 # placement with the floorplan check
-lp-ci: lp-bench lp-gate-proof lp-place
+lp-ci: lp-bench lp-gate-proof lp-place lp-power-test-vcd-bad
 
 # Ten worst setup paths, cell shares, clock latency and skew, and the
 # routed picture with the macros, keep-out, pins by layer and spare groups
@@ -221,3 +221,32 @@ metal-power-estimate:
 lp-power-estimate:
 	$(MAKE) --no-print-directory power-estimate ESTIMATE_NETLIST=$(LOWPOWER_SPARE_RESULTS)/6_final.v ESTIMATE_DESIGN=$(LOWPOWER_DESIGN) \
 	  ESTIMATE_WORK=build/estimate-lp ESTIMATE_REFERENCE=$(POWER_SIGNOFF)/report.json
+
+# A VCD of the block's ports over the first 2,048 cycles of the workload's
+# power window, from the patched RTL, for the trials of placement that
+# prices the power of a test (LAYOUT_POWER_TEST, run lp-08)
+POWER_TEST_WORK := $(LOWPOWER_WORK)/power_test
+POWER_TEST_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LOWPOWER_DESIGN)"))["bench"]["files"]))')
+.PHONY: lp-power-test-vcd
+lp-power-test-vcd: lp-synth $(CELL_MODEL_LIST)
+	$(call require_simulator)
+	mkdir -p $(POWER_TEST_WORK)
+	$(call simulate,$(CHECK_SOURCES) $(CHECK_MACROS) $(LOWPOWER_RTL) $(POWER_TEST_BENCH),vmu_tb,$(call sim_dump,$(POWER_TEST_WORK)/workload.vcd) +test=workload) \
+	  > $(POWER_TEST_WORK)/simulation.log 2>&1 || { tail -20 $(POWER_TEST_WORK)/simulation.log; exit 1; }
+	grep -qx 'BENCH PASS' $(POWER_TEST_WORK)/simulation.log
+	python3 scripts/vcd_ports.py --vcd $(POWER_TEST_WORK)/workload.vcd --log $(POWER_TEST_WORK)/simulation.log \
+	  --scope vmu_tb.dut --netlist $(LOWPOWER_SYNTH_DIR)/vmu.v --top vmu --period-ns 1.25 --cycles 2048 \
+	  --out $(POWER_TEST_WORK)/ports.vcd
+
+# The port dump must hold every port of the netlist: a netlist with a port
+# that the dump lacks must fail
+VCD_PORTS_CASES := tests/cases/vcd_ports
+VCD_PORTS = python3 scripts/vcd_ports.py --vcd $(VCD_PORTS_CASES)/dump.vcd --log $(VCD_PORTS_CASES)/simulation.log \
+  --scope tb.dut --top top --period-ns 10 --cycles 2
+.PHONY: lp-power-test-vcd-bad
+lp-power-test-vcd-bad:
+	mkdir -p $(POWER_TEST_WORK)
+	$(VCD_PORTS) --netlist $(VCD_PORTS_CASES)/netlist.v --out $(POWER_TEST_WORK)/case.vcd
+	! $(VCD_PORTS) --netlist $(VCD_PORTS_CASES)/netlist_extra_port.v --out $(POWER_TEST_WORK)/case_bad.vcd
+	@echo "lp-power-test-vcd-bad: the port dump refused a netlist port that the dump lacks"
+
