@@ -77,7 +77,7 @@ What changed
      - 9.084 mW
    * - Own estimate at the typical corner
      - 40.108 mW (metal-07)
-     - Not made on the final layout
+     - 38.300 mW (lp-07)
    * - Setup slack, SS, worst mode
      - +37.2 ps (capture)
      - +68.6 ps (func, capture, bist)
@@ -111,8 +111,11 @@ Open items and estimates
   nothing forbids. Memory request fields that hold their last value would
   save about 0.2 mW, and drain lanes that hold while ``vrf_valid`` is low
   about 0.06 mW.
-* The placement of the long crossbar, drain and store data buses was not
-  tried, and its saving has not been estimated.
+* Placement priced by the workload's power at the ports, the plan's lever
+  for the long crossbar, drain and store data buses, was tried on two
+  placements and not adopted: it cost 0.050 and 0.085 mW (run lp-08),
+  since the buses' ends, the register files and the frozen pins, stay
+  where they are. It is off by default (``LAYOUT_POWER_TEST``).
 * Three of sign-off's mutants on the new gates survive the locked bench
   (signoff-lp-01): an error bit of the load data queue that loads on every
   opening of its group's gate (93), a collar write held at 1 (104) and a
@@ -121,8 +124,9 @@ Open items and estimates
 * The release run, ``make signoff`` from a clean clone for all seven
   layouts, and the release commit are still to be made.
 * The project's own estimate reads 0.4% above sign-off's power on
-  metal-07, because the flow's SPEF holds about 10% more wire capacitance
-  than sign-off's extraction. It was not run on the final layout.
+  metal-07 and on lp-07 (38.300 against 38.164 mW, run lp-07), because the
+  flow's SPEF holds about 10% more wire capacitance than sign-off's
+  extraction.
 * As in every release, paths through the register files, the power and the
   IR drop rest on their typical-only views.
 

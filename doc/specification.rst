@@ -2240,10 +2240,13 @@ placements.
      - At most 0.04 mW, the hold buffers on scan inputs
      - 0.006 mW less from lp-04a to lp-04b, 0.001 mW from lp-05a to lp-05b
      - Rejected, ``SCAN_REORDER`` = 0
-   * - Placement of the long crossbar, drain and store data buses
-     - Not made
-     - Not tried in this release
-     - Open
+   * - Placement priced by the workload's power at the ports, for the long
+       crossbar, drain and store data buses (run lp-08)
+     - At most about 0.1 mW of the 0.721 mW that the buses' units and the
+       0.447 mW that the port buffers switch
+     - 0.050 mW more from lp-07 to lp-08c and 0.085 mW more from lp-08b to
+       lp-08d, with the registers' clock pins priced; 0.188 mW more without
+     - Rejected, the placement is not priced by power
 
 The derate gained nothing in other logic on either placement. Synthesis
 already relaxes its clock for the whole block because a ring path misses by
@@ -2263,6 +2266,14 @@ Reordering the chains cut the hold buffers on scan inputs from 1,914 to 430
 and from 2,278 to 414, but those buffers take only 0.039 mW in metal-07,
 and the worst setup slack before the ECO fell from +69.7 to +45.1 ps
 (lp-04a to lp-04b). The flow keeps the chains in placement order.
+
+The buses run between the register files and the frozen pins, so placement
+can move their drive but not their ends. Priced by a test of the ports
+(the workload's first 2,048 cycles in the power window), the placer took
+4 to 5% more routed wire on both placements, and more clock tree, register
+and hold buffer power, for about 0.03 mW less in the port buffers. The
+memory request unit's inverters grew to drive the long wires to the south
+edge in the port buffers' place (run lp-08).
 
 Clock gates of the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2433,8 +2444,9 @@ The project's own estimate (``make lp-power-estimate``) simulates the
 workload on the routed netlist and takes the power at the typical corner
 from the open timer (OpenSTA) with the flow's SPEF. On metal-07 it reads
 40.108 mW against sign-off's 39.949 mW (+0.4%), because the flow's SPEF
-holds about 10% more wire capacitance than sign-off's extraction. It was
-not run on the final layout.
+holds about 10% more wire capacitance than sign-off's extraction. On the
+final layout lp-07 it reads 38.300 mW against sign-off's 38.164 mW
+(+0.4%, run lp-07), so both figures move alike.
 
 .. list-table:: Power and IR drop of the low-power part and the metal revision
    :header-rows: 1
@@ -2453,7 +2465,7 @@ not run on the final layout.
      - 305.3 mW
    * - Own estimate at the typical corner
      - 40.108 mW (metal-07)
-     - Not made on the final layout
+     - 38.300 mW (lp-07)
    * - Worst setup slack at SS, sign-off
      - +37.2 ps (signoff-metal-02)
      - +68.6 ps (signoff-lp-01)

@@ -165,4 +165,31 @@ In the flow, lp-07 was judged by the ECO's timing figures, the four-state
 run test=workload on its routed netlist and sign-off's power check alone.
 Sign-off's timing, equivalence, IR drop and layout checks, the faults and
 the own checks are in run signoff-lp-01. The project's own power estimate
-was not run on lp-07.
+was run on lp-07 afterwards (below).
+
+Own power estimate
+------------------
+
+``make lp-power-estimate`` at commit b788b64 simulated the workload on
+lp-07's routed netlist, cut the dump to the power window and took the
+power at the typical corner with the open timer and the flow's SPEF, in
+248 s. Against sign-off's power check on the same layout (lp-07-power):
+
+======================  ========  =========  ==========
+figure                  estimate  sign-off   difference
+======================  ========  =========  ==========
+total, mW                 38.300     38.164       +0.4%
+internal                   4.807      4.816       -0.2%
+switching                  4.673      4.528       +3.2%
+leakage                    1.820      1.820       -0.0%
+clock                      2.155      2.121       +1.6%
+sequential                 3.097      3.088       +0.3%
+combinational              3.963      3.876       +2.3%
+register-file macros      29.086     29.080       +0.0%
+======================  ========  =========  ==========
+
+The estimate reads 0.4% over sign-off's figure, as on metal-07 (40.108
+against 39.949 mW, run lp-baseline), mostly in switching, since the flow's
+SPEF holds more wire capacitance than sign-off's extraction. All 223,026
+pins were annotated from the workload.
+

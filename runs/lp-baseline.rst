@@ -185,7 +185,8 @@ drain lanes, behind the data gate that is always enabled                        
 drain read stage                                                                      24         not in the list
 ====================================================================================  =========  ===============
 
-Each lever was estimated from these tables before it was tried:
+Each lever was estimated from these tables before it was tried, but for bus
+placement, whose estimate was made after its first trial:
 
 ===========================================  ===========================  =============================  ========================================================
 lever                                        acts on                      in metal-07                    estimate
@@ -194,9 +195,9 @@ clock gates on the groups above              register power               about 
 synthesis late derate 1.05 in place of 1.10  other logic                  2.989 mW                       at most about 0.15 mW
 looser clock tree skew limit                 clock tree                   2.474 mW, 1.862 of it ungated  some tenths of a mW
 scan chains reordered by clock leaf          hold buffers on scan inputs  2,770 cells, 0.039 mW          at most 0.04 mW
-bus placement                                                                                            not estimated, and not tried
+bus placement                                switching of the buses       1.168 mW, 0.447 in ports       at most about 0.1 mW, estimated after the first trial (run lp-08)
 ===========================================  ===========================  =============================  ========================================================
 
 Only the clock gates promised more than the 1.15 mW that the goal needs, and
-only if the tree did not grow to reach them. Runs lp-01 to lp-04 give what
-each lever gave on the routed layout.
+only if the tree did not grow to reach them. Runs lp-01 to lp-04 and lp-08
+give what each lever gave on the routed layout.

@@ -80,3 +80,7 @@ lp-05b,2026-12-21,2d027ea,routed,0.0518,0.000,0.0118,,0,,"working tree: lp-05a's
 lp-06,2026-12-21,d44b22e,routed,0.0535,0.000,0.0103,,0,,"make lp-final with the committed settings (DEF md5 f4c85f29): 38.298 mW (lp-06-power); routed netlist hung in the four-state bench (test=workload, watchdog at cycle 5731, collar registers unknown behind their gates); sign-off stopped after routing"
 lp-07,2026-12-21,473bbe8,routed,0.0636,0.000,0.0100,,0,8385,"final layout: collar and memory request gates also open in reset; DEF md5 b2301187; 38.164 mW (lp-07-power), 1.785 mW under metal-07; 727 clock buffers, skew 35.8 ps; ECO resized 15 cells, 4,761 hold buffers"
 signoff-lp-01,2026-12-21,339678d,signoff,0.0686,0.000,0.0095,,0,8385,"make signoff-lp SIGNOFF_FLAGS=--record on lp-07: SIGNOFF PASS vmu_lp (31 passed), record written (20 rows of runs/signoff.csv); faults 12 of 12, the collar fault by the own BIST check; IR 1.76%, 38.164 mW; own checks all passed, equivalence proof included; 43 min"
+lp-08a,2026-12-21,b788b64,routed,0.0550,0.000,0.0100,,0,,"working tree: lp-07's settings with placement priced by the workload's port activity (lp-power-test-vcd), seed 1; DEF md5 1c3111f1; 38.352 mW (+0.188 against lp-07), clock tree +127 buffers +0.210 mW, routed wire 417,610 um; power check only"
+lp-08b,2026-12-21,b788b64,routed,0.0604,0.000,0.0104,,0,,"working tree: lp-07's settings, second draw of the global placer (seed 2), no power test; DEF md5 5bb50421; 38.258 mW (+0.094 against lp-07); power check only"
+lp-08c,2026-12-21,b788b64,routed,0.0567,0.000,0.0104,,0,,"working tree: as lp-08a with the registers' clock pins priced (price 1); DEF md5 76333eb1, rebuilt bit for bit by the committed LAYOUT_POWER_TEST variables; 38.214 mW (+0.050 against lp-07), routed wire 412,485 um; power check only"
+lp-08d,2026-12-21,b788b64,routed,0.0568,0.000,0.0101,,0,,"working tree: as lp-08c on seed 2; DEF md5 6d5eb0a9; 38.343 mW (+0.085 against lp-08b); placement priced by power rejected; power check only"

@@ -266,7 +266,8 @@ The fault ``lp_count_gate_no_read``, a count gate that misses the
 register-file read, is not in the configuration, because no bench run
 catches it (run lp-01). It stays a listed miss.
 
-The project's own power estimate was not run on lp-07.
+The project's own power estimate was not run in this run; it was run on
+lp-07 afterwards (run lp-07, section Own power estimate: 38.300 mW).
 
 Not judged here: antenna (the kit has no rules), levels (no hardened
 block). Power, IR drop and paths through the register files rest on their
