@@ -12,14 +12,16 @@ configuration is ``signoff/vmu_lp.toml``, the layout is run lp-07 and the
 views are in ``views/lp/``. The released parts stay as they were, with
 their views unchanged.
 
-Release 1.6 is in progress. Layout lp-07 is built (``make lp-final`` at
-commit ``473bbe8``, DEF md5 ``b2301187``) and signed off. Run
-signoff-lp-01, ``make signoff-lp SIGNOFF_FLAGS=--record`` at commit
-``339678d``, ended ``SIGNOFF PASS vmu_lp`` with 31 checks passed, wrote the
-part's rows of ``runs/signoff.csv``, and every own check passed on the
-routed layout. The release run, ``make signoff`` from a clean clone for all
-seven layouts, has not been made, so the release has no commit and no run
-yet.
+Layout lp-07 was built with ``make lp-final`` at commit ``473bbe8`` (DEF
+md5 ``b2301187``). Run signoff-lp-01, ``make signoff-lp
+SIGNOFF_FLAGS=--record`` at commit ``339678d``, ended ``SIGNOFF PASS
+vmu_lp`` with 31 checks passed and wrote the part's rows of
+``runs/signoff.csv``. The release run, release-1.6, ran ``make signoff``
+from a clean clone of commit ``b788b64``: it rebuilt all seven layouts bit
+for bit and ended ``SIGNOFF PASS`` under ``--release`` for ``vmu``,
+``vmu_eco``, ``vmu_900``, ``vmu_spare``, ``vmu_metal``, ``vmu_3to2`` and
+``vmu_lp``, with every own check passing on all seven layouts and the
+record checks finding no figure moved.
 
 What changed
 ~~~~~~~~~~~~
@@ -121,8 +123,6 @@ Open items and estimates
   opening of its group's gate (93), a collar write held at 1 (104) and a
   memory request gate that misses a nonzero tag while the address is zero
   (106). They are listed and not answered with new bench runs.
-* The release run, ``make signoff`` from a clean clone for all seven
-  layouts, and the release commit are still to be made.
 * The project's own estimate reads 0.4% above sign-off's power on
   metal-07 and on lp-07 (38.300 against 38.164 mW, run lp-07), because the
   flow's SPEF holds about 10% more wire capacitance than sign-off's

@@ -84,3 +84,4 @@ lp-08a,2026-12-21,b788b64,routed,0.0550,0.000,0.0100,,0,,"working tree: lp-07's 
 lp-08b,2026-12-21,b788b64,routed,0.0604,0.000,0.0104,,0,,"working tree: lp-07's settings, second draw of the global placer (seed 2), no power test; DEF md5 5bb50421; 38.258 mW (+0.094 against lp-07); power check only"
 lp-08c,2026-12-21,b788b64,routed,0.0567,0.000,0.0104,,0,,"working tree: as lp-08a with the registers' clock pins priced (price 1); DEF md5 76333eb1, rebuilt bit for bit by the committed LAYOUT_POWER_TEST variables; 38.214 mW (+0.050 against lp-07), routed wire 412,485 um; power check only"
 lp-08d,2026-12-21,b788b64,routed,0.0568,0.000,0.0101,,0,,"working tree: as lp-08c on seed 2; DEF md5 6d5eb0a9; 38.343 mW (+0.085 against lp-08b); placement priced by power rejected; power check only"
+release-1.6,2026-12-21,b788b64,signoff,0.0686,0.000,0.0095,,0,8385,"make signoff from a clean clone: SIGNOFF PASS vmu (31), vmu_eco (32), vmu_900 (31), vmu_spare (31), vmu_metal (32), vmu_3to2 (32) and vmu_lp (32) under --release; DEFs equal to route-09, eco-05, grade-03, spare-02, metal-07, d3to2-02 and lp-07; own checks passed on all seven layouts; figures are vmu_lp's; 295 min on a machine shared with run lp-08 and a CI dry run"
