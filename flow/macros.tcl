@@ -39,13 +39,21 @@ proc facing_middle {centre} {
   return [expr {$centre < $width / 2.0 ? "MY" : "R0"}]
 }
 
-# Find the bank queues and data queues by master, and number them by loop
+# Find the bank queues and data queues by their generate loop, whatever
+# their master, and number them within it
 set groups [dict create]
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeregfile_32x46 { set loop g_bank }
-    fakeregfile_64x64 { set loop [expr {[string match "g_sdq*" [$inst getName]] ? "g_sdq" : "g_ldq"}] }
-    default { continue }
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set loop ""
+  foreach candidate {g_bank g_ldq g_sdq} {
+    if {[string match "${candidate}*" [$inst getName]]} {
+      set loop $candidate
+    }
+  }
+  if {$loop eq ""} {
+    utl::error FLW 911 "Macros: [$inst getName] lies in none of the loops g_bank, g_ldq and g_sdq"
   }
   dict lappend groups $loop [list [loop_index $inst $loop] $inst]
 }
