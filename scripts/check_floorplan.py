@@ -471,6 +471,18 @@ def check_macros(design, settings, report):
     macros = {name: component for name, component in design.components.items()
               if design.masters[component["master"]]["class"] == "BLOCK"}
     report.check(len(macros) == 14, "14 macros (%d)" % len(macros))
+
+    # Hold every macro to the masters that the settings allow, if they name any
+    if "MACRO_MASTERS" in settings:
+        allowed = settings["MACRO_MASTERS"].split()
+        off = ["%s is %s" % (name, macro["master"]) for name, macro in sorted(macros.items())
+               if macro["master"] not in allowed]
+        if not allowed:
+            report.check(False, "MACRO_MASTERS names no master")
+        else:
+            report.check(not off, "every macro is %s (%s)" % (
+                " or ".join(allowed), "%d off: %s" % (len(off), ", ".join(off[:5])) if off else len(macros)))
+
     for name, macro in sorted(macros.items()):
         master = design.masters[macro["master"]]
         box = macro["box"]
