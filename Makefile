@@ -20,6 +20,7 @@ include eco/metal.mk
 include grade/grade.mk
 include derivative/derivative.mk
 include lowpower/lowpower.mk
+include rf64/rf64.mk
 include scripts/gate_proof.mk
 
 # Lock, design description, bench, mutants and coverage, on the sources alone
