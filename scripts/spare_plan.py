@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--channel", type=float, default=5.0, help="hold-buffer channel on a macro's pin side, um")
     parser.add_argument("--halo", type=float, default=1.0, help="halo of the macros and the keep-out, um")
     parser.add_argument("--core-margin", type=float, default=1.08)
+    parser.add_argument("--clearance", type=float, default=1.0,
+                        help="room that a group's point keeps from a barred region and the core's edge, um")
     parser.add_argument("--output", required=True, help="Tcl plan to write")
     args = parser.parse_args()
 
@@ -141,7 +143,7 @@ def main():
     # Move a point that falls in a barred region, or too close to one for
     # a compact group, to the clear place nearest to the cells that it
     # serves, those to which it is the nearest point of the grid
-    clearance = round(1.0 * units)
+    clearance = round(args.clearance * units)
 
     def clear(x, y):
         return all(not (box[0] - clearance < x < box[2] + clearance and box[1] - clearance < y < box[3] + clearance)
