@@ -78,10 +78,13 @@ RF64_CLASSES = [
      lambda s, e: "u_issue." in e and ("u_sdq" in s or "u_address_buffer." in s),
      "the issue pick's store-order check across a die about 12 um wider: "
      "faster cells and sizing in the ECO", ("setup",)),
-] + DERIVATIVE_CLASSES[:2] + [
-    (name, test, fix.replace("about 15 um longer than in the 800 MHz part", "across a macro band about 4 um shallower"))
-    for name, test, fix in DERIVATIVE_CLASSES[2:]
-]
+    ("head latency", DERIVATIVE_CLASSES[0][1],
+     "response channels south to the load data queue, whose register files "
+     "lie about 12 um farther east: faster cells and sizing in the ECO", ("setup",)),
+    ("store data north", DERIVATIVE_CLASSES[1][1],
+     "store data north to the request ports, past bank queues 11 um taller: "
+     "faster cells and sizing in the ECO", ("setup",)),
+] + DERIVATIVE_CLASSES[2:]
 PLANS = {"grade": CLASSES, "derivative": DERIVATIVE_CLASSES, "rf64": RF64_CLASSES}
 TARGETS = {"grade": "grade-endpoints", "derivative": "derivative-placed-timing", "rf64": "rf64-placed-timing"}
 OTHER = ("other", None, "no class of the plan: read the path")
