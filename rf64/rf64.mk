@@ -77,8 +77,15 @@ RF64_SPARE_REPORTS := $(RF64_FLOW_WORK)/reports/asap7/vmu/$(RF64_SPARE_VARIANT)
 RF64_SPARE_FLOW     = $(RF64_FLOW) FLOW_VARIANT=$(RF64_SPARE_VARIANT)
 RF64_SPARE_PLAN    := $(RF64_FLOW_WORK)/spare_plan.tcl
 
+# The data queues' register files are 28 um tall and stand 3.24 um above the
+# core's south edge. A group's point kept 1 um from them finds no place in
+# the rows under them, whose cells then lay 33.6 um from the nearest group
+# (run rf64-01); at 0.5 um a group takes those rows.
+RF64_SPARE_CLEARANCE := 0.5
+
 $(RF64_SPARE_PLAN): $(RF64_RESULTS)/6_final.def scripts/spare_plan.py
-	set -o pipefail; python3 scripts/spare_plan.py --def $< --lef-dir $(KIT_LEF_DIR) --output $@ | tee $(RF64_FLOW_WORK)/spare_plan.log
+	set -o pipefail; python3 scripts/spare_plan.py --def $< --lef-dir $(KIT_LEF_DIR) --clearance $(RF64_SPARE_CLEARANCE) \
+	  --output $@ | tee $(RF64_FLOW_WORK)/spare_plan.log
 
 $(RF64_SPARE_RESULTS)/5_route.odb: $(RF64_SPARE_PLAN) $(RF64_RESULTS)/6_final.odb eco/spares.tcl flow/eco_procs.tcl
 	mkdir -p $(RF64_SPARE_RESULTS) $(RF64_SPARE_REPORTS)
@@ -211,7 +218,7 @@ rf64-equiv-place: rf64-place
 # proof of its RTL against the low-power part's with its bad case, the
 # comparison of the register-file models, and its floorplan and placement
 # with the floorplan check and its bad cases
-rf64-ci: rf64-bench rf64-proof rf64-proof-bad rf64-model-lemma rf64-place rf64-floorplan-bad
+rf64-ci: rf64-bench rf64-proof rf64-proof-bad rf64-model-lemma rf64-model-lemma-bad rf64-place rf64-floorplan-bad
 
 # Ten worst setup paths, cell shares, clock latency and skew, and the
 # routed picture with the macros, keep-out, pins by layer and spare groups
@@ -229,3 +236,5 @@ rf64-placed-picture:
 
 
 include rf64/floorplan.mk
+
+include rf64/proof.mk
