@@ -68,6 +68,8 @@ check-bist: $(CELL_MODEL_LIST)
 	  $(call simulate,$(CHECK_SOURCES) $(CHECK_WORK)/bist/$(notdir $(STUCK_MODEL)) $(filter-out $(STUCK_MODEL),$(CHECK_MACROS)) \
 	  $(CHECK_NETLIST) checks/bist_tb.sv,bist_tb,'+stuck_macro=$(STUCK_MACRO)' +expect_fail=$(STUCK_FAIL_BITS) $(BIST_PLUSARGS))
 
+include checks/bist_cells.mk
+
 # Reset every domain from an unknown start, on the RTL and on the netlist
 check-reset: $(CELL_MODEL_LIST)
 	$(call require_simulator)
@@ -144,6 +146,16 @@ own-checks-bad: $(CELL_MODEL_LIST) spare-report-bad
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_3to2_bad/three_tracks.def --config tests/cases/floorplan_3to2_bad/unfollowed_include.mk \
 	  --chains tests/cases/floorplan_3to2_bad/chains.csv > $(BAD_WORK)/floorplan_unfollowed_include.log
 	grep -q "FAIL  the check could not run: ValueError(\"cannot follow the include" $(BAD_WORK)/floorplan_unfollowed_include.log
+	@echo "bad input: a die one row taller than 2:1 under the one-register-file derivative's settings"
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_rf64_bad/tall_die.def --config rf64/config.mk \
+	  --chains tests/cases/floorplan_rf64_bad/chains.csv > $(BAD_WORK)/floorplan_rf64_tall_die.log
+	grep -qF "FAIL  die 209.520 x 105.030 um is 2:1 with the long edges north and south" $(BAD_WORK)/floorplan_rf64_tall_die.log
+	grep -qF "pass  every macro is fakeregfile_64x64 (14)" $(BAD_WORK)/floorplan_rf64_tall_die.log
+	@echo "bad input: a 32 x 46 register file in a bank queue under the one-register-file derivative's settings"
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_rf64_bad/bank_32x46.def --config rf64/config.mk \
+	  --chains tests/cases/floorplan_rf64_bad/chains.csv > $(BAD_WORK)/floorplan_rf64_bank_32x46.log
+	grep -qF "FAIL  every macro is fakeregfile_64x64 (1 off: g_bank[3].u_bank_rf.u_macro is fakeregfile_32x46)" \
+	  $(BAD_WORK)/floorplan_rf64_bank_32x46.log
 	@echo "bad input: spare flop on a design clock and on no chain, beside one with a tied clock"
 	! python3 scripts/check_floorplan.py --def tests/cases/check_scan/used_spare_off_chain/placed.def \
 	  --config $(CHECK_FLOW_CONFIG) --chains tests/cases/check_scan/used_spare_off_chain/chains.csv > $(BAD_WORK)/floorplan_spare_flop.log
