@@ -33,17 +33,18 @@ bench:
 early: $(PLACED_DEF) flow-macro-libs
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# Checks of every landing, the 900 MHz grade's, the 3:2 derivative's and the
-# low-power part's through placement, and the bench of every configuration
+# Checks of every landing, the 900 MHz grade's, the 3:2 derivative's, the
+# low-power part's and the one-register-file derivative's through placement,
+# and the bench of every configuration
 ci:
 	$(MAKE) --no-print-directory flow-macro-libs
-	$(MAKE) --no-print-directory -j4 ci-release ci-grade ci-derivative ci-lp
+	$(MAKE) --no-print-directory -j5 ci-release ci-grade ci-derivative ci-lp ci-rf64
 
-# Four groups run side by side, each in order: every part's flow and
+# Five groups run side by side, each in order: every part's flow and
 # sign-off runs keep folders of their own, and the shared sources are copied
 # through private folders. The register files' Liberty, which every
 # configuration reads, is written first.
-.PHONY: ci-release ci-grade ci-derivative ci-lp
+.PHONY: ci-release ci-grade ci-derivative ci-lp ci-rf64
 ci-release:
 	$(MAKE) --no-print-directory -j1 bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench equiv-lockups-bad
 ci-grade:
@@ -52,13 +53,16 @@ ci-derivative:
 	$(MAKE) --no-print-directory -j1 derivative-ci
 ci-lp:
 	$(MAKE) --no-print-directory -j1 lp-ci
+ci-rf64:
+	$(MAKE) --no-print-directory -j1 rf64-ci
 
 # Whole sign-off of the level under the release bars, then the project's own
 # checks, the timing model check and the routed netlist's equivalence with the
 # RTL, which run even when the sign-off fails. The functional ECO on that
 # layout follows with its own sign-off and checks, then the 900 MHz grade's
 # layout, release 1.4's spare base and its metal revision, release 1.5's
-# 3:2 derivative and release 1.6's low-power part, each with its own.
+# 3:2 derivative, release 1.6's low-power part and release 1.7's
+# one-register-file derivative, each with its own.
 FINAL_CHECKS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_FLOORPLAN_ARGS=--routed
 
 SIGNOFF_FLAGS ?= --release
@@ -75,6 +79,7 @@ signoff: flow-signoff-inputs handoff
 	  $(MAKE) signoff-metal || verdict=1; \
 	  $(MAKE) signoff-3to2 || verdict=1; \
 	  $(MAKE) signoff-lp || verdict=1; \
+	  $(MAKE) signoff-rf64 || verdict=1; \
 	  exit $$verdict
 
 # Each check of the layout and its views, on its bad input

@@ -44,6 +44,13 @@ name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 lib = { typical = "build/flow/macro_libs/fakeregfile_64x64.lib" }
 
+# The low-power part's layout, which the frozen comparison starts from, holds
+# 32 x 46 register files; no instance of the derivative takes one
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macro_models/fakeregfile_32x46.sv"]
+lib = { typical = "build/flow/macro_libs/fakeregfile_32x46.lib" }
+
 # Modes
 [[mode]]
 name = "func"
@@ -128,3 +135,136 @@ from = ["u_ring.fetch_hash_mask", "u_ring.fetch_credits", "u_ring.fetch_busy_tim
 to = ["u_config.config_hash_mask", "u_config.config_credits", "u_config.config_busy_time"]
 reason = "the ring holds the fetched words from the request until the core has taken its acknowledge"
 
+
+# Released faults on the derivative's sources. Every patch in tests/faults
+# applies to them and is an entry below, but for two:
+# - lp_collar_gate_no_command patches the 32 x 46 wrapper, which the
+#   derivative's file list leaves out. rf64_collar_gate_no_command plants
+#   the same fault in the 64 x 64 wrapper, whose gate all 14 collars share.
+# - lp_count_gate_no_read applies, but no bench run catches a count gate
+#   that misses only the register-file read, because the read ahead is then
+#   only delayed. It stays a listed miss, as in the low-power part.
+
+# Design hazards of the 800 MHz part
+[[fault]]
+name = "range_ends_swapped"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/range_ends_swapped.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+name = "store_enters_table_early"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/store_enters_table_early.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+name = "write_buffer_in_arrival_order"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/write_buffer_in_arrival_order.patch"
+fails = "bench:run/test=head_latency"
+
+[[fault]]
+name = "ring_guard_removed"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/ring_guard_removed.patch"
+fails = "bench:run/test=resets"
+
+# make rf64-synth copies the sources afresh before synthesis, so this patch
+# goes on the frozen RTL that they are copied from
+[[fault]]
+name = "mode_decoded_from_instruction"
+patch = "tests/faults/mode_decoded_from_instruction.patch"
+build = "make rf64-synth"
+command = "make check-modes CHECK_NETLIST=build/rf64/synth/vmu.v"
+says = "modes: FAIL"
+
+# ECO hazards and the bench windows at 1.25 ns
+[[fault]]
+name = "timer_four_bits"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/eco_timer_four_bits.patch"
+fails = "bench:run/test=busy"
+
+[[fault]]
+name = "ready_one_edge_early"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/ready_one_edge_early.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "bist_done_early"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/bist_done_early.patch"
+fails = "bench:run/test=tap"
+
+# Revision hazards: each keeps one released value
+[[fault]]
+name = "metal_old_id"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/metal_old_id.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+name = "metal_old_idcode"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/metal_old_idcode.patch"
+fails = "bench:run/test=tap"
+
+[[fault]]
+name = "metal_old_credit_field"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/metal_old_credit_field.patch"
+fails = "bench:run/test=ring"
+
+# Clock gates of the low-power part: each enable misses one load condition
+[[fault]]
+name = "lp_status_gate_no_drain"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/lp_status_gate_no_drain.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_count_gate_no_pop"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/lp_count_gate_no_pop.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_counter_gate_lane3"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/lp_counter_gate_lane3.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_request_gate_no_send"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/lp_request_gate_no_send.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_data_gate_no_clear"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/lp_data_gate_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_port_gate_no_credit"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/lp_port_gate_no_credit.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_read_gate_complete_only"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/lp_read_gate_complete_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "lp_lane_gate_no_select"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/lp_lane_gate_no_select.patch"
+fails = "bench"
+
+# Bank queues on the 64 x 64 register file. The bench runs BIST on
+# fault-free register files alone, so the collar faults are caught by the
+# own BIST check with its stuck cells. A collar that drops words 32 to 63
+# misses the upper-half cell alone.
+[[fault]]
+name = "rf64_bank_write_upper_half"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/rf64_bank_write_upper_half.patch"
+fails = "bench"
+
+[[fault]]
+name = "rf64_bank_collar_drops_upper_half"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/rf64_bank_collar_drops_upper_half.patch"
+command = "make rf64-bist-rtl"
+says = "bist cells: FAIL, 1 of 3 cases failed (upper)"
+
+[[fault]]
+name = "rf64_collar_gate_no_command"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/rf64_collar_gate_no_command.patch"
+command = "make rf64-bist-rtl"
+says = "bist cells: FAIL"
