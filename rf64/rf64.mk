@@ -28,10 +28,16 @@ rf64-source:
 	rsync -rc --delete $$new/ $(RF64_SRC)/ && \
 	rm -rf $$new
 
-# Synthesize the patched RTL as the low-power part's was
+# Synthesize the patched RTL as the low-power part's was, without the full
+# adder. The timing model writer leaves out a cell's arcs from one output to
+# another, which of the cells that synthesis may use only FAx1 has (CON to
+# SN). With full adders in the netlist the derivative's model read the
+# store port's setup 13 to 19 ps short of the block's (run rf64-01).
+RF64_SYNTH_DONT_USE := FAx1_ASAP7_75t_*
+
 rf64-synth: rf64-source
 	$(MAKE) --no-print-directory $(RF64_SYNTH_DIR)/vmu.v SYNTH_DIR=$(RF64_SYNTH_DIR) RTL_SOURCES="$(RF64_RTL)" \
-	  SYNTH_LATE_DERATE=$(LOWPOWER_LATE_DERATE)
+	  SYNTH_LATE_DERATE=$(LOWPOWER_LATE_DERATE) SYNTH_DONT_USE="$(RF64_SYNTH_DONT_USE)"
 
 # Lock, design description and bench of the patched RTL, for every landing
 rf64-bench: rf64-source
