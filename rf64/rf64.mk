@@ -207,7 +207,7 @@ rf64-placed-timing: rf64-place
 # elsewhere, at every fifth iteration and at the end
 rf64-congestion: scripts/congestion_regions.py
 	python3 scripts/congestion_regions.py --config $(RF64_SETTINGS_FILE) \
-	  $(wildcard $(foreach step,5 10 15 20 25,$(RF64_REPORTS)/congestion-$(step).rpt)) $(RF64_REPORTS)/congestion.rpt
+	  $(wildcard $(foreach step,5 10 15 20 25,$(RF64_REPORTS)/congestion-$(step).rpt) $(RF64_REPORTS)/congestion.rpt)
 
 # BIST through the TAP with no stuck cell, then with one in a used cell and
 # one in the upper half of a bank queue's macro, on the patched RTL as it
