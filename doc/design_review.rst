@@ -7,8 +7,10 @@ row below is a case that failed, with the fix that the design now carries and
 the test or run that covers it. Rows R1 to R9 were found in the first pass and
 rows R10 to R15 in a second pass over the revised plan. Rows D1 to D3, in
 section `3:2 derivative`_, come from the review of the plan of release 1.5's
-3:2 derivative, and rows P1 to P5, in section `Low-power part`_, from the
-plan of release 1.6's low-power part. Every fault held for
+3:2 derivative, rows P1 to P5, in section `Low-power part`_, from the plan
+of release 1.6's low-power part, and rows C1 to C4, in section
+`Derivative with one register-file type`_, from the plan of release 1.7's
+derivative with one register-file type. Every fault held for
 the plan and is addressed in the design as the Adhafera-VMU interface and the
 Adhafera-VMU specification describe.
 
@@ -620,3 +622,108 @@ Adhafera-VMU specification, section Low-power part, describes the result.
        430 and 2,278 to 414), and the chain check (``make check-targets``)
        and the scan shift simulation (``make check-scan``), which a
        reordered layout must pass
+
+Derivative with one register-file type
+--------------------------------------
+
+The plan of release 1.7, a derivative of the low-power part with its bank
+queues on the 64 x 64 register file, was checked against the locked limits,
+the low-power patch, the register-file wrappers and BIST engine, the macro
+and pin scripts, the gate proof and the run records of the 3:2 derivative
+and the low-power part. Rows C1 to C4 are the cases that changed the plan.
+The macro area and power, the BIST run length, the outline estimate, the
+keep-out, the bump sites, the room for the north pins and the estimate of
+the drop held. The Adhafera-VMU specification, section Derivative with one
+register-file type, describes the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The function could not be proved equal with BIST in the cone. The
+       low-power part's 32 x 46 collar drops the engine's upper addresses
+       (``collar_write <= bist_write & ~bist_address[5]``) and holds a
+       5-bit address, while the 64 x 64 collar writes all 64 words with
+       ``{64{collar_data}}``. At engine address 40 the two designs' write
+       enables, address top bits and data top bits differ, and the fail
+       flags read bits that the mapping leaves free, so the TAP's BIST
+       register and ``tdo`` differ. A proof of every register, port and
+       register-file pin fails, and the released gate proof rejects a pair
+       of black boxes of different masters.
+     - high
+     - The function is proved with BIST held off in both designs and the
+       register files paired by instance, the derivative's pins
+       zero-extended (``scripts/rf64_proof.py``). The collars' BIST
+       registers and fail flags are named as changed by design and are
+       covered by the bench's BIST runs, a comparison of the two macro
+       models, and BIST through the TAP with a stuck cell in a used word and
+       bit and one in the upper half.
+     - The derivative's proof against the low-power RTL (``make
+       rf64-proof``) and its bad case ``tests/cases/rf64_proof``, a dropped
+       tie, which fails it (``make rf64-proof-bad``), the model comparison
+       (``make rf64-model-lemma``), and the BIST check with both stuck cells
+       on the patched RTL (``make rf64-bist-rtl``) and on the routed
+       netlist (``make rf64-own-checks``, signoff-rf64-02), which also
+       catches the fault ``rf64_bank_collar_drops_upper_half``
+   * - C2
+     - The plan put the 64 x 64 wrapper in each bank queue, but the bank
+       register files sit in the ``g_bank`` loop of ``vmu.sv`` as
+       ``g_bank[k].u_bank_rf``, and the power patch adds ``reset_n`` and
+       ``test_enable`` to them. An open ``reset_n`` leaves the collar gate's
+       enable unknown, and the four-state bench on lp-06's routed netlist
+       hung on that (watchdog at cycle 5731). New instance names would break
+       the crossing entry on ``g_bank[*].u_bank_rf.bist_fail``, the
+       stuck-cell check and the proof's pairing. The power patch's
+       collar-gate fault patches only the 32 x 46 wrapper, so 14 gated
+       collars would have had no planted fault.
+     - high
+     - ``rf64/one_register_file.patch`` replaces the instance in the
+       ``g_bank`` loop under the same name, connected as the power patch
+       connects the data queues' wrappers, with the ties there. The
+       collar-gate fault moves to ``vmu_rf_64x64.sv``
+       (``tests/faults/rf64_collar_gate_no_command.patch``).
+     - The four-state bench on the patched RTL and on the routed netlist
+       (``make rf64-own-checks``), the crossings check in sign-off, and the
+       fault ``rf64_collar_gate_no_command``, which the BIST check with a
+       stuck cell catches (``make rf64-bist-rtl``), in signoff-rf64-02
+   * - C3
+     - Pins placed afresh from the port list reversed 20 north M5 and M7
+       pairs of the released layout and swapped 37 more in the 3:2
+       derivative's first sign-off (105 pins out of order), and the
+       low-power part's settings name no source for the pin order. The
+       macro script sorted the macros by master (``fakeregfile_32x46``
+       meant a bank queue), so with no 32 x 46 left the bank queues fell
+       into the load data queue's group, found no loop index and stopped
+       the floorplan.
+     - high
+     - The pin script takes its order from the low-power part's LEF by
+       track (``PIN_ORDER_LEF`` = ``views/lp/vmu.lef``,
+       ``PIN_ORDER_BY_TRACK`` = 1), as the 3:2 derivative's settings do.
+       The macro script finds the macros by generate loop, which leaves the
+       released placements as they are, and the floorplan check holds every
+       macro to the settings' ``MACRO_MASTERS``.
+     - The frozen check of ports and pin order against lp-07 in sign-off
+       (signoff-rf64-02), the low-power part's four floorplan databases
+       rebuilt with equal md5 sums by the new macro script, and the
+       floorplan check's master item, whose bad input
+       ``tests/cases/floorplan_rf64_bad`` (a bank queue on the 32 x 46
+       master) fails it (``make rf64-floorplan-bad``)
+   * - C4
+     - The 800 MHz limits hold a die-area goal of at most 19,540 um2.
+       Copied word for word beside a new goal, they would fail the
+       derivative's die of about 21,900 um2, and a locked file can be
+       neither overridden by an include nor loosened.
+     - high
+     - The derivative's locked limits, ``signoff/vmu_rf64.limits.toml``,
+       replace that goal with the new die's, at most 22,300 um2, and add
+       the 2:1 aspect, 1.99 to 2.01, as the 3:2 derivative's do. The die
+       is 209.52 x 104.76 um, 21,949.3 um2.
+     - The goals ``die_area_um2`` and ``die_aspect`` of
+       ``signoff/vmu_rf64.toml`` in the derivative's sign-off
+       (``make signoff-rf64``, signoff-rf64-02)

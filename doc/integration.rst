@@ -66,6 +66,8 @@ own.
      - ``views/3to2/``
    * - Release 1.6 low-power part
      - ``views/lp/``
+   * - Release 1.7 one-register-file derivative
+     - ``views/rf64/``
 
 Release 1.5 adds a 3:2 derivative of release 1.4's 800 MHz part, for a chip
 that gives the block a 3:2 slot with the long edges north and south. It is a
@@ -87,6 +89,15 @@ floorplan. Its outline, pins, pin order, keep-out and bumps are the
 revision's, so it drops into the same place, and its views stand in
 ``views/lp/`` and ``build/handoff-lp``. Section `Low-power part`_ gives
 what it changes for your chip.
+
+Release 1.7 adds a derivative of the low-power part for a chip built from
+one register-file type: its bank queues sit on the 64 x 64 register file,
+so all 14 register files are ``fakeregfile_64x64``. It has the low-power
+part's function, ports and pin order, in a 2:1 outline of its own
+(209.52 x 104.76 um) with its own pin places, keep-out and bump sites, so it
+takes a place of its own in your floorplan. Its views stand in
+``views/rf64/`` and ``build/handoff-rf64``, and section `Derivative with one
+register-file type`_ gives what differs.
 
 Parts
 -----
@@ -121,12 +132,21 @@ the reset value of ``CREDITS``:
      - ``32'h564D_5502``
      - ``32'h2ADA_F001``
      - ``32'h6666_6666``, 6 credits a port
+   * - Release 1.6 low-power part, 800 MHz
+     - ``32'h564D_5502``
+     - ``32'h2ADA_F001``
+     - ``32'h6666_6666``, 6 credits a port
+   * - Release 1.7 one-register-file derivative, 800 MHz
+     - ``32'h564D_5502``
+     - ``32'h2ADA_F001``
+     - ``32'h6666_6666``, 6 credits a port
 
 The spare base has release 1.2's function, so it has release 1.2's values.
-The 3:2 derivative and release 1.6's low-power part have the metal
-revision's function and values. They differ from the revision in layout
-alone, and the low-power part also in its clock gates, which neither ``ID``
-nor the IDCODE shows.
+The 3:2 derivative, release 1.6's low-power part and release 1.7's
+one-register-file derivative have the metal revision's function and values.
+They differ from the revision in layout alone, the low-power part and the
+derivative also in the clock gates, and the derivative in its bank queues'
+register files, which neither ``ID`` nor the IDCODE shows.
 Release 1.1 differs from the later parts in ``BUSY`` alone (1 to 15 cycles
 against 1 to 31), which ``ID`` does not show. The Adhafera-VMU interface,
 section Parts, gives the same table.
@@ -1350,3 +1370,249 @@ lp-07 with the same cells, ties and names, and ``doc/layout/lp/spares.rst``
 maps them.
 A later change of the part can therefore be made in metal and vias alone,
 under the limits of `Spare cells`_.
+
+Derivative with one register-file type
+--------------------------------------
+
+Release 1.7's derivative is release 1.6's low-power part with its eight
+bank queues on the 64 x 64 register file, laid out again in a 2:1 outline
+of its own, for a chip that uses one register-file type. This section gives
+what a chip that places it needs beyond the rest of this page. The
+Adhafera-VMU specification, section Derivative with one register-file type,
+derives its outline, pins, grid and budgets.
+
+The derivative has the low-power part's function, cycle for cycle, and the
+low-power part's ports on the same edges in the same order along each edge,
+so your buses keep their bit order. Its ``ID`` reads ``32'h564D_5502``, its
+IDCODE is ``32'h2ADA_F001`` and ``CREDITS`` resets to six credits a port,
+the values of the metal revision and the low-power part (see `Parts`_). Its
+outline, pin places, keep-out and bump sites are its own, so it takes a
+place of its own in your floorplan. Everything else on this page holds for
+it as for the low-power part.
+
+Telling the derivative from the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software cannot tell the two parts apart. ``ID`` and the IDCODE are the
+same, and no ring register, port or TAP instruction differs. A BIST run
+through the TAP ends 647 ``clk`` cycles after Update-DR on both, because the
+engine walks 64 addresses on every part, and on fault-free register files
+both read the same result. A defect in the upper 32 words or top 18 bits of
+a bank-queue macro fails BIST on the derivative alone, but that is a test
+result and not an identification.
+
+Your chip therefore knows which part it holds from its own design data. The
+derivative's LEF gives a die of 209.52 x 104.76 um, where the low-power
+part's gives 197.64 x 98.82 um, and its netlist and GDS take the master
+``fakeregfile_64x64`` for the bank queues' macros
+(``g_bank[*].u_bank_rf.u_macro``), where the low-power part's take
+``fakeregfile_32x46``. If your software must know which part it runs on,
+give it that from your chip's own identification.
+
+Views of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's views are its own. Its LEF differs from the released
+parts' in its die, pins and obstructions, and its Liberty models, insertion
+delays and SDCs come from its own layout, so take none of them from another
+part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - Content
+   * - LEF abstract
+     - ``views/rf64/vmu.lef``
+     - As under `Views`_, on the derivative's die, with its pins on M4,
+       M5 and M7
+   * - Liberty, SS and FF
+     - ``views/rf64/vmu_slow.lib``, ``views/rf64/vmu_fast.lib``
+     - Timing models of the functional mode, see `Timing models`_
+   * - Constraints, one file per mode
+     - ``views/rf64/vmu_func.sdc``, ``vmu_shift.sdc``, ``vmu_capture.sdc``,
+       ``vmu_bist.sdc``
+     - The block's own modes, with the reference registers of the port
+       budgets resolved on the derivative's layout
+   * - GDS
+     - ``build/handoff-rf64/vmu.gds``
+     - The merged layout, with the register files as abstracts
+   * - Netlist
+     - ``build/handoff-rf64/vmu.v``
+     - The routed netlist with scan chains, clock trees, clock gates,
+       repair buffers and spare cells, without tap, fill and supply
+       connections
+   * - Parasitics
+     - ``build/handoff-rf64/vmu.spef``
+     - The layout's SPEF
+   * - Scan chains
+     - ``build/flowrf64/vmu_scan_chains.csv``
+     - The order of every chain, see `Scan test`_
+   * - Bump landings
+     - ``signoff/vmu_rf64.power.toml``
+     - The drop analysis's sources, written by ``make rf64-power`` from the
+       derivative's routed layout
+
+The derivative's tables stand in ``doc/layout/rf64/``: ``outline.rst``
+(die, core, pin shapes, keep-out and supply pins), ``pins.rst`` (every bus
+or slice of a bus with its layers and the positions of its first and last
+bits), ``bumps.rst`` (bump sites and rails), ``chains.rst`` (chain lengths)
+and ``spares.rst`` (the spare map). ``make rf64-handoff-views`` writes the
+committed views and tables, and sign-off's rebuilt check holds them equal
+to the ones just built.
+
+Outline and keep-out of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 209.52 x 104.76 um, a 2:1 rectangle with its long edges north
+and south, and its lower left corner is the origin of the DEF and the LEF.
+The core is inset by 1.08 um (four rows) on every side, x 1.08 to
+208.44 um and y 1.08 to 103.68 um. The die is fixed. It is not sized from
+the netlist.
+
+The monitor site follows the released rule of `Monitor keep-out`_: 24 x 18
+um, its west edge a third of the die width from the block's west edge and
+its north edge 20 um below the block's north edge. It spans x 69.84 to
+93.84 um and y 66.76 to 84.76 um, and with its 1 um halo x 68.84 to
+94.84 um and y 65.76 to 85.76 um. The block places no cell and routes
+nothing on M1 to M7 in the site or its halo, and its LEF obstructs both on
+those layers. Its M8 and M9 straps cross the site, and you may take the
+monitor's supply from them.
+
+Pins of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the released ports on the released edges, in exactly
+the order along each edge of the low-power part's layout (its abstract,
+``views/lp/vmu.lef``, whose pins equal the metal revision's), so each bus
+keeps its bit order. The pins are placed at four routing tracks each, and
+no pin lies over the keep-out and its halo. The east edge has no pins.
+
+.. list-table:: Pin segments of the one-register-file derivative
+   :header-rows: 1
+
+   * - Edge
+     - Segment (um)
+     - Ports
+     - Layers
+   * - North
+     - x 2.08 to 67.84, a quarter for each port
+     - ``mreq_`` ports 0 to 3
+     - M5, M7
+   * - North
+     - x 95.84 to 141.14
+     - ``mrsp_``
+     - M5, M7
+   * - North
+     - x 141.14 to 207.44, a quarter for each port
+     - ``mreq_`` ports 4 to 7
+     - M5, M7
+   * - South
+     - x 2.08 to 73.33
+     - ``st_``
+     - M5
+   * - South
+     - x 73.33 to 136.19
+     - ``disp_``, with ``clk`` and ``rst_n`` in the middle
+     - M5
+   * - South
+     - x 136.19 to 207.44
+     - ``vrf_``
+     - M5
+   * - West
+     - y 2.08 to 102.68, from the south
+     - ``scan_``, TAP, ``ring_``
+     - M4
+
+The north edge is longer than on the released parts, and its 1,288 pins
+take M5 and M7 alone, as there, and not M3 as on the 3:2 derivative.
+``doc/layout/rf64/pins.rst`` gives each bus's layers and positions, and the
+LEF holds each bit's exact shape.
+
+Supply and bumps of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins and grid are those of `Supply and bumps`_, laid over the
+derivative's die, and its bump sites follow the same rule. On its die they
+lie at x = 29.76, 79.76, 129.76 and 179.76 um and y = 27.38 and 77.38 um,
+eight sites, four a rail:
+
+.. list-table:: Bump sites of the one-register-file derivative, 16 um landings on a 50 um checkerboard
+   :header-rows: 1
+
+   * - y (um)
+     - x = 29.76
+     - x = 79.76
+     - x = 129.76
+     - x = 179.76
+   * - 77.38
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+   * - 27.38
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+
+You must place the chip's bumps at these sites when you place the
+derivative. The ``VDD`` bump at (79.76, 77.38) um lies over the monitor
+site. Its current reaches the cells through the M8 and M9 straps and the
+via stacks outside the halo. The derivative is held to the same 2.4% of
+static drop at the workload's power. ``doc/layout/rf64/bumps.rst`` gives
+the sites as generated from the routed layout.
+
+Power of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take the derivative's power from the table below for your chip's budget.
+Each figure is an estimate, because the register files' power comes from
+the statement of work's figure for each macro and from their typical-only
+views. Sign-off charges every 64 x 64 macro 2.5 mW, although a bank queue
+uses half its words and 46 of its 64 bits, so for the bank queues the
+figure is an upper bound.
+
+.. list-table:: Power at the workload for the chip budget
+   :header-rows: 1
+
+   * - Figure
+     - Low-power part
+     - Derivative
+   * - Power of one unit
+     - 38.2 mW (signoff-lp-01)
+     - 46.6 mW (signoff-rf64-02)
+   * - Stated register-file power
+     - 27 mW
+     - 35 mW
+   * - Eight units of a chip
+     - 305.3 mW
+     - 372.5 mW
+   * - Static IR drop
+     - 1.76% worst rail (signoff-lp-01)
+     - 2.01% ``VDD``, 1.70% ``VSS`` (signoff-rf64-02)
+
+Timing, test and spares of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs at the 800 MHz part's clocks with the 800 MHz part's
+port budgets (`Port timing`_). Its clock tree is built for its own
+placement with the low-power part's skew limit of 40 ps, and its insertion
+delays are in its own Liberty models, so your tree balances its clock pin
+against those.
+
+Its TAP, BIST and scan test are the low-power part's, and the test
+procedures on this page are unchanged. BIST now tests every word and bit of
+the bank queues' macros, so a run can fail on a defect in a part of a macro
+that the function never uses. Its 24 chains are stitched for its own
+placement, so their order and lengths are its own: on the layout that
+release 1.7 ships (run rf64-02) they hold 454 and 455 flops with 7 lockup
+latches, and
+``doc/layout/rf64/chains.rst`` gives each chain.
+
+It holds the spare groups of `Spare cells`_, with the same cells, ties and
+names, on a grid derived from its own core, and ``doc/layout/rf64/spares.rst``
+maps them. A later change of the derivative can therefore be made in metal
+and vias alone, under the limits of `Spare cells`_.

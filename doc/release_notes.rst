@@ -1,6 +1,102 @@
 Adhafera-VMU release notes
 ==========================
 
+Release 1.7
+-----------
+
+Release 1.7 adds a derivative of the low-power part for a chip built from
+one register-file type, the 64 x 64 two-port register file. Its eight bank
+queues move from ``fakeregfile_32x46`` to ``fakeregfile_64x64``, keeping 32
+entries of 46 bits, so the function, cycle counts, ports, pin order, ``ID``
+and IDCODE stay the low-power part's. It is a layout of its own in a 2:1
+die of 209.52 x 104.76 um. The configuration is ``signoff/vmu_rf64.toml``,
+the layout is run rf64-02 and the views are in ``views/rf64/``. The
+released parts stay as they were.
+
+Layout rf64-02 was built with ``make rf64-final`` at commit ``c5601f7``
+(DEF md5 ``13c999ab``). Run signoff-rf64-02, ``make signoff-rf64
+SIGNOFF_FLAGS=--record`` at commit ``47d99e4``, passed every check but the
+fault runs, whose copies ran out of disk; run again alone at the same
+commit they passed 22 of 22. It wrote the derivative's rows of
+``runs/signoff.csv``, and every own check passed. The release run, ``make
+signoff`` of all eight layouts from a clean clone under the release bars,
+has not been made yet, so release 1.7 is not yet released.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: ``rf64/one_register_file.patch``, applied after the power patch,
+  replaces each ``g_bank[k].u_bank_rf`` under the same name with
+  ``vmu_rf_64x64``, connected as the data queues' wrappers are, with the
+  address's top bit and the data's top 18 bits tied to zero and the read
+  data's low 46 bits taken. The 32 x 46 wrapper leaves the file list. BIST
+  now tests every word and bit of the bank queues' macros.
+* Proof: ``make rf64-proof`` proves the derivative's RTL equal to the
+  low-power part's with BIST held off and the register files paired under
+  zero extension (10,860 registers, 20 ports, 112 register-file pins); the
+  bank collars' BIST registers are named as changed by design. A dropped
+  tie fails it, and a random comparison of the two register-file models
+  shows the remaining step.
+* Test: the own BIST check runs with no stuck cell, with one in a used word
+  and bit and with one in the upper half of a bank queue's macro (``make
+  check-bist-cells``). The fault list holds the derivative's three faults,
+  the collar-gate fault moved to the 64 x 64 wrapper, and every released
+  fault that applies (22 in all).
+* Floorplan: the macro script finds the register files by generate loop,
+  which leaves every released floorplan as it was, and the floorplan check
+  holds the macros to the settings' ``MACRO_MASTERS``. The pins take the
+  low-power part's order by track, and the spare plan's clearance is a
+  setting (0.5 um for the derivative, whose data queues stand too near the
+  south edge for a group at 1 um).
+* Synthesis: the derivative is synthesized without the full adder FAx1,
+  because the timing model writer leaves out its ``CON`` to ``SN`` arc and
+  the hand-off model then read a store port's setup 13 to 19 ps short
+  (run signoff-rf64-01).
+* ``make ci`` runs the derivative's checks as a fifth group, and ``make
+  signoff`` ends with the derivative's sign-off (``make signoff-rf64``).
+
+.. list-table:: The derivative against the low-power part
+   :header-rows: 1
+
+   * - Figure
+     - Low-power part (signoff-lp-01)
+     - Derivative (signoff-rf64-02)
+   * - Die
+     - 197.64 x 98.82 um, 19,530.8 um2
+     - 209.52 x 104.76 um, 21,949.3 um2
+   * - Power at the workload (estimate)
+     - 38.164 mW
+     - 46.563 mW
+   * - Of it in the register files, stated power included
+     - 29.080 mW
+     - 37.070 mW
+   * - Worst setup slack at SS
+     - +68.6 ps
+     - +61.8 ps
+   * - Worst hold slack at FF
+     - +9.5 ps
+     - +9.3 ps
+   * - Static IR drop, worst rail
+     - 1.76%
+     - 2.01%
+   * - Clock skew (sign-off)
+     - 53.8 ps
+     - 34.0 ps
+   * - Hold buffers
+     - 4.61%
+     - 4.18%
+
+Open and listed
+~~~~~~~~~~~~~~~
+
+* The release run of all eight layouts.
+* The mutant survivors 28, 93, 105 and 106 (the low-power part's 29, 93,
+  104 and 106) and the fault ``lp_count_gate_no_read`` stay listed, since
+  the bench is locked.
+* The register files' power is their stated power, so the derivative's
+  figure is an upper bound for bank queues that use half the words and 46
+  of the 64 bits.
+
 Release 1.6
 -----------
 

@@ -2490,3 +2490,669 @@ while they send nothing, so both are only written down:
   nothing is sent. The request and data gates would then be enabled in
   33.6% and about 17% of the cycles, for about 0.2 mW less.
 * Drain lanes that hold while ``vrf_valid`` is low, for about 0.06 mW less.
+
+Derivative with one register-file type
+--------------------------------------
+
+Release 1.7 adds a derivative of release 1.6's low-power part for a chip
+that is built from one register-file type, the 64 x 64 two-port register
+file ``fakeregfile_64x64``. Such a chip characterizes one macro, keeps one
+set of its views and runs one BIST algorithm on every register file. The
+derivative moves the eight bank queues from ``fakeregfile_32x46`` to
+``fakeregfile_64x64`` and is laid out again in a 2:1 outline of its own.
+The released parts stay as they are.
+
+The bank queues keep 32 entries of 46 bits, so each bank-queue macro uses
+its lower 32 words and its low 46 bits, and BIST tests all 64 words and 64
+bits. The function is the low-power part's, cycle for cycle at every port:
+``ID`` reads ``32'h564D_5502``, the IDCODE is ``32'h2ADA_F001`` and
+``CREDITS`` resets to ``32'h6666_6666`` (section Metal revision). The ports
+keep their edges and their order along each edge from the low-power part's
+layout (run lp-07), so the chip's buses keep their bit order. The outline,
+pin places, keep-out, bump sites, placement and logic are new.
+
+The configuration is ``signoff/vmu_rf64.toml``. Its limits are the 800 MHz
+part's with two changes. The outline's goals are the new die's, a die area
+of at most 22,300 um2 and a width over height from 1.99 to 2.01, in place of
+the released 19,540 um2, and the stated power of the 32 x 46 register file,
+which no instance takes, is left out. The low-power part's power and setup
+goals are not carried over. Sign-off holds the ports and the pin order
+against lp-07 as ``[frozen]`` comparisons. The layout settings,
+``rf64/config.mk``, take the low-power part's and change only the die, the
+pin order's source and the register files' master (``MACRO_MASTERS``), and
+the layout is built in ``build/flowrf64`` (``make rf64-final``). Figures
+below that are not derived from the outline come from the derivative's
+first layout, run rf64-01, whose placement and global route were read
+before the macros were final, from the released layout, run rf64-02, and
+from its sign-off, run signoff-rf64-02.
+
+Cost and gain
+~~~~~~~~~~~~~
+
+The 64 x 64 macro is 8.36 x 28.0 um (234.1 um2), where the 32 x 46 macro is
+6.08 x 16.8 um (102.1 um2). The statement of work states 2.5 mW for a
+64 x 64 macro and 1.5 mW for a 32 x 46 (section Units and sizing), and
+sign-off charges a macro its stated power whatever share of it the design
+uses.
+
+.. list-table:: Cost of one register-file type
+   :header-rows: 1
+
+   * - Figure
+     - Low-power part
+     - Derivative
+   * - Register files
+     - 8 x 32 x 46 and 6 x 64 x 64
+     - 14 x 64 x 64
+   * - Macro area
+     - 2,221.6 um2
+     - 3,277.1 um2 (+1,055.5 um2)
+   * - Die
+     - 197.64 x 98.82 um, 19,530.8 um2
+     - 209.52 x 104.76 um, 21,949.3 um2 (+12.4%)
+   * - Stated register-file power
+     - 8 x 1.5 + 6 x 2.5 = 27 mW
+     - 14 x 2.5 = 35 mW
+   * - Power at the workload
+     - 38.164 mW (signoff-lp-01)
+     - 46.563 mW (signoff-rf64-02), about 46.2 mW estimated before layout
+   * - Eight units of a chip
+     - 305.3 mW
+     - 372.5 mW
+
+The estimate before layout added the 8 mW of stated macro power to the
+low-power part's figure, and sign-off reads 0.4 mW more in the standard
+cells, most of it in the clock tree of the larger die. The macro figure is
+an upper bound for bank queues that use half the words and 46
+of the 64 bits of their macros, because the statement of work gives one
+figure for a whole 64 x 64 macro. The die grows by 2,418.5 um2. At 54%, the
+larger macros account for about 1,955 um2 of it, and the standard cells,
+which have grown since the released outline was fixed at RTL freeze, for
+most of the rest.
+
+In return the chip has one macro type, and every register file of the
+block, bank queues included, is tested over all of its words and bits by
+the same BIST run. Note that a defect in a bank-queue macro's unused upper
+half now fails BIST, although the function never reads it. The spare
+words and bits could carry more entries or check bits. Either would change
+the function, and section `Spare words and bits`_ gives them as proposals.
+
+Bank-queue register files
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is the low-power part's with ``rf64/one_register_file.patch``
+applied after ``lowpower/clock_gates.patch`` (``make rf64-source`` writes
+``build/rf64/src``). In the ``g_bank`` loop of ``vmu.sv`` the patch
+replaces each ``u_bank_rf`` instance, under the same name, with the 64 x 64
+wrapper ``vmu_rf_64x64``. It is connected as the power patch connects the
+data queues' wrappers, with ``reset_n`` and ``test_enable``. The address's
+top bit and the write data's top 18 bits are tied to zero, and the bank
+queue takes bits 45 to 0 of the read data. The instance names stay, so the
+crossing entries, the stuck-cell check and the chain and spare tables keep
+their names. The ``vmu_rf_32x46`` wrapper leaves the derivative's file
+list (``rf64/design.json``), so mutants and coverage draw only on code that
+the derivative uses.
+
+.. list-table:: Bank-queue register file
+   :header-rows: 1
+
+   * - Item
+     - Low-power part
+     - Derivative
+   * - Wrapper and macro
+     - ``vmu_rf_32x46``, ``fakeregfile_32x46``
+     - ``vmu_rf_64x64``, ``fakeregfile_64x64``
+   * - Words and bits used by the bank queue
+     - 32 of 32, 46 of 46
+     - 32 of 64, 46 of 64
+   * - Words and bits tested by BIST
+     - 32 and 46, the collar drops the engine's upper addresses
+     - 64 and 64
+   * - Collar registers behind ``u_collar_gate``
+     - 12
+     - 13
+   * - Stated power
+     - 1.5 mW
+     - 2.5 mW
+
+The BIST engine walks 64 addresses on every part, and in the released parts
+the 32-entry files skip the upper 32 (section Test structures). The
+derivative has no 32-entry file, so every collar takes all 64 addresses.
+The run still takes 647 cycles, which the bench checks, and no port, ring
+register or TAP instruction changes.
+
+The function is proved equal to the low-power part's by
+``scripts/rf64_proof.py`` (``make rf64-proof``). BIST is held off in both
+designs, and the register files are black boxes paired by instance, the
+derivative's input pins zero-extended and its read data's bits 45 to 0 taken
+as the low-power part's read data. The proof covers every register outside
+the bank queues' collars, every port and every register-file input pin. Its
+bad case, a patch that drops one of the ties in ``vmu.sv``, must make it
+fail (``make rf64-proof-bad``). The collars' BIST registers and fail flags
+differ by design, because the new collars also test the upper half, and
+simulation covers them:
+
+* the bench's BIST runs,
+* BIST through the TAP with no stuck cell, with one in a used word and bit
+  (word 3, bit 5) and with one in the upper half (word 32, bit 46) of bank
+  queue 2's macro, each stuck cell raising that queue's fail flag alone, on
+  the patched RTL (``make rf64-bist-rtl``) and on the routed netlist
+  (``make rf64-own-checks``),
+* a random comparison of the two macro models (``make rf64-model-lemma``),
+  which shows that a 64 x 64 model written only below address 32, with the
+  top 18 bits zero, returns the 32 x 46 model's data.
+
+The derivative's faults are in ``tests/faults/rf64_*.patch``. The bench
+must catch a bank queue that writes its macro's upper half. The BIST check
+must catch a bank-queue collar that drops the upper half, as the 32 x 46
+collar did, on the upper-half stuck cell, and a collar gate that misses the
+engine's command change on either stuck cell. The collar-gate fault
+replaces the low-power part's, which patches only the 32 x 46 wrapper, so
+that all 14 gated collars keep a planted fault. The Adhafera-VMU design review,
+section Derivative with one register-file type (C1 and C2), gives the
+cases.
+
+Outline of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline derivation of section Area and outline runs on the derivative's
+first synthesis and fixes the die:
+
+.. list-table:: Outline derivation of the derivative (rf64-01, floorplan)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cell area
+     - 6,504.1 um2
+   * - Growth of the scan flops
+     - 795.8 um2
+   * - Macros, 14 x ``fakeregfile_64x64``
+     - 3,277.1 um2
+   * - Cells times 1.08, and macros
+     - 11,161.0 um2
+   * - Core needed at 54%, with the keep-out and its halo (520 um2)
+     - 21,188.5 um2
+   * - Die height H from (2H - 2.16 um)(H - 2.16 um) = core needed
+     - 104.55 um, 387.2 rows
+   * - Die, rounded up to 388 rows
+     - 209.52 x 104.76 um
+   * - Expected placed utilization
+     - 53.8%
+
+The height is rounded up because 387 rows fall short. They would give a die
+of 208.98 x 104.49 um (21,836.3 um2) whose core, 206.82 x 102.33 um, holds
+21,163.9 um2, 24.6 um2 less than the netlist needs at 54%. At 388 rows the
+die is 3,880 sites of 0.054 um by 388 rows of 0.27 um, exactly 2:1 and
+21,949.3 um2, 350.7 um2 under the 22,300 um2 goal. The flow states it as
+fixed figures (``DIE_AREA`` and ``CORE_AREA``).
+
+.. list-table:: Outline of the derivative and of the low-power part
+   :header-rows: 1
+
+   * - Item
+     - Low-power part
+     - Derivative
+   * - Die
+     - 197.64 x 98.82 um, 3,660 sites by 366 rows
+     - 209.52 x 104.76 um, 3,880 sites by 388 rows
+   * - Die area
+     - 19,530.8 um2
+     - 21,949.3 um2
+   * - Core
+     - x 1.08 to 196.56, y 1.08 to 97.74 um
+     - x 1.08 to 208.44, y 1.08 to 103.68 um
+   * - Core area
+     - 18,895.1 um2
+     - 21,275.1 um2
+   * - Core less the keep-out and its halo
+     - 18,375.1 um2
+     - 20,755.1 um2
+   * - Keep-out
+     - x 65.88 to 89.88, y 60.82 to 78.82 um
+     - x 69.84 to 93.84, y 66.76 to 84.76 um
+   * - Keep-out with its 1 um halo
+     - x 64.88 to 90.88, y 59.82 to 79.82 um
+     - x 68.84 to 94.84, y 65.76 to 85.76 um
+
+The core is inset by 1.08 um (four rows) on each side. The monitor keep-out
+follows the released rule: 24 x 18 um, its west edge a third of the die
+width (69.84 um) from the west edge and its north edge 20 um below the
+north die edge. No cell is placed in it and no wire on M1 to M7 enters it
+or its halo. Power straps on M8 and M9 may cross it.
+
+Regions and macro places
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions are the 800 MHz part's (section Floorplan), laid over the new
+outline:
+
+.. list-table:: Regions of the derivative
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North-west, west of the keep-out (x 1.08 to 68.84 um)
+     - Request pins and port registers of ports 0 to 3, bank queues 0 to 3
+   * - North, middle
+     - Issue logic of all eight banks, around and below the keep-out. The
+       20 um strip over the keep-out (y 84.76 to 104.76 um) has no pins and
+       holds only cells that serve the neighbouring regions
+   * - North, east of the keep-out (pins x 95.84 to 141.14 um)
+     - Response pins and input registers, SEC-DED and crossbar, running
+       south to the load data queue
+   * - North-east (pins x 141.14 to 207.44 um)
+     - Request pins and port registers of ports 4 to 7, bank queues 4 to 7
+   * - South-west (pins x 2.08 to 73.33 um)
+     - Store data queue macros, ``st_`` pins, store data fan-out towards both
+       bank groups
+   * - South, centre (pins x 73.33 to 136.19 um)
+     - Dispatch queue, range table, address generator and address buffer,
+       ``disp_`` pins, ``clk`` and ``rst_n``
+   * - South-east (pins x 136.19 to 207.44 um)
+     - Load data queue macros, write buffers, drain, ``vrf_`` pins
+   * - West (pins y 2.08 to 102.68 um)
+     - Ring node, TAP, BIST controller, scan ports
+
+The floorplan script finds the macros by their generate loop (``g_bank``,
+``g_ldq``, ``g_sdq``), because every macro now has the same master, and
+places them by the released rules. Each sits over the pins of the port it
+serves, faces the middle of the die and keeps a channel of at least 5 um on
+its pin side for hold buffers. The bank queues' tops are aimed 12 um below
+the north edge and the data queues 6 um above the south edge, and each is
+then moved down onto a 2.16 um grid. The places are those of the floorplan
+log of run rf64-01:
+
+.. list-table:: Macro placement of the derivative (rf64-01)
+   :header-rows: 1
+
+   * - Macros
+     - Place (lower left corner)
+     - Orientation
+     - Width used
+   * - Bank queues 0 to 3
+     - Under their request port's pins, at x = 1.728, 18.576, 34.992 and
+       51.408 um, y = 62.64 um
+     - Mirrored, pins east
+     - 4 x (8.36 + 5) = 53.4 um of 67.8 um
+   * - Bank queues 4 to 7
+     - Under their request port's pins, at x = 140.832, 157.680, 174.096
+       and 190.944 um, y = 62.64 um
+     - Pins west
+     - 53.4 um of 112.6 um
+   * - Store data queue 0 and 1
+     - Over their ``st_data`` pins, at x = 17.280 and 51.840 um,
+       y = 4.32 um
+     - Mirrored, pins east
+     - 2 x (8.36 + 5) = 26.7 um of 103.7 um
+   * - Load data queue 0 to 3
+     - Over their lanes of the ``vrf_data`` pins, at x = 146.448, 162.864,
+       178.848 and 195.264 um, y = 4.32 um
+     - Pins west
+     - 4 x (8.36 + 5) = 53.4 um of 103.7 um
+
+For the bank queues the width available is the core west of the keep-out's
+halo (x 1.08 to 68.84 um) and east of it beyond a further 1 um (x 95.84 to
+208.44 um). For the data queues it is the half of the core on their side of
+the die's centre line. The bank queues' tops lie at 90.64 um. They were
+aimed at 92.76 um, and the 2.16 um grid moved them down by 2.12 um, so they
+lie 14.12 um below the north edge. The 28 um bank-queue macros leave a band
+30.3 um deep between the north and south macro rows (y 32.32 to 62.64 um),
+where the low-power part has 36.8 um. The floorplan check finds every macro
+facing the middle with at least 7.6 um free on its pin side, and 46.0 um
+west of bank queue 4, up to the keep-out's halo.
+
+Pins of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Pins of the derivative (rf64-01)
+   :header-rows: 1
+
+   * - Edge
+     - Segment (um)
+     - Ports
+     - Pins
+     - Layers used
+     - Slots used
+   * - North
+     - x 2.08 to 67.84, a quarter (16.44 um) for each port
+     - ``mreq_`` ports 0 to 3
+     - 480
+     - M5, M7
+     - 81%
+   * - North
+     - x 95.84 to 141.14
+     - ``mrsp_``
+     - 328
+     - M5, M7
+     - 80%
+   * - North
+     - x 141.14 to 207.44, a quarter (16.58 um) for each port
+     - ``mreq_`` ports 4 to 7
+     - 480
+     - M5, M7
+     - 80%
+   * - South
+     - x 2.08 to 73.33 (to 35% of the width)
+     - ``st_``
+     - 132
+     - M5
+     - 36%
+   * - South
+     - x 73.33 to 136.19 (to 65%)
+     - ``disp_``, with ``clk`` and ``rst_n`` in the middle
+     - 99
+     - M5
+     - 30%
+   * - South
+     - x 136.19 to 207.44
+     - ``vrf_``
+     - 281
+     - M5
+     - 76%
+   * - West
+     - y 2.08 to 102.68, from the south
+     - ``scan_``, TAP, ``ring_``
+     - 74
+     - M4
+     - 14%
+
+The segments follow the released rules of section Pins, and no pin lies
+over the keep-out's shadow. Pins placed afresh from the port list would
+put some neighbouring north pins on M5 and M7 in the other order from the
+low-power part's layout. The pin script therefore reads the order along
+each edge from the low-power part's committed abstract (``PIN_ORDER_LEF``,
+``views/lp/vmu.lef``) and orders the slots by the track that each pin lands
+on (``PIN_ORDER_BY_TRACK``), as for the 3:2 derivative (section Pins of the
+derivative). The last column is the share of the slots at four tracks on
+the layers used, as the floorplan of run rf64-01 reports it.
+
+The north edge's segments are 65.76 um long west of the keep-out's halo and
+111.60 um east of it, 177.36 um in all and 11.9 um more than the 800 MHz
+part's. At four tracks per pin M5 and M7 take 9.1 pins per um (section Pin
+fit). A west request port's quarter gives 85 slots on M5 and 64 on M7, 149
+for its 120 pins, an east quarter 150 and the response channels' segment 411
+for 328 pins. The 1,288 north pins therefore take 80% of the edge's 1,607
+slots, where the 800 MHz part takes 86%, and M3 stays closed. The south edge
+keeps M5 alone, and its densest segment, the drain, holds 281 pins in 371 M5
+slots (76%, 81% in the 800 MHz part). The floorplan check holds each edge's
+pins to that edge's layers and every pin to four tracks or more from the
+next on its layer.
+
+Grid and bumps of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the released layer plan of section Power grid and bumps,
+unchanged, laid over the new outline: rails on M1 and M2, the macros' own
+supply pins on M4, straps on M5 and M6, via stacks only on M7, and power
+alone on M8 and M9, at the released widths and pitches. Across the
+derivative's die that gives 24 M9 straps of VDD and 25 of VSS. The
+floorplan check finds 29% of M8 for each rail, and 36% of M9 for VDD and
+37% for VSS, on run rf64-01 (at least 15% each). The rails, the M5 and M6
+straps and the via stacks stop at the keep-out halo.
+
+The bump sites follow the released rule, x = W/2 ± (25 + 50i) and
+y = H/2 ± (25 + 50j), wherever a 16 um landing centred on the site lies on
+the die. On the derivative's die that gives x = 29.76, 79.76, 129.76 and
+179.76 um and y = 27.38 and 77.38 um: eight sites, four a rail, with the
+die centre (104.76, 52.38) between four of them. The site nearest the
+south-west corner is VDD and the rails alternate along both rows and
+columns.
+
+.. list-table:: Bump sites on the derivative's die
+   :header-rows: 1
+
+   * - y
+     - x = 29.76 um
+     - x = 79.76 um
+     - x = 129.76 um
+     - x = 179.76 um
+   * - 77.38 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 27.38 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+``make rf64-power`` generates the landings from the routed DEF into the
+derivative's own ``signoff/vmu_rf64.power.toml``. Each landing takes 16
+points on the M9 straps of its net, and the VSS landing at (179.76, 27.38)
+um takes 24, because three VSS straps cross it. The VDD site at
+(79.76, 77.38) um lies over the keep-out, as one site does in the 800 MHz
+part. Its current flows on the M8 and M9 straps to via stacks outside the
+halo.
+
+The eight bank-queue macros now take 2.5 mW each, under the north row of
+bumps. Sign-off holds the static drop to 2.4% at the workload's power
+(section IR drop). Scaling the low-power part's drop (1.76% at 38.16 mW,
+signoff-lp-01) and the 900 MHz grade's (2.08% at 44.5 mW, signoff-900-02)
+to about 46.2 mW gives about 2.2%. The derivative's routed layout drops
+2.01% on VDD and 1.70% on VSS (signoff-rf64-02). The first routed layout,
+rf64-01, read the same 2.01% on VDD, both times at the supply pin of bank
+queue 0's register file, ``g_bank[0].u_bank_rf.u_macro`` at (5.91,
+76.56) um. That macro stands at the west edge, 55 um from the nearest VDD
+bump, because the rule puts the west VDD bumps at the south-west and over
+the keep-out. The worst VSS point lies at a clock buffer beside bank queue
+6 (``clkbuf_leaf_134_clk``, (189.0, 88.56) um, 1.70%). The grid was kept as
+it is, with 0.39 points of margin to the limit. The figures are
+estimates, since the register files' power is taken from their typical
+views and the statement of work.
+
+Utilization, timing and routing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check takes utilization over the core less the keep-out and
+its halo (20,755.1 um2 here), and holds the placed layout within 54 ± 1.5%
+and the routed one to at most 58.5%. The derivative carries the spare
+groups of section Spare cells (100 groups, 1,275 cells, 119.6 um2) in its
+routed layout's filler, put in with the spare base's scripts as for the
+3:2 derivative, and not at placement.
+
+.. list-table:: Utilization of the derivative
+   :header-rows: 1
+
+   * - Layout
+     - Utilization
+     - Bound
+   * - Placed, run rf64-01
+     - 53.9% (7,905 um2 of cells, 3,277 um2 of macros)
+     - 52.5 to 55.5%
+   * - Spare cells, 119.6 um2
+     - about 0.6 points
+     -
+   * - Placed, run rf64-02
+     - 54.3% (7,991 um2 of cells)
+     - 52.5 to 55.5%
+   * - Routed, spares included, run rf64-02
+     - 57.6%
+     - at most 58.5%
+
+The derivative takes the 800 MHz part's constraints per mode unchanged
+(section Clocks) and the low-power part's clock tree skew limit of 40 ps.
+The 24 scan chains are stitched for the new placement. On run rf64-02 they
+hold 454 and 455 flops, with 7 lockup latches.
+
+The first placed timing (``make rf64-placed-timing``) times the placed
+layout with ideal clocks and wires estimated from the placement, in every
+mode, and lists every endpoint under +30 ps by class. No setup endpoint is
+under +30 ps. The worst setup slack is +58.1 ps at SS, in the address
+generator (``odd_address`` from ``stride``). The bank-queue read path, which
+now leaves a taller macro, and the issue pick's store-order check, which
+crosses a wider die, have no endpoint under +30 ps. Hold is left to the ECO
+on the routed layout, as for the released parts:
+
+.. list-table:: Hold endpoints under +30 ps at FF, placed (rf64-01)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst slack
+     - Fix
+   * - Scan shift, flop to flop along a chain
+     - 7,664
+     - +5.6 ps
+     - Hold buffers in the ECO
+   * - Input ports with a minimum delay of 0
+     - 640
+     - -10.7 ps (``st_data`` into store data queue 0's register file)
+     - Hold buffers in the ECO, once the tree's latency is known
+   * - Register-file wrappers, their own BIST and bypass registers
+     - 135
+     - +7.0 ps
+     - Hold buffers in the ECO
+   * - Register to register, one clock
+     - 134
+     - +7.2 ps
+     - Hold buffers in the ECO
+
+At SS in the functional mode, 384 input-port endpoints (worst +15.5 ps,
+``mrsp_valid`` into the crossbar) and one scan endpoint (+27.9 ps) are
+under +30 ps. The ECO on the
+routed layout of rf64-02 inserted 4,571 hold buffers (4.18% of the cell
+area with the others). Sign-off reads a worst setup slack of +61.8 ps at SS
+(the address generator's ``even_address`` to ``out_address``) and a worst
+hold slack of +9.3 ps at FF (signoff-rf64-02).
+
+The global route's overflow along the north edge and in the strip over the
+keep-out is read with ``make rf64-congestion``. On run rf64-01 the global
+route ended with 24 tracks of overflow (release 1.1's route-09 ended with
+26, the 3:2 derivative's d3to2-02 with 7), and the worst setup slack after
+its repair was +31.8 ps:
+
+.. list-table:: Global-route overflow of the derivative by region (rf64-01)
+   :header-rows: 1
+
+   * - Report
+     - Edges over (tracks)
+     - North edge band (5 um)
+     - Strip over the keep-out
+     - Beside the keep-out's halo
+     - Elsewhere
+   * - Iteration 5
+     - 36 (37)
+     - 0
+     - 0
+     - 6 (7)
+     - 30 (30)
+   * - Final
+     - 23 (24)
+     - 0
+     - 0
+     - 6 (7)
+     - 17 (17)
+
+None lies along the north edge or over the keep-out. The edges beside the
+halo lie at its south corners and below it, and the others along the pin
+sides of the store data queue's register files and beside bank queue 4's.
+The macros were kept as placed. On the released layout, rf64-02, the global
+route ended with one track over on one edge, beside bank queue 4's pins,
+and its repair left setup at +40.9 ps.
+
+The derivative is synthesized without the full adder FAx1
+(``RF64_SYNTH_DONT_USE`` in ``rf64/rf64.mk``). The timing model writer
+leaves out a cell's arcs from one output to another, and FAx1 is the only
+cell that synthesis may use with such an arc (``CON`` to ``SN``). On
+rf64-01 the worst path from ``st_valid`` passed through one, and the
+hand-off model read that port's setup 13 to 19 ps short of the block's,
+beyond the 10 ps that the timing model check allows. Without FAx1 the
+netlist has 41,790 cells in place of 41,241 and 62 um2 more cell area, and
+the model check passes (runs signoff-rf64-01 and rf64-02).
+
+Power of the one-register-file derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check takes the register files at their stated power, so
+the derivative's figure carries 35 mW for them where the low-power part's
+carries 27 mW.
+
+.. list-table:: Power of the derivative and of the low-power part
+   :header-rows: 1
+
+   * - Figure
+     - Low-power part
+     - Derivative
+   * - Power at the workload, sign-off's power check
+     - 38.164 mW (signoff-lp-01)
+     - 46.563 mW (signoff-rf64-02)
+   * - Of it in the register files
+     - 29.080 mW
+     - 37.070 mW
+   * - Of it in the standard cells
+     - 9.084 mW
+     - 9.493 mW
+   * - Eight units of a chip
+     - 305.3 mW
+     - 372.5 mW
+   * - Estimate before layout
+     -
+     - About 46.2 mW, the low-power part's figure and 8 mW more of stated
+       macro power
+
+Spare words and bits
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank-queue macro leaves its upper 32 words and its top 18 bits unused.
+Two uses would change the function, so both are only written down here.
+The figures are estimates made from the RTL and from synthesis of the
+project's SEC-DED modules alone, and none has been built or simulated.
+
+A bank queue of 64 entries would use the upper words. Its write and read
+pointers grow from 5 to 6 bits and its two counts from 6 to 7 bits, which
+adds 4 flops a queue, 32 in all, about 12 um2 as scan flops, and a few gates
+for the wider counters and the full compare. The address ties in ``vmu.sv``
+go. A full queue then holds 128 cycles of work for its bank at a busy time
+of 2, in place of 64. A run of elements on one bank fills its queue later,
+so the address buffer stops the generator later, and the other banks keep
+taking work from the following instructions. The bank queues then hold up to
+512 elements, so only stores of 21 elements or fewer can find the range
+table full, where today only stores of 10 or fewer can (section Queue
+depths). Loads stay bound by the load data queue's 256 slots, and the
+unit-stride rates of 4 and 2 elements a cycle are at their ceiling and do
+not change. Requests leave in other cycles wherever a queue of 32 would have
+filled, so the proof against the low-power part no longer holds, and the
+bench's runs that put a whole instruction on one bank, and the coverage that
+they give, would have to be judged again.
+
+Check bits on the queue entries would use the upper bits. A SEC-DED code
+over 46 bits needs 7 check bits, so an entry takes 53 of the 64 bits. The
+estimate takes the project's own encoder and checker (``vmu_ecc_encode``,
+``vmu_ecc_check``), cut down to 46 data bits with the same column order, and
+synthesizes each alone at the slow corner:
+
+.. list-table:: Check bits on the bank-queue entries, estimate
+   :header-rows: 1
+
+   * - Item
+     - (72,64), as released
+     - (53,46), per bank queue
+   * - Encoder, write side
+     - 151 to 169 cells, 17.1 to 19.1 um2
+     - 112 to 125 cells, 12.6 to 14.1 um2
+   * - Checker with correction, read side
+     - 379 to 382 cells, 34.7 to 40.5 um2
+     - 271 cells, 24.9 to 28.9 um2
+   * - Encoder's longest path, synthesized for speed, port buffers
+       included
+     - about 0.17 ns
+     - about 0.17 ns
+   * - Checker's longest path, synthesized for speed, port buffers
+       included
+     - about 0.40 ns
+     - about 0.38 ns
+
+The ranges run from synthesis for area at 1.25 ns to synthesis for speed.
+Eight queues take about 3,100 cells and 300 to 345 um2. That would raise the
+placed utilization from 53.9% to about 55.4 to 55.7%, at or over the
+floorplan check's 55.5%, and a die derived again for 54% (393 or 394 rows,
+about 22,520 to 22,630 um2) would exceed the locked 22,300 um2 goal. At the
+low-power part's standard-cell power per area (9.084 mW for 8,385 um2 in
+lp-07) the cells would take about 0.35 mW. The checker sits between the
+register file's read data (218 ps after the clock in its typical view) and
+the bank queue's prefetch flops, so that path must be timed before the
+proposal goes further. What the unit does with an uncorrectable entry, and
+where it counts corrected ones, are functional choices that the proposal
+leaves open.

@@ -216,6 +216,20 @@ rf64-bist-rtl:
 	test -d $(RF64_SRC) || $(MAKE) --no-print-directory rf64-source
 	$(MAKE) --no-print-directory check-bist-cells CHECK_NETLIST="$(RF64_RTL)" CHECK_WORK=build/checks-rf64-rtl
 
+# Power breakdown of the derivative's sign-off power report against the
+# low-power part's power check (make rf64-lp-power)
+LOWPOWER_POWER_SIGNOFF ?= $(SIGNOFF_OUT)/lp-07-power
+RF64_POWER_SIGNOFF     ?= $(SIGNOFF_OUT)/vmu_rf64
+.PHONY: rf64-lp-power rf64-power-table
+rf64-lp-power: lp-signoff-inputs
+	signoff run $(LOWPOWER_CONFIG) --only power --out $(LOWPOWER_POWER_SIGNOFF)
+
+rf64-power-table:
+	python3 scripts/power_table.py --signoff $(RF64_POWER_SIGNOFF) --netlist $(RF64_SPARE_RESULTS)/6_final.v \
+	  --title "One-register-file derivative" --against $(LOWPOWER_POWER_SIGNOFF) \
+	  --against-netlist $(LOWPOWER_SPARE_RESULTS)/6_final.v --against-title "Low-power part" \
+	  --output $(RF64_WORK)/power.rst --csv $(RF64_WORK)/power.csv
+
 # The placed netlist proved equal to the patched RTL
 rf64-equiv-place: rf64-place
 	$(RF64_FLOW) equiv-place

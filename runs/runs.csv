@@ -85,3 +85,7 @@ lp-08b,2026-12-21,b788b64,routed,0.0604,0.000,0.0104,,0,,"working tree: lp-07's 
 lp-08c,2026-12-21,b788b64,routed,0.0567,0.000,0.0104,,0,,"working tree: as lp-08a with the registers' clock pins priced (price 1); DEF md5 76333eb1, rebuilt bit for bit by the committed LAYOUT_POWER_TEST variables; 38.214 mW (+0.050 against lp-07), routed wire 412,485 um; power check only"
 lp-08d,2026-12-21,b788b64,routed,0.0568,0.000,0.0101,,0,,"working tree: as lp-08c on seed 2; DEF md5 6d5eb0a9; 38.343 mW (+0.085 against lp-08b); placement priced by power rejected; power check only"
 release-1.6,2026-12-21,b788b64,signoff,0.0686,0.000,0.0095,,0,8385,"make signoff from a clean clone: SIGNOFF PASS vmu (31), vmu_eco (32), vmu_900 (31), vmu_spare (31), vmu_metal (32), vmu_3to2 (32) and vmu_lp (32) under --release; DEFs equal to route-09, eco-05, grade-03, spare-02, metal-07, d3to2-02 and lp-07; own checks passed on all seven layouts; figures are vmu_lp's; 295 min on a machine shared with run lp-08 and a CI dry run"
+rf64-01,2026-12-21,c37dcc1,routed,0.0539,0.000,0.0105,24,0,8435,"one-register-file derivative, first layout: 209.52 x 104.76 um die from the outline derivation (388 rows), placed 53.9%, global route 24 tracks over on 23 edges, routed 57.1%, 4,999 ECO hold buffers, spares within 17.04 um at a spare-plan clearance of 0.5 um (33.6 um at 1 um); DEF md5 232054f4; its hand-off model failed the model check (signoff-rf64-01)"
+signoff-rf64-01,2026-12-21,bf0a751,signoff,,,,,0,8435,"sign-off of rf64-01 stopped after 31 minutes: 25 checks passed, frozen could not read lp-07's 32 x 46 register files (views added to the configuration), IR 2.01% VDD at g_bank[0]'s register file and 1.60% VSS; own checks passed but the timing model check (store_data setup 13 ps optimistic: the model writer leaves out FAx1's CON to SN arc); no record rows"
+rf64-02,2026-12-22,c5601f7,routed,0.0469,0.000,0.0100,1,0,8531,"one-register-file derivative synthesized without FAx1 (41,790 cells): placed 54.3%, global route 1 track over, routed 57.6%, 4,571 ECO hold buffers (4.18%), 7 lockup latches, spares within 16.79 um; base DEF bee4681d, final DEF md5 13c999ab, the same in a trial folder and in build/flowrf64"
+signoff-rf64-02,2026-12-22,47d99e4,signoff,0.0618,0.000,0.0093,,0,8531,"make signoff-rf64 SIGNOFF_FLAGS=--record on rf64-02: 30 checks passed, faults 16 of 22 with six copies out of disk, then --only faults 22 of 22; power 46.563 mW (37.070 in the register files), IR 2.01% VDD / 1.70% VSS, clock skew 34.0 ps, wire 422,035 um; every own check passed (timing model 56 of 56 figures)"

@@ -120,6 +120,27 @@ vmu_metal,setup_slack_ns,0.037202
 vmu_metal,synth_cells,39560
 vmu_metal,timed_endpoints,96918
 vmu_metal,wire_length_um,403874
+vmu_rf64,bench_cycles,4721
+vmu_rf64,bench_head_latency_cycles,5
+vmu_rf64,bench_load_elems_per_cycle,4
+vmu_rf64,bench_power_window_end_ns,4914
+vmu_rf64,bench_power_window_start_ns,2063
+vmu_rf64,bench_store_elems_per_cycle,2
+vmu_rf64,bench_unaligned_load_elems_per_cycle,4
+vmu_rf64,cell_area_um2,8531.38
+vmu_rf64,core_area_um2,21275.1
+vmu_rf64,die_area_um2,21949.3
+vmu_rf64,die_aspect,2
+vmu_rf64,excepted_endpoints,18840
+vmu_rf64,exceptions,17
+vmu_rf64,hold_slack_ns,0.009323
+vmu_rf64,max_delays_ns,11.25
+vmu_rf64,period_ns,1.25
+vmu_rf64,power_mw,46.5629
+vmu_rf64,setup_slack_ns,0.061769
+vmu_rf64,synth_cells,41776
+vmu_rf64,timed_endpoints,98102
+vmu_rf64,wire_length_um,422035
 vmu_spare,bench_cycles,4721
 vmu_spare,bench_head_latency_cycles,5
 vmu_spare,bench_load_elems_per_cycle,4
