@@ -3060,7 +3060,8 @@ rf64-01 the worst path from ``st_valid`` passed through one, and the
 hand-off model read that port's setup 13 to 19 ps short of the block's,
 beyond the 10 ps that the timing model check allows. Without FAx1 the
 netlist has 41,790 cells in place of 41,241 and 62 um2 more cell area, and
-the model check passes (runs signoff-rf64-01 and rf64-02).
+the model check passes (runs signoff-rf64-01 and rf64-02). The 900 MHz
+grade bars FAx1 for the same reason (Adhafera-VMU 900 MHz speed grade).
 
 Power of the one-register-file derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

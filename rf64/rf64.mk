@@ -31,8 +31,10 @@ rf64-source:
 # Synthesize the patched RTL as the low-power part's was, without the full
 # adder. The timing model writer leaves out a cell's arcs from one output to
 # another, which of the cells that synthesis may use only FAx1 has (CON to
-# SN). With full adders in the netlist the derivative's model read the
-# store port's setup 13 to 19 ps short of the block's (run rf64-01).
+# SN), as the 900 MHz grade found (run grade-02). With full adders in the
+# netlist the derivative's model read the store port's setup 13 to 19 ps
+# short of the block's (run rf64-01). The routed netlist holds no FAx1, since
+# repair only sizes and buffers.
 RF64_SYNTH_DONT_USE := FAx1_ASAP7_75t_*
 
 rf64-synth: rf64-source

@@ -102,7 +102,9 @@ the rising and 415.7 ps for the falling input, the model's 426.2 and
 415.8 ps to 0.2 ps, against 439.1 and 434.8 ps with the arc. The timing
 model writer therefore leaves out a cell's arcs from one output to another.
 In the low-power part the same port's worst paths enter their adders at an
-input, and the model agrees with the block there (401.0 ps).
+input, and the model agrees with the block there (401.0 ps). The 900 MHz
+grade met the same limit on its first layout (run grade-02) and bars FAx1;
+the low-power part's settings, which the derivative took, do not.
 
 FAx1 is the only cell with such an arc that synthesis may use (the half
 adder, HAxp5, is already barred with every other xp cell), so the derivative is now synthesized
