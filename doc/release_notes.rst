@@ -18,9 +18,12 @@ Layout rf64-02 was built with ``make rf64-final`` at commit ``c5601f7``
 SIGNOFF_FLAGS=--record`` at commit ``47d99e4``, passed every check but the
 fault runs, whose copies ran out of disk; run again alone at the same
 commit they passed 22 of 22. It wrote the derivative's rows of
-``runs/signoff.csv``, and every own check passed. The release run, ``make
-signoff`` of all eight layouts from a clean clone under the release bars,
-has not been made yet, so release 1.7 is not yet released.
+``runs/signoff.csv``, and every own check passed. Run signoff-rf64-03,
+``signoff run signoff/vmu_rf64.toml --release`` at commit ``ac9162d``,
+ended ``SIGNOFF PASS vmu_rf64`` with 32 checks passed, faults 22 of 22 and
+record 23 of 23. The release run, ``make signoff`` of all eight layouts
+from a clean clone under the release bars, has not been made yet, so
+release 1.7 is not yet released.
 
 What changed
 ~~~~~~~~~~~~

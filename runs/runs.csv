@@ -89,3 +89,4 @@ rf64-01,2026-12-21,c37dcc1,routed,0.0539,0.000,0.0105,24,0,8435,"one-register-fi
 signoff-rf64-01,2026-12-21,bf0a751,signoff,,,,,0,8435,"sign-off of rf64-01 stopped after 31 minutes: 25 checks passed, frozen could not read lp-07's 32 x 46 register files (views added to the configuration), IR 2.01% VDD at g_bank[0]'s register file and 1.60% VSS; own checks passed but the timing model check (store_data setup 13 ps optimistic: the model writer leaves out FAx1's CON to SN arc); no record rows"
 rf64-02,2026-12-22,c5601f7,routed,0.0469,0.000,0.0100,1,0,8531,"one-register-file derivative synthesized without FAx1 (41,790 cells): placed 54.3%, global route 1 track over, routed 57.6%, 4,571 ECO hold buffers (4.18%), 7 lockup latches, spares within 16.79 um; base DEF bee4681d, final DEF md5 13c999ab, the same in a trial folder and in build/flowrf64"
 signoff-rf64-02,2026-12-22,47d99e4,signoff,0.0618,0.000,0.0093,,0,8531,"make signoff-rf64 SIGNOFF_FLAGS=--record on rf64-02: 30 checks passed, faults 16 of 22 with six copies out of disk, then --only faults 22 of 22; power 46.563 mW (37.070 in the register files), IR 2.01% VDD / 1.70% VSS, clock skew 34.0 ps, wire 422,035 um; every own check passed (timing model 56 of 56 figures)"
+signoff-rf64-03,2026-12-22,ac9162d,signoff,0.0618,0.000,0.0093,,0,8531,"signoff run signoff/vmu_rf64.toml --release on rf64-02: SIGNOFF PASS vmu_rf64, 32 passed, faults 22 of 22, record 23 of 23; 38 minutes; the derivative alone, not the release run"
