@@ -746,8 +746,12 @@ no response or credit of a request sent before the reset reaches the block
 after it. After ``rst_n`` is released, the block fetches its configuration
 from the ring before ``disp_ready`` and ``st_ready`` first rise, 22 to 29
 ``clk`` cycles later with ``ring_clk`` at 10 ns, or 24 to 33 on the 900 MHz
-grade (derived in the Adhafera-VMU specification, section Configuration
-fetch). What a reset of one domain
+grade. This window holds when ``rst_n`` rises at least 24 ``clk`` cycles (28
+on the grade) after the readies last rose at the end of a fetch. After a
+reset that comes sooner, the readies rise by the end of the window or 49
+``clk`` cycles (55 on the grade) after they last rose, whichever comes later.
+Both figures are derived in the Adhafera-VMU specification, section
+Configuration fetch. What a reset of one domain
 alone does is given in the Adhafera-VMU interface, section Resets and test
 modes.
 
@@ -778,7 +782,13 @@ flow control depend.
        field after every configuration fetch, so each port must accept as
        many requests as you configure. The reset value depends on the part
        (see `Parts`_). Return each credit exactly once, as one cycle of
-       ``mreq_credit[k]`` high, and never more than were taken.
+       ``mreq_credit[k]`` high, and never more than were taken. Return a
+       credit only once its request has been executed, because after a
+       commit that changes the hash a load on a word's new port could
+       otherwise overtake an older store still queued on its old one. Return
+       each credit without waiting for later requests, because a commit's
+       fetch waits for every credit with dispatch held, and a credit kept
+       back hangs the block after a ``COMMIT``.
    * - Response credits
      - Keep credits per destination ``d`` = ``mrsp_tag[1:0]``, not per
        channel. Hold six for each destination after reset, send to ``d``
@@ -957,12 +967,16 @@ once with all-0 and all-1 words:
    holds its functional logic in reset, lowers every ready and ignores every
    input.
 #. Start. Make a 16-bit data scan with bit 0 set (``tdi`` 1, then fifteen 0s).
-   Update-DR starts the run.
+   Update-DR drops the BIST request, and the run starts when the request
+   rises again at a later rising ``tck`` edge. That is the next edge, or up
+   to the third after an earlier run that ``trst_n`` has not cleared.
 #. Wait. Stay in Run-Test/Idle with ``tms`` low for at least 60 ``tck``
    cycles, with ``tck`` running and ``clk`` running at its rated frequency.
-   The run ends 647 ``clk`` cycles after Update-DR, 808.8 ns at 800 MHz and
-   718.8 ns at 900 MHz, and the TAP takes the result two ``tck`` cycles
-   later, so 60 ``tck`` cycles (1,200 ns at 50 MHz) cover both.
+   ``tck`` must run until the run has started, because no run starts while
+   it is stopped. The run ends at most 647 ``clk`` cycles after the request
+   rises, so at most 868.8 ns after Update-DR at 800 MHz and 778.8 ns at
+   900 MHz with ``tck`` at 50 MHz. The TAP takes the result two ``tck``
+   cycles later, so 60 ``tck`` cycles (1,200 ns at 50 MHz) cover both.
 #. Read. Make a 16-bit data scan with ``tdi`` held at 0, so that Update-DR
    starts no new run. Bit 0 comes out first.
 #. Exit. Load another instruction, for example BYPASS (``4'b1111``), then
@@ -1395,7 +1409,7 @@ Telling the derivative from the low-power part
 
 Software cannot tell the two parts apart. ``ID`` and the IDCODE are the
 same, and no ring register, port or TAP instruction differs. A BIST run
-through the TAP ends 647 ``clk`` cycles after Update-DR on both, because the
+through the TAP takes the same 647 ``clk`` cycles on both, because the
 engine walks 64 addresses on every part, and on fault-free register files
 both read the same result. A defect in the upper 32 words or top 18 bits of
 a bank-queue macro fails BIST on the derivative alone, but that is a test

@@ -9,8 +9,9 @@ resource. The block's structure and budgets are in the Adhafera-VMU
 specification.
 
 Every core-side port is sampled and driven on the rising edge of ``clk``. A
-transfer takes place in a cycle in which valid and ready are both high. No
-ready output depends combinationally on a valid input.
+transfer takes place in a cycle in which valid and ready are both high. A
+valid may fall again without a transfer, since the unit samples only valid and
+ready in each cycle. No ready output depends combinationally on a valid input.
 
 Ports
 -----
@@ -269,8 +270,9 @@ Each load element gets a slot of the load data queue when it is generated.
 Slots come in groups of four. A load starts on a new group, and element ``i``
 of a load sits in slot ``4 * g + (i mod 4)``, where ``g`` is the group given
 to elements ``i - (i mod 4)`` to ``i - (i mod 4) + 3``. Groups are given in
-order, modulo 64. A group is free again once all its elements have been
-drained on ``vrf_``. The generator waits while no group is free.
+order, modulo 64, starting from group 0 after a core reset. A group is free
+again once all its elements have been drained on ``vrf_``. The generator
+waits while no group is free.
 
 Store elements are numbered in program order over all stores, from zero after
 a core reset, and the number modulo 256 is their ``mreq_tag``.
@@ -291,7 +293,18 @@ Several banks may send in one cycle, and up to two store elements. Each
 request takes one credit of its port, and each cycle in which
 ``mreq_credit[k]`` is high returns one. The credit count of every port is set
 to its configured value by each configuration fetch. The memory must return
-each credit exactly once and never more than it has taken.
+each credit exactly once and never more than it has taken. It must return a
+credit only once its request has been executed, and without waiting for later
+requests.
+
+A commit that changes the hash moves a word to another port, and the unit
+takes the return of every credit as the sign that no older request to that
+word can still be overtaken. A memory that frees a credit when it accepts a
+request could let a load on the new port overtake an older store still queued
+on the old one, and the load would return the wrong data. A commit's fetch
+also waits, with dispatch held, until every credit has come back, so a memory
+that keeps a credit until more requests come hangs the unit after a write to
+``COMMIT``.
 
 The memory executes the requests of one port in the order they were sent,
 and returns exactly one response for each load request. The unit relies on
@@ -354,7 +367,9 @@ therefore leave in several beats, and a beat may carry fewer than four
 elements so that the oldest returned element never waits for its neighbours.
 The last group of a load carries only its ``vl mod 4`` remaining elements
 (four if ``vl`` is a multiple of four). ``vrf_last`` is high on the beat that
-carries the load's last element.
+carries the load's last element. After a cycle with ``vrf_ready`` low, the
+next beat need not carry every arrived element, and which elements it carries
+is free within the other rules above.
 
 The outputs hold steady while ``vrf_valid`` is high and ``vrf_ready`` is low.
 
@@ -363,10 +378,10 @@ Store data
 
 ``st_`` carries the data of all store elements in program order, two per
 transfer, without regard to where one store ends and the next begins. The
-queue holds 128 elements in its register files and four more in the
-prefetched heads, and may run ahead of, or behind, the stores' dispatch. An
-entry is free again in the cycle after its element is sent on ``mreq_``.
-``st_ready`` is high while at least two entries are free.
+queue holds 128 elements, its prefetched heads included, and may run ahead
+of, or behind, the stores' dispatch. An entry is free again in the cycle after
+its element is sent on ``mreq_``. ``st_ready`` is high while at least two
+entries are free.
 
 Outcomes where requests meet
 ----------------------------
@@ -478,13 +493,16 @@ applied after byte 9. Responses are forwarded unchanged.
    * - ``0x07``
      - ``COMMIT``
      - write
-     - any value makes the core fetch the configuration
+     - any value makes the core fetch the configuration. Reads zero, and a
+       write's response carries zero as the value before the write
      - none
 
 A zero written to ``BUSY`` or to a credit field is stored as 1. Unused bits
 and addresses read as zero, and writes to them are ignored. The error counts
 are kept in the core domain, cleared by a core reset, and copied to the ring
 domain continuously, so a read shows them at most 10 ``ring_clk`` cycles old.
+Under the BIST or scan hold, which keeps the core domain in reset but is not a
+core reset, ``STATUS`` reads the counts from before the hold or zero.
 
 Configuration fetch
 ~~~~~~~~~~~~~~~~~~~
@@ -494,17 +512,25 @@ It fetches the copy from the ring domain with a request and acknowledge
 handshake that the core starts:
 
 * after a core reset, before ``disp_ready`` and ``st_ready`` first rise;
-* after a write to ``COMMIT``. From the cycle in which the core sees the
-  commit, ``disp_ready`` is low. The fetch starts once the range check, the
-  generator and every bank queue are empty and every request credit has been
-  returned, and ``disp_ready`` rises again when the fetch ends. The dispatch
-  queue and the address buffer count as part of the unit here, so every
-  instruction taken before the core sees the commit runs with the old
-  configuration. Store data and
-  the drain keep working meanwhile.
+* after a write to ``COMMIT``. The core sees the commit about three ``clk``
+  cycles after the write takes effect, but not before the handshake of its
+  last fetch has finished, about three ``ring_clk`` cycles after that fetch
+  ended. From the cycle in which the core sees the commit, ``disp_ready`` is
+  low. The fetch starts once the range check, the generator and every bank
+  queue are empty and every request credit has been returned, and
+  ``disp_ready`` rises again when the fetch ends. The dispatch queue and the
+  address buffer count as part of the unit here, so every instruction taken
+  before the core sees the commit runs with the old configuration. Store data
+  and the drain keep working meanwhile.
 
-A fetch takes about three ``ring_clk`` cycles. A fetch that meets a ring reset
-is answered once the ring reset ends, with the ring's values at that time.
+A fetch takes about three ``ring_clk`` cycles. The ring takes its snapshot of
+the registers during the fetch, and the fetch ends when the core loads the
+snapshot into its copy. A commit written while a fetch is pending, before the
+ring takes that snapshot, is served by that fetch, and no further fetch
+follows. A commit written in the snapshot's cycle or later starts one more
+fetch, and instructions taken between the two fetches run with the first
+fetch's values. A fetch that meets a ring reset is answered once the ring
+reset ends, with the ring's values at that time.
 
 Resets and test modes
 ---------------------
@@ -540,9 +566,13 @@ through during the reset, the node's first frame must follow a cycle with
 until its configuration fetch ends. With ``ring_clk`` at 10 ns and the ring
 out of reset, ``disp_ready`` and ``st_ready`` rise 22 to 29 ``clk`` cycles
 after ``rst_n`` rises on the 800 MHz part and 24 to 33 on the 900 MHz grade,
-depending on the phase of the two clocks. The Adhafera-VMU specification,
-section Configuration fetch, derives the window for any pair of clock
-periods.
+depending on the phase of the two clocks. This window holds when ``rst_n``
+rises at least 24 ``clk`` cycles (28 on the grade) after the last fetch ended,
+because the fetch after a reset waits until the handshake of the last one has
+finished. After a reset that comes sooner, the readies rise by the end of the
+window or 49 ``clk`` cycles (55 on the grade) after the last fetch ended,
+whichever comes later. The Adhafera-VMU specification, section Configuration
+fetch, derives these figures for any pair of clock periods.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -601,16 +631,23 @@ pass through another instruction's decode.
 
 In BIST mode the functional logic of the core domain is held in reset, every
 ready is low and every input is ignored. A run applies March C- to all 14
-register files at once on ``clk`` and ends 647 ``clk`` cycles after
-Update-DR, which is 40.4 ``tck`` cycles at 800 MHz and 35.9 at 900 MHz. Done
-is captured set from two ``tck`` cycles after the end. In scan mode
-the ring domain is clocked from ``clk``, each domain's reset is taken straight
-from its port, and ``scan_en`` selects shift. The unit leaves either mode only
-through a core reset. A core reset while the SCAN or BIST instruction is
-still loaded leaves the unit held, so load another instruction first. To
-leave scan mode, load another instruction, then
-assert ``ring_rst_n`` and ``rst_n`` together and release ``ring_rst_n`` first,
-so that the core fetches the ring's reset values and not the scan residue.
+register files at once on ``clk``. Update-DR with bit 0 set drops the BIST
+request, and the request rises at a later rising ``tck`` edge, once the TAP
+sees the last run's acknowledge low. That is the next edge, or up to the third
+after an earlier run that ``trst_n`` has not cleared. The run ends at most 647
+``clk`` cycles after that edge, and done is captured set from two ``tck``
+cycles after the end. With ``tck`` at 20 ns, a capture 45.4 ``tck`` cycles or
+more after Update-DR therefore reads done set at 800 MHz, and one 40.9 cycles
+or more after it at 900 MHz. No run starts while ``tck`` is stopped, so keep
+``tck`` running until the run has started, at least three cycles after
+Update-DR. In scan mode the ring domain is clocked from ``clk``, each
+domain's reset is taken straight from its port, and ``scan_en`` selects
+shift. The unit leaves either mode only through a core reset. A core reset
+while the SCAN or BIST instruction is still loaded leaves the unit held, so
+load another instruction first. To leave scan mode, load another instruction,
+then assert ``ring_rst_n`` and ``rst_n`` together and release ``ring_rst_n``
+first, so that the core fetches the ring's reset values and not the scan
+residue.
 
 Parts
 -----

@@ -26,10 +26,14 @@ A load passes these stages in order, and a store the first seven:
 
 #. The dispatch queue takes one instruction per transfer on ``disp_``. It has
    two entries, so ``disp_ready`` comes from a register.
-#. The range check takes one instruction at a time, in program order. A load
-   waits there until its byte range overlaps no entry of the pending-store
-   range table. A store waits for a free entry and is entered. A load is
-   therefore only ever compared with older stores. The check of the next
+#. The range check takes one instruction at a time, in program order, in two
+   stages. The first multiplies the stride by ``vl`` - 1, and the second adds
+   the product to the base and compares the range with the table. A load
+   waits in the second stage until its byte range overlaps no entry of the
+   pending-store range table. A store waits there for a free entry and is
+   entered. A load is therefore only ever compared with older stores. Behind
+   an instruction that waits, the unit takes up to three more, one in the
+   first stage and two in the dispatch queue. The check of the next
    instruction overlaps the generation of the current one, so back-to-back
    loads are generated without a gap.
 #. The address generator produces four consecutive element addresses per
@@ -575,10 +579,10 @@ The core works from its own copy of ``BUSY``, ``CREDITS`` and the three hash
 masks, so credits, bank timers and the hash never change under traffic. It
 fetches the copy with a four-phase request and acknowledge handshake that the
 core starts. The request crosses into the ring domain through a two-flop
-synchronizer. The ring domain then loads the registers into a holding register,
-raises the acknowledge and clears its commit flag. The acknowledge crosses back
-through a two-flop synchronizer, and the core copies the holding register,
-which stays still until the request falls.
+synchronizer. The ring domain then takes a snapshot of the registers in a
+holding register, raises the acknowledge and clears its commit flag. The
+acknowledge crosses back through a two-flop synchronizer, and the core copies
+the holding register, which stays still until the request falls.
 
 A fetch after a core reset takes two ``clk`` edges to leave reset and one to
 raise the request. The request then waits up to one ``ring_clk`` cycle for
@@ -592,11 +596,25 @@ after edge N, with N at least 6 + floor(2E) and at most 5 + ceil(3E). Where N
 falls in that window depends on the phase of the two clocks, and every value
 in it is correct.
 
-A BIST run (see Test structures) ends 647 ``clk`` cycles after Update-DR,
-and its done flag reaches the TAP through a two-flop ``tck`` synchronizer,
-so a capture two ``tck`` cycles or more after the run's end reads it set. A
-capture before the end reads it clear. The figures for both core clocks, at
-``ring_clk`` 10 ns and ``tck`` 20 ns:
+The request rises at edge 3 only if the core sees the acknowledge of its last
+fetch low by then, since a fetch never starts while that acknowledge is high.
+The core loads the copy and drops its request on the third ``clk`` edge after
+the acknowledge rises. The ring sees the request low at its next edge, so the
+acknowledge falls three ``ring_clk`` cycles after it rose, less than 3E
+``clk`` cycles after the copy was loaded. The window therefore holds when
+``rst_n`` rises at least 3E ``clk`` cycles after the edge that loaded the last
+copy. After a reset that comes sooner, the request rises on the third ``clk``
+edge after the acknowledge falls, before the next ``ring_clk`` edge, so the
+acknowledge rises again 6E after it last rose and the copy is loaded on the
+third edge after that. Counting the edge that loaded the last copy as edge 0,
+the readies are then high after edge floor(6E) + 1 at the latest (49 at
+1.25 ns, 55 at 1.111 ns), or at the end of the window if that comes later.
+
+A BIST run (see Test structures) ends at most 3 ``tck`` cycles and 647
+``clk`` cycles after Update-DR. Its done flag reaches the TAP through a
+two-flop ``tck`` synchronizer, so a capture two ``tck`` cycles or more after
+the run's end reads it set. A capture before the end reads it clear. The
+bounds for both core clocks, at ``ring_clk`` 10 ns and ``tck`` 20 ns:
 
 .. list-table:: Reset-to-ready window and BIST run by core clock
    :header-rows: 1
@@ -604,46 +622,57 @@ capture before the end reads it clear. The figures for both core clocks, at
    * - ``clk`` period
      - E
      - ``disp_ready`` high after edge
-     - BIST run ends after Update-DR
-     - Done readable from
+     - BIST run ends after Update-DR, at most
+     - Done readable from, at most
    * - 1.25 ns (800 MHz)
      - 8
      - 22 to 29
-     - 808.8 ns, 40.4 ``tck`` cycles
-     - 848.8 ns, 42.4 ``tck`` cycles
+     - 868.8 ns, 43.4 ``tck`` cycles
+     - 908.8 ns, 45.4 ``tck`` cycles
    * - 1.111 ns (900 MHz grade)
      - 9.0009
      - 24 to 33
-     - 718.8 ns, 35.9 ``tck`` cycles
-     - 758.8 ns, 37.9 ``tck`` cycles
+     - 778.8 ns, 38.9 ``tck`` cycles
+     - 818.8 ns, 40.9 ``tck`` cycles
 
 The wait of 60 ``tck`` cycles in the test procedure covers both.
 
 The core fetches after its own reset, before ``disp_ready`` and ``st_ready``
 first rise, and after a write to ``COMMIT``. A commit sets a flag in the ring
-domain, which reaches the core through a two-flop synchronizer. From the cycle
-the core sees it, dispatch is held. The fetch starts once the dispatch queue,
-the range check, the generator, the address buffer and every bank queue are
-empty and every request credit has come back, and dispatch resumes when the
-fetch ends. ``disp_ready`` falls about 3.6 ns after the commit flag rises.
-Idle is registered once, so the fetch starts at least two cycles after
-dispatch is held. The core takes a fetch as ended only once the acknowledge
-has fallen again, by which time the cleared commit flag has passed its
-synchronizer, so one commit starts one fetch. When it ends, the copy is
-loaded and dispatch and store data are enabled in the same cycle.
+domain, which reaches the core through a two-flop synchronizer, and the ring
+clears the flag when it takes its snapshot. The core sees a commit in a cycle
+in which the synchronized flag is high and it sees the acknowledge of its last
+fetch low. From that cycle dispatch is held. The fetch starts once the
+dispatch queue, the range check, the generator, the address buffer and every
+bank queue are empty and every request credit has come back, and dispatch
+resumes when the fetch ends. With the last acknowledge already low,
+``disp_ready`` falls about 3.6 ns after the commit flag rises. Idle is
+registered once, so the fetch starts at least two cycles after dispatch is
+held.
+
+The fetch ends at the edge after the core sees the acknowledge high. At that
+edge the core loads the copy, enables dispatch and store data and drops its
+request, while the acknowledge is still high. It counts a commit, and raises
+its next request, only once it sees the acknowledge low again. The
+acknowledge falls three ``ring_clk`` cycles after the snapshot, so
+``disp_ready`` can stay high for up to 3E + 3 ``clk`` cycles after the
+snapshot while a commit is pending.
 
 .. list-table:: Commits and resets during a fetch
    :header-rows: 1
 
    * - Case
      - What the core does
-   * - Commit seen while dispatch is held and the fetch has not started
-     - Nothing more. The coming fetch takes the new values.
-   * - Commit seen while the fetch is requesting or finishing
-     - Another fetch after this one, with dispatch still held. Without it the
-       core would keep values older than the last commit.
-   * - Commit written in the cycle the ring takes its snapshot
-     - Sets the flag again, so one more fetch follows.
+   * - Commit written before the ring takes the snapshot of a fetch that is
+       waiting or running
+     - Nothing more. The snapshot holds the commit's values and clears the
+       flag, so no further fetch follows.
+   * - Commit written in the cycle the ring takes its snapshot, or after it
+       while the core still sees the acknowledge high
+     - The flag stays set, or is set again. The core loads the copy and
+       enables dispatch, sees the commit only once it sees the acknowledge
+       low, and one more fetch follows. Instructions taken in between run
+       with the first fetch's values.
    * - Core reset during a fetch
      - The request is dropped. The first fetch after the reset starts only
        once the acknowledge is low, so the answer to the cut fetch is never
@@ -680,8 +709,9 @@ Clock-domain crossings
    * - BIST mode, BIST request
      - TAP to core
      - Two-flop synchronizer on a level. The request is the first half of a
-       four-phase handshake, so it works at any ``tck`` rate and with ``tck``
-       stopped during a run
+       four-phase handshake, so it works at any ``tck`` rate. It rises only
+       at a ``tck`` edge, so ``tck`` must run until the run has started, and
+       may stop after that
    * - BIST acknowledge, fail bits
      - core to TAP
      - Acknowledge level, with its two-flop synchronizer inside the TAP on
@@ -771,10 +801,17 @@ register.
 A March C- engine on ``clk`` tests all 14 register files in parallel with
 all-0 and all-1 words. The 32-entry files skip the upper 32 addresses. A run
 keeps the engine busy for 643 cycles (one clear cycle, 640 March operations
-and the drain) and ends 647 ``clk`` cycles after Update-DR. The engine drives
-each group of macros through a register stage next to the group and compares
-the read data there, so the at-speed paths stay local. The engine is started
-and read through the 16-bit BIST data register of the TAP.
+and the drain) and ends at most 647 ``clk`` cycles after the ``tck`` edge at
+which the TAP raises its request. Update-DR with bit 0 set drops the request,
+and the TAP raises it again at the first later edge at which it sees the last
+run's acknowledge low. That is the next edge, or up to the third after an
+earlier run that ``trst_n`` has not cleared, because the engine drops its
+acknowledge within three ``clk`` cycles of the request's fall and the TAP's
+synchronizer passes the low level on at the second edge. No run starts while
+``tck`` is stopped, so ``tck`` must run until the request has risen. The
+engine drives each group of macros through a register stage next to the
+group and compares the read data there, so the at-speed paths stay local. The
+engine is started and read through the 16-bit BIST data register of the TAP.
 
 .. list-table:: BIST register behaviour
    :header-rows: 1
@@ -804,7 +841,9 @@ and registers are in the Adhafera-VMU interface.
    * - Point
      - Behaviour
    * - Update-IR, Update-DR
-     - Act on the rising ``tck`` edge that leaves the Update state.
+     - Act on the rising ``tck`` edge that leaves the Update state. A BIST
+       start at Update-DR drops the request at that edge, and the run starts
+       at a later edge (see above).
    * - Test-Logic-Reset reached through TMS
      - Selects IDCODE and clears both test modes, as ``trst_n`` does.
    * - ``tdo`` outside the Shift states
@@ -819,7 +858,8 @@ To run the memory test:
 
 #. Load the BIST instruction. The core domain stops accepting transfers.
 #. Shift a 1 into bit 0 of the BIST register and pass Update-DR.
-#. Wait at least 60 ``tck`` cycles, then capture and shift out the register.
+#. Wait at least 60 ``tck`` cycles with ``tck`` running, then capture and
+   shift out the register.
    Bit 0 reports that the run has ended and bit 1 that a macro failed. Bits 2
    to 15 name the failing macros.
 #. Load another instruction, then pulse ``rst_n`` together with the memory's
