@@ -3,6 +3,10 @@
 ECO_WORK      := build/eco
 ECO_SRC       := $(ECO_WORK)/src
 ECO_PATCHES   := eco/busy_time.patch
+
+# Fixes of the status copy in a core reset and of the scan exit, with their
+# bench runs, for the parts laid out or changed after release 1.7
+CORE_FIX_PATCHES := eco/reset_and_scan_exit.patch eco/reset_and_scan_exit_bench.patch
 ECO_COPIED    := rtl model tb doc
 ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
 ECO_SYNTH_DIR := $(ECO_WORK)/synth
