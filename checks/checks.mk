@@ -10,6 +10,8 @@ CHECK_RTL        ?= $(sort $(wildcard rtl/*.sv))
 CHECK_MACROS     ?= $(sort $(wildcard rtl/macro_models/*.sv))
 CHECK_TIMEOUT    ?= 600
 CHECK_FLOORPLAN_ARGS ?=
+# 1 adds the scan exit to check-scan: ports closed from scan mode until the core reset
+CHECK_SCAN_EXIT  ?= 0
 export CHECK_TIMEOUT
 
 CELL_MODEL_DIR   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -55,7 +57,7 @@ check-scan: $(CELL_MODEL_LIST)
 	$(call require,$(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_MACROS))
 	python3 checks/scan_chains.py --chains $(CHECK_CHAINS) --kit $(CELL_MODEL_DIR) --out $(CHECK_WORK)/scan/chains.svh
 	$(RUN_CHECK) $(CHECK_LOGS)/scan.log "scan: PASS" -- \
-	  $(call simulate,$(CHECK_SOURCES) $(call sim_include,$(CHECK_WORK)/scan) $(CHECK_MACROS) $(CHECK_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb)
+	  $(call simulate,$(CHECK_SOURCES) $(call sim_include,$(CHECK_WORK)/scan) $(CHECK_MACROS) $(CHECK_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,$(if $(filter 1,$(CHECK_SCAN_EXIT)),+scan_exit))
 
 # Run the memory BIST through the TAP, then again with one stuck cell
 check-bist: $(CELL_MODEL_LIST)
@@ -198,6 +200,22 @@ own-checks-bad: $(CELL_MODEL_LIST) spare-report-bad
 	  --chains $(SCAN_CHAIN_COUNT) --chain-spread $(SCAN_CHAIN_SPREAD_LIMIT)
 	grep -q "^targets: FAIL, 4 failures" $(BAD_WORK)/logs/targets.log
 	@echo "own-checks-bad: every check failed on its bad input"
+
+# The scan exit must fail on a netlist from before the ports were closed
+# after scan mode (CHECK_NETLIST, CHECK_CHAINS), and only on its ports: the
+# shift itself passes and the failure is a port open after BYPASS
+.PHONY: check-scan-exit-bad
+
+check-scan-exit-bad: $(CELL_MODEL_LIST)
+	$(call require,$(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_MACROS))
+	@mkdir -p $(BAD_WORK)
+	@echo "bad input: scan exit on $(CHECK_NETLIST), ports open after scan mode"
+	! $(BAD_MAKE) check-scan CHECK_SCAN_EXIT=1
+	! grep -q "^scan: chain .*FAILED" $(BAD_WORK)/logs/scan.log
+	grep -q "^scan: exit, BYPASS loaded" $(BAD_WORK)/logs/scan.log
+	grep -Eq "^scan: exit FAILED, (disp_ready|st_ready|mreq_valid|vrf_valid|mrsp_credit) high or unknown after BYPASS" \
+	  $(BAD_WORK)/logs/scan.log
+	@echo "check-scan-exit-bad: the scan exit failed on the open ports"
 
 # Spare groups of a routed layout: whole, tied off, placed clear of the
 # keep-out and channels, and near every cell. A revision that uses spares

@@ -55,7 +55,7 @@ def main():
             if master is None:
                 print(f"chain table: FAIL {row['instance']} is a {row['cell']}, not a flop or latch of the kit")
                 return 1
-            kind, inverting = master
+            kind, inverting = master[:2]
             flops += kind == "flop"
             latches += kind == "latch"
             inversions += inverting
