@@ -89,6 +89,7 @@
       "+test=head_latency",
       "+test=stores",
       "+test=resets",
+      "+test=status_reset",
       "+test=tap",
       "+test=busy",
       "+test=random +seed=1",

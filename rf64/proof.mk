@@ -1,7 +1,20 @@
 # Proof of the derivative's function against the low-power part's
 
 RF64_PROOF_WORK := build/rf64/proof
-RF64_PROOF       = python3 scripts/rf64_proof.py --golden-dir $(LOWPOWER_SRC)/rtl
+RF64_GOLDEN_SRC := $(RF64_PROOF_WORK)/golden
+RF64_PROOF       = python3 scripts/rf64_proof.py --golden-dir $(RF64_GOLDEN_SRC)/rtl
+
+# The low-power part's RTL with the same core-domain fixes as the derivative
+.PHONY: rf64-golden-source
+rf64-golden-source:
+	mkdir -p $(RF64_GOLDEN_SRC)
+	new=$$(mktemp -d $(RF64_PROOF_WORK)/golden.XXXXXX) && \
+	cp -r $(ECO_COPIED) $$new/ && \
+	for patch in $(LOWPOWER_PATCHES) $(CORE_FIX_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $$new < $$patch || exit 1; \
+	done && \
+	rsync -rc --delete $$new/ $(RF64_GOLDEN_SRC)/ && \
+	rm -rf $$new
 
 # Dropped tie and the register-file pin that its failure must name, in
 # every bank
@@ -9,13 +22,13 @@ RF64_PROOF_BAD     := dropped_tie
 RF64_PROOF_BAD_PIN := u_bank_rf.u_macro.waddr_in [5] 1 bit
 
 .PHONY: rf64-proof rf64-proof-bad rf64-model-lemma rf64-model-lemma-bad
-rf64-proof: lp-source rf64-source
+rf64-proof: rf64-golden-source rf64-source
 	$(RF64_PROOF) --candidate-dir $(RF64_SRC)/rtl --work $(RF64_PROOF_WORK)/work
 
 # Patch a copy of the derivative's RTL so that one tie is dropped, and
 # require the proof to fail on that pin of each bank's macro and on
 # nothing else
-rf64-proof-bad: lp-source rf64-source
+rf64-proof-bad: rf64-golden-source rf64-source
 	@copy=$(RF64_PROOF_WORK)/bad/$(RF64_PROOF_BAD); log=$$copy/proof.out; \
 	rm -rf $$copy && mkdir -p $$copy && cp -r $(RF64_SRC)/rtl $$copy/rtl || exit 1; \
 	patch -p1 --quiet -d $$copy < tests/cases/rf64_proof/$(RF64_PROOF_BAD).patch || exit 1; \

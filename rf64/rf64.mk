@@ -4,7 +4,7 @@
 
 RF64_WORK      := build/rf64
 RF64_SRC       := $(RF64_WORK)/src
-RF64_PATCHES   := $(LOWPOWER_PATCHES) rf64/one_register_file.patch
+RF64_PATCHES   := $(LOWPOWER_PATCHES) rf64/one_register_file.patch $(CORE_FIX_PATCHES)
 RF64_RTL       := $(addprefix $(RF64_SRC)/,$(filter-out rtl/vmu_rf_32x46.sv,$(RTL_SOURCES)))
 RF64_SYNTH_DIR := $(RF64_WORK)/synth
 RF64_CONFIG    := signoff/vmu_rf64.toml
@@ -14,7 +14,8 @@ RF64_DESIGN    := rf64/design.json
 .PHONY: rf64-source rf64-synth rf64-bench
 
 # Copy the frozen sources and apply the released patches, the low-power
-# part's clock gates and the derivative's register files. The 32 x 46
+# part's clock gates, the derivative's register files and the core-domain
+# fixes of the status copy and the scan exit. The 32 x 46
 # wrapper, which no instance takes, leaves the file list. Files whose
 # content is unchanged keep their dates.
 rf64-source:
@@ -166,7 +167,7 @@ rf64-signoff-inputs: rf64-power rf64-handoff
 # RTL
 RF64_CHECKS = CHECK_NETLIST=$(RF64_SPARE_RESULTS)/6_final.v CHECK_DEF=$(RF64_SPARE_RESULTS)/6_final.def \
   CHECK_CHAINS=$(RF64_CHAINS) CHECK_FLOW_CONFIG=$(RF64_SETTINGS_FILE) CHECK_FLOORPLAN_ARGS=--routed \
-  CHECK_RTL="$(RF64_RTL)" CHECK_WORK=build/checks-rf64 BENCH_DESIGN=rf64/design.json
+  CHECK_RTL="$(RF64_RTL)" CHECK_WORK=build/checks-rf64 BENCH_DESIGN=rf64/design.json CHECK_SCAN_EXIT=1
 rf64-own-checks:
 	verdict=0; \
 	$(MAKE) --no-print-directory check-bench check-reset check-scan check-bist-cells check-targets check-modes \

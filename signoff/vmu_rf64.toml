@@ -268,3 +268,16 @@ name = "rf64_collar_gate_no_command"
 build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/rf64_collar_gate_no_command.patch"
 command = "make rf64-bist-rtl"
 says = "bist cells: FAIL"
+
+# Each half of the status fix undone alone. The scan exit's gating and its
+# hold off the chains show only in a netlist with chains, so the project's
+# scan exit check covers them on the routed netlist.
+[[fault]]
+name = "fix_status_copy_held_in_reset"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/fix_status_copy_held_in_reset.patch"
+fails = "bench:run/test=status_reset"
+
+[[fault]]
+name = "fix_status_stale_after_ring_reset"
+build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/fix_status_stale_after_ring_reset.patch"
+fails = "bench:run/test=status_reset"
