@@ -20,6 +20,7 @@ include eco/metal.mk
 include grade/grade.mk
 include derivative/derivative.mk
 include lowpower/lowpower.mk
+include fix800/fix800.mk
 include rf64/rf64.mk
 include scripts/gate_proof.mk
 
@@ -34,17 +35,17 @@ early: $(PLACED_DEF) flow-macro-libs
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Checks of every landing, the 900 MHz grade's, the 3:2 derivative's, the
-# low-power part's and the one-register-file derivative's through placement,
-# and the bench of every configuration
+# low-power part's, the one-register-file derivative's and release 1.8's
+# 800 MHz part's through placement, and the bench of every configuration
 ci:
 	$(MAKE) --no-print-directory flow-macro-libs
-	$(MAKE) --no-print-directory -j5 ci-release ci-grade ci-derivative ci-lp ci-rf64
+	$(MAKE) --no-print-directory -j6 ci-release ci-grade ci-derivative ci-lp ci-rf64 ci-fix800
 
-# Five groups run side by side, each in order: every part's flow and
+# Six groups run side by side, each in order: every part's flow and
 # sign-off runs keep folders of their own, and the shared sources are copied
 # through private folders. The register files' Liberty, which every
 # configuration reads, is written first.
-.PHONY: ci-release ci-grade ci-derivative ci-lp ci-rf64
+.PHONY: ci-release ci-grade ci-derivative ci-lp ci-rf64 ci-fix800
 ci-release:
 	$(MAKE) --no-print-directory -j1 bench flow-check equiv-place early own-checks eco-bench spare-bench metal-bench equiv-lockups-bad
 ci-grade:
@@ -55,14 +56,17 @@ ci-lp:
 	$(MAKE) --no-print-directory -j1 lp-ci
 ci-rf64:
 	$(MAKE) --no-print-directory -j1 rf64-ci
+ci-fix800:
+	$(MAKE) --no-print-directory -j1 fix800-ci
 
 # Whole sign-off of the level under the release bars, then the project's own
 # checks, the timing model check and the routed netlist's equivalence with the
 # RTL, which run even when the sign-off fails. The functional ECO on that
 # layout follows with its own sign-off and checks, then the 900 MHz grade's
 # layout, release 1.4's spare base and its metal revision, release 1.5's
-# 3:2 derivative, release 1.6's low-power part and release 1.7's
-# one-register-file derivative, each with its own.
+# 3:2 derivative, release 1.6's low-power part, release 1.7's
+# one-register-file derivative and release 1.8's 800 MHz part, each with
+# its own.
 FINAL_CHECKS = CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_FLOORPLAN_ARGS=--routed
 
 SIGNOFF_FLAGS ?= --release
@@ -80,6 +84,7 @@ signoff: flow-signoff-inputs handoff
 	  $(MAKE) signoff-3to2 || verdict=1; \
 	  $(MAKE) signoff-lp || verdict=1; \
 	  $(MAKE) signoff-rf64 || verdict=1; \
+	  $(MAKE) signoff-fix800 || verdict=1; \
 	  exit $$verdict
 
 # Each check of the layout and its views, on its bad input
