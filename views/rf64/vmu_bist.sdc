@@ -81,9 +81,9 @@ set_load 5 [all_outputs]
 set_load 10 $north_outputs
 
 # Count the budgets from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_response_path.u_resp_xbar.g_channel[1].payload_register[35]$_DFF_P_/CLK}]]
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring.status[29]$_DFF_P_/CLK}]]
-set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.data_shift[21]$_DFFE_PN0P_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_request_path.u_range_check.check_low[15]$_DFF_P_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring.g_hash[1].value[18]$_SDFF_PP0_/CLK}]]
+set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.acknowledge_synchronized$_DFF_PN0_/CLK}]]
 
 # North edge
 set_input_delay {*}$core_outside -max $north_budget $north_inputs

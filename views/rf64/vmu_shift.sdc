@@ -81,9 +81,9 @@ set_load 5 [all_outputs]
 set_load 10 $north_outputs
 
 # Count the budgets from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_response_path.u_resp_xbar.g_channel[1].older_register[3]$_DFF_P_/CLK}]]
-set ring_outside [list -clock clk -reference_pin [get_pins {u_response_path.u_resp_xbar.g_channel[1].older_register[3]$_DFF_P_/CLK}]]
-set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.data_shift[21]$_DFFE_PN0P_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_response_path.u_resp_xbar.g_destination[2].u_write_buffer.g_entry[0].payload_register[62]$_DFF_P_/CLK}]]
+set ring_outside [list -clock clk -reference_pin [get_pins {u_response_path.u_resp_xbar.g_destination[2].u_write_buffer.g_entry[0].payload_register[62]$_DFF_P_/CLK}]]
+set tap_outside [list -clock tck -reference_pin [get_pins {u_tap.acknowledge_synchronized$_DFF_PN0_/CLK}]]
 
 # North edge
 set_input_delay {*}$core_outside -max $north_budget $north_inputs
