@@ -1,6 +1,8 @@
+diff --git a/tb/vmu_tb.sv b/tb/vmu_tb.sv
+index 2981678..47e964b 100644
 --- a/tb/vmu_tb.sv
 +++ b/tb/vmu_tb.sv
-@@ -1543,6 +1543,183 @@
+@@ -1543,6 +1543,183 @@ module vmu_tb;
      end
    endtask
  
@@ -39,7 +41,7 @@
 +    ring.send(stream);
 +    for (int n = 0; n < count; n++) begin
 +      for (int b = 0; b < 8; b++) value[8*b +: 8] = ring.result[10 * n + 3 + b].data;
-+      age = (status_header_times[$ - count + 1 + n] - since) / RING_PERIOD;
++      age = (status_header_times[status_header_times.size() - count + n] - since) / RING_PERIOD;
 +      $display("  STATUS reads %h, byte 1 %0.1f ring_clk cycles after %s", value, age, when);
 +      if (value !== 64'd0)
 +        env.fail($sformatf("STATUS reads %h, byte 1 %0.1f ring_clk cycles after %s, expected 0", value, age, when));
@@ -184,21 +186,25 @@
    initial begin
      arguments();
      $display("run: test=%s seed=%0d period %0.3f ns", test, seed, period);
-@@ -1551,7 +1728,8 @@
+@@ -1551,7 +1728,8 @@ module vmu_tb;
        cycle_loop();
        watchdog();
      join_none
 -    start_up();
-+    if (test == "status_reset") status_power_up();
++    if (test == "resets") status_power_up();
 +    else start_up();
      case (test)
        "workload": test_workload();
        "hazards": test_hazards();
-@@ -1564,6 +1742,7 @@
+@@ -1560,7 +1738,10 @@ module vmu_tb;
+       "ring": test_ring();
+       "head_latency": test_head_latency();
+       "stores": test_stores();
+-      "resets": test_resets();
++      "resets": begin
++        test_status_reset();
++        test_resets();
++      end
        "tap": test_tap();
        "random": test_random();
        "busy": test_busy();
-+      "status_reset": test_status_reset();
-       default: env.fail($sformatf("unknown test %s", test));
-     endcase
-     wait_idle();

@@ -61,7 +61,6 @@
       "+test=head_latency",
       "+test=stores",
       "+test=resets",
-      "+test=status_reset",
       "+test=tap",
       "+test=busy",
       "+test=random +seed=1",

@@ -156,9 +156,9 @@ fails = "bench:run/test=ring"
 [[fault]]
 name = "fix_status_copy_held_in_reset"
 build = "make fix800-source && patch -p1 -d build/fix800/src < tests/faults/fix_status_copy_held_in_reset.patch"
-fails = "bench:run/test=status_reset"
+fails = "bench:run/test=resets"
 
 [[fault]]
 name = "fix_status_stale_after_ring_reset"
 build = "make fix800-source && patch -p1 -d build/fix800/src < tests/faults/fix_status_stale_after_ring_reset.patch"
-fails = "bench:run/test=status_reset"
+fails = "bench:run/test=resets"

@@ -275,9 +275,9 @@ says = "bist cells: FAIL"
 [[fault]]
 name = "fix_status_copy_held_in_reset"
 build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/fix_status_copy_held_in_reset.patch"
-fails = "bench:run/test=status_reset"
+fails = "bench:run/test=resets"
 
 [[fault]]
 name = "fix_status_stale_after_ring_reset"
 build = "make rf64-source && patch -p1 -d build/rf64/src < tests/faults/fix_status_stale_after_ring_reset.patch"
-fails = "bench:run/test=status_reset"
+fails = "bench:run/test=resets"
