@@ -10,9 +10,10 @@ section `3:2 derivative`_, come from the review of the plan of release 1.5's
 3:2 derivative, rows P1 to P5, in section `Low-power part`_, from the plan
 of release 1.6's low-power part, and rows C1 to C4, in section
 `Derivative with one register-file type`_, from the plan of release 1.7's
-derivative with one register-file type. Every fault held for
-the plan and is addressed in the design as the Adhafera-VMU interface and the
-Adhafera-VMU specification describe.
+derivative with one register-file type. Rows F1 and F2, in section
+`Core reset and scan exit`_, are faults of the released parts' core domain,
+and every other fault held for the plan. Each is addressed in the design as
+the Adhafera-VMU interface and the Adhafera-VMU specification describe.
 
 Bench runs are named by their plusargs (``+test=NAME``). ``make model`` runs
 the Murphi models ``murphi/vmu_issue.m`` (issue pipeline),
@@ -727,3 +728,64 @@ register-file type, describes the result.
      - The goals ``die_area_um2`` and ``die_aspect`` of
        ``signoff/vmu_rf64.toml`` in the derivative's sign-off
        (``make signoff-rf64``, signoff-rf64-02)
+
+Core reset and scan exit
+------------------------
+
+Two faults of the core domain hold on releases 1.1 (route-09) and 1.2
+(eco-05), the 900 MHz grade, release 1.4's spare base and metal revision,
+release 1.5's 3:2 derivative and release 1.6's low-power part. Release 1.8's 800 MHz part (run fix800-01) and release
+1.7's one-register-file derivative (run rf64-03) carry both fixes, which
+``eco/reset_and_scan_exit.patch`` makes on the metal revision's sources. The
+Adhafera-VMU integration, section Parts, tells a chip what the other parts
+show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clock gate of the published copy of the error counts
+       (``status_corrected``, ``status_uncorrectable`` in ``vmu_config.sv``)
+       was enabled by ``publish & reset_n``. In a core reset the copy held
+       the counts from before the reset, or its unknown power-up content,
+       and the ring kept copying it, so ``STATUS`` showed them for as long
+       as the reset lasted. After all three resets the ring could also take
+       a copy that the core had made before them.
+     - medium
+     - The copy's gate opens on ``publish`` alone, so the core loads the
+       cleared counts in a core reset too, only between an acknowledge and
+       the next toggle, when the ring does not sample it. The ring drops the
+       first copy after its own reset (``status_fresh`` in
+       ``vmu_ring.sv``) and takes the next. ``STATUS`` reads zero from at
+       most 10 ``ring_clk`` cycles after a core reset begins.
+     - The status cases of ``+test=resets`` (power-up with ``rst_n``
+       held, a core reset alone over non-zero counts read every 10
+       ``ring_clk`` cycles, and every reset with ``rst_n`` released 3
+       ``ring_clk`` cycles after ``ring_rst_n``), and the sign-off faults
+       ``tests/faults/fix_status_copy_held_in_reset.patch`` and
+       ``tests/faults/fix_status_stale_after_ring_reset.patch``, each of
+       which undoes one half of the fix and must fail it
+   * - F2
+     - The test hold (``u_test_hold.hold``) is a scan flop on a chain. A
+       last scan load that left it 0 released the core from scan residue
+       once another instruction was loaded, with ``rst_n`` still high, so
+       the readies could rise and ``mreq_valid``, ``vrf_valid`` and
+       ``mrsp_credit`` could go high before the exit procedure's resets.
+     - high
+     - The test hold stays on its chain, so the tester still sets the
+       core's reset in capture. A scan exit hold behind a two-flop
+       synchronizer of scan mode, kept off the chains by
+       ``flow/scan_rules.tcl``, holds the core in reset outside scan mode
+       from about three ``clk`` cycles after scan mode is set until a core
+       reset, and holds ``disp_ready``, ``st_ready``, ``mreq_valid``,
+       ``vrf_valid`` and ``mrsp_credit`` low meanwhile.
+     - The scan shift check with its exit (``make check-scan
+       CHECK_SCAN_EXIT=1``) on the routed netlists of fix800-01 and
+       rf64-03, and ``make check-scan-exit-bad``, which must fail on the
+       metal revision's netlist for an open port

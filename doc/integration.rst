@@ -68,6 +68,8 @@ own.
      - ``views/lp/``
    * - Release 1.7 one-register-file derivative
      - ``views/rf64/``
+   * - Release 1.8
+     - ``views/800/``
 
 Release 1.5 adds a 3:2 derivative of release 1.4's 800 MHz part, for a chip
 that gives the block a 3:2 slot with the long edges north and south. It is a
@@ -98,6 +100,14 @@ part's function, ports and pin order, in a 2:1 outline of its own
 takes a place of its own in your floorplan. Its views stand in
 ``views/rf64/`` and ``build/handoff-rf64``, and section `Derivative with one
 register-file type`_ gives what differs.
+
+Release 1.8 adds an 800 MHz part that fixes two faults of the core domain,
+in ``STATUS`` during a reset and in the exit from scan mode (see `Parts`_).
+It is a new layout of the metal revision's function with these fixes, in
+the metal revision's outline with its pins, pin order, keep-out and bumps,
+so it drops into the same place. Its views stand in ``views/800/`` and
+``build/handoff-800``, and section `800 MHz part of release 1.8`_ gives
+what it changes for your chip.
 
 Parts
 -----
@@ -140,14 +150,22 @@ the reset value of ``CREDITS``:
      - ``32'h564D_5502``
      - ``32'h2ADA_F001``
      - ``32'h6666_6666``, 6 credits a port
+   * - Release 1.8, 800 MHz
+     - ``32'h564D_5502``
+     - ``32'h2ADA_F001``
+     - ``32'h6666_6666``, 6 credits a port
 
 The spare base has release 1.2's function, so it has release 1.2's values.
-The 3:2 derivative, release 1.6's low-power part and release 1.7's
-one-register-file derivative have the metal revision's function and values.
-They differ from the revision in layout alone, the low-power part and the
-derivative also in the clock gates, and the derivative in its bank queues'
-register files, which neither ``ID`` nor the IDCODE shows.
-Release 1.1 differs from the later parts in ``BUSY`` alone (1 to 15 cycles
+The 3:2 derivative, release 1.6's low-power part, release 1.7's
+one-register-file derivative and release 1.8's part have the metal
+revision's values. The 3:2 derivative and the low-power part have its
+function, and differ from it in layout, the low-power part also in its
+clock gates. Release 1.8's part has the revision's function with the fixes
+of `Fixes of the core domain`_. The one-register-file derivative has the
+low-power part's function with the same fixes, and its bank queues sit on
+other register files. Neither ``ID`` nor the IDCODE shows any of these
+differences.
+Release 1.1 differs from release 1.2 in ``BUSY`` alone (1 to 15 cycles
 against 1 to 31), which ``ID`` does not show. The Adhafera-VMU interface,
 section Parts, gives the same table.
 
@@ -159,11 +177,51 @@ that reset to 8 credits, and on every part if it holds fewer than six. An
 instruction that the block takes before its core sees the commit runs with
 the reset credits (the Adhafera-VMU interface, section Configuration fetch).
 Read ``ID`` (ring address ``0x00``), or the IDCODE's version field (bits
-31:28) over JTAG, to tell the metal revision, the 3:2 derivative and the
-low-power part from the parts that reset to 8.
+31:28) over JTAG, to tell the parts that reset to 6 from the parts that
+reset to 8.
 Six credits keep a port at full rate while your memory returns a credit
 within 10 cycles at a busy time of 2 and within 4 at a busy time of 1 (the
 Adhafera-VMU specification, section Request credit loop).
+
+Fixes of the core domain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8's 800 MHz part and release 1.7's one-register-file derivative
+carry fixes of two faults of the core domain. Releases 1.1 (route-09) and
+1.2 (eco-05), the 900 MHz grade, release 1.4's spare base and metal
+revision, release 1.5's 3:2 derivative and release 1.6's low-power part
+keep both faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Parts with the fixes
+     - Parts that keep the faults
+   * - ``STATUS`` in a core reset or under the BIST or scan hold
+     - Reads zero from at most 10 ``ring_clk`` cycles after the reset or
+       hold begins, for as long as it lasts
+     - Can show the counts from before the reset or hold, or unknown
+       power-up content, during it and just after it
+   * - ``STATUS`` after a ring reset
+     - Reads zero until the ring takes a copy that the core made after the
+       reset, then the current counts
+     - After all three resets the ring can take a copy from before them
+   * - From loading another instruction after SCAN until the core reset
+     - ``disp_ready``, ``st_ready``, ``mreq_valid``, ``vrf_valid`` and
+       ``mrsp_credit`` stay low. The other ``mreq_`` and ``vrf_`` outputs
+       can carry scan residue
+     - If the last scan load left the test hold clear, the core runs from
+       scan residue with ``rst_n`` high. The readies can rise and
+       ``mreq_valid``, ``vrf_valid`` and ``mrsp_credit`` can go high
+
+On the parts that keep the faults, take no ``STATUS`` read during a core
+reset or just after it as the counts since the reset. After a scan test,
+keep your core side and memory side from acting on the block's ports from
+the loading of another instruction until the exit procedure's resets, which
+end the fault (see `Test procedures`_). The exit procedure is the same on
+every part.
 
 Views
 -----
@@ -883,7 +941,13 @@ Scan test
 ~~~~~~~~~
 
 Every flop of the block is a scan flop on one of 24 chains, except the reset
-synchronizers and the TAP's flops. On release 1.4's layouts the unused spare
+synchronizers and the TAP's flops. On the parts with the fixes of `Fixes of
+the core domain`_, three more flops are on no chain: the scan exit hold
+(``u_test_hold.scan_exit_hold``) and its two-flop synchronizer of scan mode
+(``u_test_hold.u_scan_mode_sync``), which keep the core in reset after scan
+mode whatever the last load left. The test hold (``u_test_hold.hold``)
+stays on its chain on every part, so your pattern sets the core's reset in
+capture. On release 1.4's layouts the unused spare
 flops are scan flops on no chain, with their clock tied low (see `Spare
 cells`_). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 ``scan_en`` selects shift and is also the test enable of every
@@ -956,7 +1020,13 @@ To run a scan test on the tester:
    at least four cycles of each clock with ``clk`` and ``ring_clk`` running,
    reset the memory side with them, release ``ring_rst_n``, and release
    ``rst_n`` at least three ``ring_clk`` cycles later. The block then fetches
-   the ring's reset configuration and raises its readies.
+   the ring's reset configuration and raises its readies. On the parts with
+   the fixes, ``disp_ready``, ``st_ready``, ``mreq_valid``, ``vrf_valid`` and
+   ``mrsp_credit`` stay low from the loading of the instruction until the
+   readies rise, and the other ``mreq_`` and ``vrf_`` outputs can carry scan
+   residue meanwhile, so take nothing from them. On the other parts these
+   ports can become active from the residue in that time (see `Fixes of the
+   core domain`_).
 
 To run the memory BIST, which applies March C- to all 14 register files at
 once with all-0 and all-1 words:
@@ -1034,6 +1104,12 @@ a bench test that sign-off's gatesim check runs on the final netlist.
        BIST run by ``trst_n`` alone with six loads outstanding and checks
        that no ready rises until ``rst_n``
      - passed (gatesim, 22 of 22 items)
+
+On the parts with the fixes, ``make check-scan`` runs with the scan exit
+(``CHECK_SCAN_EXIT=1``). After the shift comparison it leaves scan mode
+from a load that clears the test hold and requires the ports above to stay
+low until the exit resets, and then the readies to rise. The Project checks
+page describes it.
 
 No simulation compares the values captured in capture mode, because the block
 has no test patterns. The bench's ``+test=tap`` runs the capture cycles and
@@ -1395,8 +1471,8 @@ what a chip that places it needs beyond the rest of this page. The
 Adhafera-VMU specification, section Derivative with one register-file type,
 derives its outline, pins, grid and budgets.
 
-The derivative has the low-power part's function, cycle for cycle, and the
-low-power part's ports on the same edges in the same order along each edge,
+The derivative has the low-power part's function with the fixes of `Fixes
+of the core domain`_, cycle for cycle, and the low-power part's ports on the same edges in the same order along each edge,
 so your buses keep their bit order. Its ``ID`` reads ``32'h564D_5502``, its
 IDCODE is ``32'h2ADA_F001`` and ``CREDITS`` resets to six credits a port,
 the values of the metal revision and the low-power part (see `Parts`_). Its
@@ -1597,16 +1673,16 @@ figure is an upper bound.
      - Derivative
    * - Power of one unit
      - 38.2 mW (signoff-lp-01)
-     - 46.6 mW (signoff-rf64-02)
+     - 46.6 mW (signoff-rf64-04)
    * - Stated register-file power
      - 27 mW
      - 35 mW
    * - Eight units of a chip
      - 305.3 mW
-     - 372.5 mW
+     - 372.8 mW
    * - Static IR drop
      - 1.76% worst rail (signoff-lp-01)
-     - 2.01% ``VDD``, 1.70% ``VSS`` (signoff-rf64-02)
+     - 2.00% ``VDD``, 1.64% ``VSS`` (signoff-rf64-04)
 
 Timing, test and spares of the one-register-file derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1617,16 +1693,105 @@ placement with the low-power part's skew limit of 40 ps, and its insertion
 delays are in its own Liberty models, so your tree balances its clock pin
 against those.
 
-Its TAP, BIST and scan test are the low-power part's, and the test
-procedures on this page are unchanged. BIST now tests every word and bit of
+Its TAP, BIST and scan test are the low-power part's with the scan exit
+fix, and the test procedures on this page are unchanged. BIST now tests every word and bit of
 the bank queues' macros, so a run can fail on a defect in a part of a macro
 that the function never uses. Its 24 chains are stitched for its own
-placement, so their order and lengths are its own: on the layout that
-release 1.7 ships (run rf64-02) they hold 454 and 455 flops with 7 lockup
-latches, and
+placement, so their order and lengths are its own: on the derivative's
+layout (run rf64-03) they hold 454 and 455 flops with 5 lockup latches,
+and
 ``doc/layout/rf64/chains.rst`` gives each chain.
 
 It holds the spare groups of `Spare cells`_, with the same cells, ties and
 names, on a grid derived from its own core, and ``doc/layout/rf64/spares.rst``
 maps them. A later change of the derivative can therefore be made in metal
 and vias alone, under the limits of `Spare cells`_.
+
+800 MHz part of release 1.8
+---------------------------
+
+Release 1.8's 800 MHz part is release 1.4's metal revision with the fixes
+of `Fixes of the core domain`_, laid out again through the released flow
+and settings. This section gives what a chip that places it needs beyond
+the rest of this page.
+
+The part drops into the metal revision's place in your floorplan. Its
+outline, ports, pin shapes, pin order along each edge, keep-out and bump
+landings are the revision's, and sign-off holds the outline, ports, pins
+and pin order against the revision's layout (run metal-07). A floorplan and
+a route made for the metal revision therefore take it unchanged. Its ``ID``
+reads ``32'h564D_5502``, its IDCODE is ``32'h2ADA_F001`` and ``CREDITS``
+resets to six credits a port, the revision's values (see `Parts`_).
+Placement, logic, clock tree and wires are new. Everything else on this
+page holds for it as for the metal revision.
+
+Views of the 800 MHz part of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models, insertion delays and SDCs come from the part's layout
+(run fix800-01), so take them from its views and not from the revision's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - Content
+   * - LEF abstract
+     - ``views/800/vmu.lef``
+     - As under `Views`_, with pins equal to ``views/metal/vmu.lef``
+   * - Liberty, SS and FF
+     - ``views/800/vmu_slow.lib``, ``views/800/vmu_fast.lib``
+     - Timing models of the functional mode, see `Timing models`_
+   * - Constraints, one file per mode
+     - ``views/800/vmu_func.sdc``, ``vmu_shift.sdc``, ``vmu_capture.sdc``,
+       ``vmu_bist.sdc``
+     - The block's own modes, with the reference registers of the port
+       budgets resolved on the part's layout
+   * - GDS
+     - ``build/handoff-800/vmu.gds``
+     - The merged layout, with the register files as abstracts
+   * - Netlist
+     - ``build/handoff-800/vmu.v``
+     - The routed netlist with scan chains, clock trees, repair buffers and
+       spare cells, without tap, fill and supply connections
+   * - Parasitics
+     - ``build/handoff-800/vmu.spef``
+     - The layout's SPEF
+   * - Scan chains
+     - ``build/flow800/vmu_scan_chains.csv``
+     - The order of every chain, see `Scan test`_
+   * - Bump landings
+     - ``signoff/vmu.power.toml``
+     - The metal revision's landings, which the part keeps
+
+The part's tables stand in ``doc/layout/800/``. Its outline, pin and bump
+tables equal the metal revision's, and ``chains.rst`` and ``spares.rst``
+give its chain lengths and spare map. ``make fix800-handoff-views`` writes
+the committed views and tables, and sign-off's rebuilt check holds them
+equal to the ones just built (``make signoff-fix800``).
+
+Timing, test and spares of the 800 MHz part of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part runs at the 800 MHz part's clocks with the 800 MHz part's port
+budgets (`Port timing`_). Its insertion delays are in its own Liberty
+models, so your tree balances its clock pin against those.
+
+Its TAP and BIST are the metal revision's, and its scan test is the
+revision's with the scan exit fix, so the test procedures on this page are
+unchanged. Its 24 chains are stitched for the new placement, without the
+scan exit hold and its synchronizer, and ``doc/layout/800/chains.rst``
+gives each chain.
+
+It holds the spare groups of `Spare cells`_ in the routed layout's filler,
+with the same cells, ties and names, and ``doc/layout/800/spares.rst`` maps
+them. A later change of the part can therefore be made in metal and vias
+alone, under the limits of `Spare cells`_.
+
+For your power budget, take 39.952 mW at the workload (29.083 mW of it in
+the register files, with their stated power), and a worst static drop of
+1.81% of VDD. Both are sign-off's figures on the part's layout (run
+signoff-fix800-01) and rest on the register files' typical-only views, so
+they are estimates.

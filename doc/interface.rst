@@ -499,10 +499,16 @@ applied after byte 9. Responses are forwarded unchanged.
 
 A zero written to ``BUSY`` or to a credit field is stored as 1. Unused bits
 and addresses read as zero, and writes to them are ignored. The error counts
-are kept in the core domain, cleared by a core reset, and copied to the ring
-domain continuously, so a read shows them at most 10 ``ring_clk`` cycles old.
-Under the BIST or scan hold, which keeps the core domain in reset but is not a
-core reset, ``STATUS`` reads the counts from before the hold or zero.
+are kept in the core domain and copied to the ring domain continuously, so a
+read shows them at most 10 ``ring_clk`` cycles old. A core reset clears
+them, as does the BIST or scan hold, which keeps the core domain in reset,
+and ``STATUS`` reads zero from at most 10 ``ring_clk`` cycles after either
+begins for as long as it lasts. After a ring reset ``STATUS`` reads zero
+until the ring takes a copy that the core made after that reset, and then
+the current counts. On releases 1.1 and 1.2, the 900 MHz grade and the
+parts of releases 1.4 to 1.6, which do not carry the fix of ``STATUS`` in a
+reset (see `Parts`_), ``STATUS`` can instead show the counts from before a
+core reset, or unknown power-up content, during the reset and just after it.
 
 Configuration fetch
 ~~~~~~~~~~~~~~~~~~~
@@ -649,6 +655,17 @@ then assert ``ring_rst_n`` and ``rst_n`` together and release ``ring_rst_n``
 first, so that the core fetches the ring's reset values and not the scan
 residue.
 
+From about three ``clk`` cycles after scan mode is set until the next core
+reset, ``disp_ready``, ``st_ready``, ``mreq_valid``, ``vrf_valid`` and
+``mrsp_credit`` are held low, also after another instruction has been
+loaded, so no transfer starts from what the last scan load left. In that
+time the other ``mreq_`` and ``vrf_`` outputs can carry that residue while
+their valid is low. The rule of section `Ports`_ that they are zero while
+their valid is low holds in functional operation. On the parts without
+the scan exit fix (see `Parts`_) the core can run from the residue once another
+instruction is loaded, with its readies and valids high and ``rst_n`` still
+high, until the exit procedure's resets end it.
+
 Parts
 -----
 
@@ -688,12 +705,23 @@ the IDCODE, the reset value of ``CREDITS`` and the range of ``BUSY``:
      - ``32'h2ADA_F001``
      - ``32'h6666_6666``, 6 credits a port
      - 1 to 31
+   * - Release 1.8, 800 MHz
+     - ``32'h564D_5502``
+     - ``32'h2ADA_F001``
+     - ``32'h6666_6666``, 6 credits a port
+     - 1 to 31
 
 Every other register, reset value and port is the same on every part. The
 spare base has release 1.2's function, so it has release 1.2's values.
 ``ID``, and the IDCODE's version field (bits 31:28), tell the metal revision
-from the parts that reset to 8 credits. Releases 1.1 and 1.2 share their
-values, so ``ID`` does not tell them apart.
+and release 1.8's part from the parts that reset to 8 credits. Releases 1.1
+and 1.2 share their values, so ``ID`` does not tell them apart, and neither
+``ID`` nor the IDCODE tells release 1.8's part from the metal revision.
+
+Release 1.8's 800 MHz part and release 1.7's one-register-file derivative
+carry the fixes of ``STATUS`` in a reset (see `Register ring`_) and of the
+scan exit (see `Resets and test modes`_). Every other part keeps the
+behaviour that those sections give for the parts without the fixes.
 
 Each configuration fetch starts every port at its configured credits (see
 `Memory requests`_), so each port of your memory must accept that many

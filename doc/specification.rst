@@ -176,8 +176,9 @@ Ring node
    * - Frame cut short
      - Its response is cut short too, and the next node drops it.
    * - ``STATUS`` after a ring reset
-     - Reads zero or the current counts, and the current counts after one
-       status handshake.
+     - Reads zero until the ring takes a copy that the core made after the
+       reset, and the current counts from then on. The ring drops the first
+       copy after its reset, because the core can have made it before.
 
 Units and sizing
 ----------------
@@ -705,7 +706,13 @@ Clock-domain crossings
    * - Error counts (2 x 16 bits)
      - core to ring
      - Holding register and a free-running handshake, refreshed at least
-       every 6 ``ring_clk`` cycles and at most 10 cycles old
+       every 6 ``ring_clk`` cycles and at most 10 cycles old. The core loads
+       the register only between an acknowledge and its next toggle, also
+       in a core reset and under the BIST or scan hold, so the ring never
+       samples it while it changes and takes the cleared counts within 10
+       cycles of the reset. On the parts without this fix (the Adhafera-VMU
+       integration, section Parts) the register keeps its old content in a
+       core reset
    * - BIST mode, BIST request
      - TAP to core
      - Two-flop synchronizer on a level. The request is the first half of a
@@ -719,7 +726,8 @@ Clock-domain crossings
    * - Scan mode
      - TAP to both domains
      - Static while a scan test runs, set by case analysis. It drives the
-       clock mux, the reset bypass and the test hold directly.
+       clock mux, the reset bypass and the test hold directly, and reaches
+       the scan exit hold through a two-flop synchronizer.
 
 Modes
 ~~~~~
@@ -768,6 +776,28 @@ hold only after the mode flop has been cleared, so you must load another
 instruction before the reset. The memory is reset with ``rst_n`` as in
 functional use.
 
+The test hold is on a scan chain (see Test structures), so the last scan
+load decides its value when scan mode ends. Scan mode therefore also sets a
+scan exit hold (``u_test_hold.scan_exit_hold``) through a two-flop
+synchronizer (``u_test_hold.u_scan_mode_sync``), about three ``clk`` cycles
+after scan mode is set. Like the test hold, it is cleared by a core reset
+once scan mode is off, and by nothing else. Outside scan mode
+it keeps the core domain in reset whatever that load left, and in scan mode
+it leaves the core's reset to the test hold, so capture works as without it:
+
+    ``core_reset_n = core_reset_sync_n & ~test_hold & (scan_mode | ~scan_exit_hold)``
+
+While the scan exit hold is set, ``disp_ready``, ``st_ready``,
+``mreq_valid[7:0]``, ``vrf_valid`` and ``mrsp_credit[3:0]`` are held low,
+so no transfer starts from scan residue after another instruction has been
+loaded. The readies keep their direct gating by scan mode and the test hold
+as well. The valids are not gated by the BIST hold, so when BIST starts each
+valid clears together with its fields as the core domain enters reset. From
+scan mode until the core reset the other ``mreq_`` and ``vrf_`` outputs can
+carry scan residue while their valid is low. The rule that they are zero
+while their valid is low (the Adhafera-VMU interface, section Ports) holds
+in functional operation.
+
 In scan mode each domain's synchronous reset is taken straight from its port.
 The exit releases ``ring_rst_n`` first so that the ring registers hold their
 reset values, not scan residue, when the core fetches the configuration after
@@ -776,12 +806,22 @@ reset values, not scan residue, when the core fetches the configuration after
 Test structures
 ---------------
 
-Every flop is a scan flop, except the reset synchronizers and the TAP's flops,
-which hold the test mode during shift and capture. The test hold is on a chain
-by intent, like the other core flops, so that scan tests its set and clear
-logic. A scan load may leave it clear, but scan mode drops the readies
-directly, so no ready can rise during a scan test, and the exit procedure
-resets the core. The flops form 24
+Every flop is a scan flop, except the reset synchronizers, the TAP's flops,
+which hold the test mode during shift and capture, and the scan exit hold
+with its two synchronizer flops, which must keep the core held after scan
+mode whatever the last load left. The scan rules (``flow/scan_rules.tcl``)
+keep the scan exit hold and its synchronizer off the chains. The test hold
+is on a chain like the other core flops, so that the tester sets the core's
+reset in capture and scan tests the hold's set and clear logic. A scan load
+can leave it clear. Scan mode then still drops the readies directly, and
+after scan mode the scan exit hold keeps the core in reset with its ports
+closed until the exit procedure's core reset (see Modes). The parts that do
+not carry this fix, listed in the Adhafera-VMU integration, section Parts,
+keep the released behaviour. On them the test hold alone holds the core
+after scan mode, so a last load that leaves it clear releases the core from
+scan residue once another instruction is loaded, with ``rst_n`` still high.
+The readies can then rise and ``mreq_valid``, ``vrf_valid`` and
+``mrsp_credit`` can go high until the exit procedure's resets. The flops form 24
 chains whose lengths are within 8 flops of each other. On release 1.4's
 layouts the unused spare flops are scan flops on no chain (section Spare
 cells). The chains are stitched in placement order after the first global
@@ -1608,7 +1648,12 @@ flat and no timing across a hierarchy needs checking. The bench runs are:
      - Two store elements per cycle
    * - ``+test=resets``
      - Each reset alone in mid-traffic, and a transfer in the first cycle
-       after each
+       after each. On the parts that carry the fix of ``STATUS`` in a
+       reset, the run starts with ``STATUS`` at power-up with ``rst_n``
+       held, in a core reset alone over non-zero counts read every 10
+       ``ring_clk`` cycles, and after every reset with ``rst_n`` released 3
+       ``ring_clk`` cycles after ``ring_rst_n`` and read 4 cycles after the
+       ring's release, and every such read must be zero
    * - ``+test=tap``
      - TAP instructions, BIST, scan-mode entry and exit
    * - ``+test=random``
@@ -1616,7 +1661,10 @@ flat and no timing across a hierarchy needs checking. The bench runs are:
 
 On the final netlist the scan shift simulation runs through every chain
 (``make check-scan``) and the memory BIST simulation runs on all 14 macros
-(``make check-bist``). A short four-state simulation (``make check-reset``)
+(``make check-bist``). On the parts with the scan exit hold the scan
+simulation also leaves scan mode from a load that clears the test hold and
+checks that the ports stay closed until the exit resets, as the Project
+checks page describes. A short four-state simulation (``make check-reset``)
 checks that no control output is unknown after reset, with ``tck`` stopped.
 
 Model checking
@@ -2544,7 +2592,9 @@ The released parts stay as they are.
 
 The bank queues keep 32 entries of 46 bits, so each bank-queue macro uses
 its lower 32 words and its low 46 bits, and BIST tests all 64 words and 64
-bits. The function is the low-power part's, cycle for cycle at every port:
+bits. The function is the low-power part's with the fixes of ``STATUS`` in
+a core reset and of the scan exit (sections Modes and Test structures),
+cycle for cycle at every port:
 ``ID`` reads ``32'h564D_5502``, the IDCODE is ``32'h2ADA_F001`` and
 ``CREDITS`` resets to ``32'h6666_6666`` (section Metal revision). The ports
 keep their edges and their order along each edge from the low-power part's
@@ -2563,8 +2613,9 @@ pin order's source and the register files' master (``MACRO_MASTERS``), and
 the layout is built in ``build/flowrf64`` (``make rf64-final``). Figures
 below that are not derived from the outline come from the derivative's
 first layout, run rf64-01, whose placement and global route were read
-before the macros were final, from the released layout, run rf64-02, and
-from its sign-off, run signoff-rf64-02.
+before the macros were final, from run rf64-02 and its sign-off
+signoff-rf64-02, before the core-domain fixes, and from the derivative's
+layout with them, run rf64-03, and its sign-off signoff-rf64-04.
 
 Cost and gain
 ~~~~~~~~~~~~~
@@ -2595,10 +2646,10 @@ uses.
      - 14 x 2.5 = 35 mW
    * - Power at the workload
      - 38.164 mW (signoff-lp-01)
-     - 46.563 mW (signoff-rf64-02), about 46.2 mW estimated before layout
+     - 46.598 mW (signoff-rf64-04), about 46.2 mW estimated before layout
    * - Eight units of a chip
      - 305.3 mW
-     - 372.5 mW
+     - 372.8 mW
 
 The estimate before layout added the 8 mW of stated macro power to the
 low-power part's figure, and sign-off reads 0.4 mW more in the standard
@@ -2661,8 +2712,8 @@ derivative has no 32-entry file, so every collar takes all 64 addresses.
 The run still takes 647 cycles, which the bench checks, and no port, ring
 register or TAP instruction changes.
 
-The function is proved equal to the low-power part's by
-``scripts/rf64_proof.py`` (``make rf64-proof``). BIST is held off in both
+The function is proved equal to the low-power part's, with the same fixes,
+by ``scripts/rf64_proof.py`` (``make rf64-proof``). BIST is held off in both
 designs, and the register files are black boxes paired by instance, the
 derivative's input pins zero-extended and its read data's bits 45 to 0 taken
 as the low-power part's read data. The proof covers every register outside
@@ -2971,7 +3022,8 @@ bumps. Sign-off holds the static drop to 2.4% at the workload's power
 (section IR drop). Scaling the low-power part's drop (1.76% at 38.16 mW,
 signoff-lp-01) and the 900 MHz grade's (2.08% at 44.5 mW, signoff-900-02)
 to about 46.2 mW gives about 2.2%. The derivative's routed layout drops
-2.01% on VDD and 1.70% on VSS (signoff-rf64-02). The first routed layout,
+2.00% on VDD and 1.64% on VSS (signoff-rf64-04), and rf64-02 dropped 2.01%
+and 1.70% (signoff-rf64-02). The first routed layout,
 rf64-01, read the same 2.01% on VDD, both times at the supply pin of bank
 queue 0's register file, ``g_bank[0].u_bank_rf.u_macro`` at (5.91,
 76.56) um. That macro stands at the west edge, 55 um from the nearest VDD
@@ -3010,11 +3062,14 @@ routed layout's filler, put in with the spare base's scripts as for the
    * - Routed, spares included, run rf64-02
      - 57.6%
      - at most 58.5%
+   * - Routed, spares included, run rf64-03
+     - 57.7%
+     - at most 58.5%
 
 The derivative takes the 800 MHz part's constraints per mode unchanged
 (section Clocks) and the low-power part's clock tree skew limit of 40 ps.
-The 24 scan chains are stitched for the new placement. On run rf64-02 they
-hold 454 and 455 flops, with 7 lockup latches.
+The 24 scan chains are stitched for the new placement. On run rf64-03 they
+hold 454 and 455 flops, with 5 lockup latches.
 
 The first placed timing (``make rf64-placed-timing``) times the placed
 layout with ideal clocks and wires estimated from the placement, in every
@@ -3053,9 +3108,12 @@ At SS in the functional mode, 384 input-port endpoints (worst +15.5 ps,
 ``mrsp_valid`` into the crossbar) and one scan endpoint (+27.9 ps) are
 under +30 ps. The ECO on the
 routed layout of rf64-02 inserted 4,571 hold buffers (4.18% of the cell
-area with the others). Sign-off reads a worst setup slack of +61.8 ps at SS
-(the address generator's ``even_address`` to ``out_address``) and a worst
-hold slack of +9.3 ps at FF (signoff-rf64-02).
+area with the others), and sign-off read a worst setup slack of +61.8 ps at
+SS (the address generator's ``even_address`` to ``out_address``) and a
+worst hold slack of +9.3 ps at FF (signoff-rf64-02). On rf64-03 the ECO
+inserted 5,220 hold buffers (4.79% with the others), and sign-off reads
++69.1 ps of setup slack at SS and +9.4 ps of hold slack at FF
+(signoff-rf64-04).
 
 The global route's overflow along the north edge and in the strip over the
 keep-out is read with ``make rf64-congestion``. On run rf64-01 the global
@@ -3088,7 +3146,7 @@ its repair was +31.8 ps:
 None lies along the north edge or over the keep-out. The edges beside the
 halo lie at its south corners and below it, and the others along the pin
 sides of the store data queue's register files and beside bank queue 4's.
-The macros were kept as placed. On the released layout, rf64-02, the global
+The macros were kept as placed. On rf64-02 the global
 route ended with one track over on one edge, beside bank queue 4's pins,
 and its repair left setup at +40.9 ps.
 
@@ -3118,16 +3176,16 @@ carries 27 mW.
      - Derivative
    * - Power at the workload, sign-off's power check
      - 38.164 mW (signoff-lp-01)
-     - 46.563 mW (signoff-rf64-02)
+     - 46.598 mW (signoff-rf64-04)
    * - Of it in the register files
      - 29.080 mW
-     - 37.070 mW
+     - 37.074 mW
    * - Of it in the standard cells
      - 9.084 mW
-     - 9.493 mW
+     - 9.524 mW
    * - Eight units of a chip
      - 305.3 mW
-     - 372.5 mW
+     - 372.8 mW
    * - Estimate before layout
      -
      - About 46.2 mW, the low-power part's figure and 8 mW more of stated

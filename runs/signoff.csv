@@ -40,6 +40,26 @@ vmu_3to2,setup_slack_ns,0.059553
 vmu_3to2,synth_cells,39560
 vmu_3to2,timed_endpoints,96922
 vmu_3to2,wire_length_um,383138
+vmu_800,bench_cycles,4721
+vmu_800,bench_head_latency_cycles,5
+vmu_800,bench_load_elems_per_cycle,4
+vmu_800,bench_power_window_end_ns,4914
+vmu_800,bench_power_window_start_ns,2063
+vmu_800,bench_store_elems_per_cycle,2
+vmu_800,bench_unaligned_load_elems_per_cycle,4
+vmu_800,cell_area_um2,8214.69
+vmu_800,core_area_um2,18895.1
+vmu_800,die_area_um2,19530.8
+vmu_800,excepted_endpoints,17912
+vmu_800,exceptions,17
+vmu_800,hold_slack_ns,0.00924
+vmu_800,max_delays_ns,11.25
+vmu_800,period_ns,1.25
+vmu_800,power_mw,39.952
+vmu_800,setup_slack_ns,0.059211
+vmu_800,synth_cells,39633
+vmu_800,timed_endpoints,96938
+vmu_800,wire_length_um,397402
 vmu_900,bench_cycles,4731
 vmu_900,bench_head_latency_cycles,5
 vmu_900,bench_load_elems_per_cycle,4
@@ -127,20 +147,20 @@ vmu_rf64,bench_power_window_end_ns,4914
 vmu_rf64,bench_power_window_start_ns,2063
 vmu_rf64,bench_store_elems_per_cycle,2
 vmu_rf64,bench_unaligned_load_elems_per_cycle,4
-vmu_rf64,cell_area_um2,8531.38
+vmu_rf64,cell_area_um2,8563.67
 vmu_rf64,core_area_um2,21275.1
 vmu_rf64,die_area_um2,21949.3
 vmu_rf64,die_aspect,2
-vmu_rf64,excepted_endpoints,18840
+vmu_rf64,excepted_endpoints,18832
 vmu_rf64,exceptions,17
-vmu_rf64,hold_slack_ns,0.009323
+vmu_rf64,hold_slack_ns,0.009431
 vmu_rf64,max_delays_ns,11.25
 vmu_rf64,period_ns,1.25
-vmu_rf64,power_mw,46.5629
-vmu_rf64,setup_slack_ns,0.061769
-vmu_rf64,synth_cells,41776
-vmu_rf64,timed_endpoints,98102
-vmu_rf64,wire_length_um,422035
+vmu_rf64,power_mw,46.5984
+vmu_rf64,setup_slack_ns,0.069136
+vmu_rf64,synth_cells,41752
+vmu_rf64,timed_endpoints,98110
+vmu_rf64,wire_length_um,421048
 vmu_spare,bench_cycles,4721
 vmu_spare,bench_head_latency_cycles,5
 vmu_spare,bench_load_elems_per_cycle,4
