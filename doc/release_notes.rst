@@ -1,6 +1,132 @@
 Adhafera-VMU release notes
 ==========================
 
+Release 1.8
+-----------
+
+Release 1.8 fixes two faults of the core domain and lays out the 800 MHz
+part again with the fixes, in the metal revision's place. The
+one-register-file derivative of release 1.7 is laid out again with them
+too. The release run, ``make signoff`` of all nine layouts from a clean
+clone under the release bars, has not been made yet, so release 1.8 is not
+yet released.
+
+Faults fixed
+~~~~~~~~~~~~
+
+* ``STATUS`` in a core reset. The published copy of the error counts had no
+  reset, and its clock gate was enabled by ``publish & reset_n``, so while
+  ``rst_n`` was held ``STATUS`` showed the counts from before the reset, or
+  power-up content, and after all three resets the ring could take a copy
+  made before them. The copy's gate now opens on ``publish`` alone, and the
+  ring drops its first copy after a ring reset. ``STATUS`` reads zero from
+  at most 10 ``ring_clk`` cycles after a core reset begins.
+* The scan exit. The test hold is a scan flop, so a last scan load that
+  left it clear released the core from scan residue as soon as another
+  instruction was loaded, with ``rst_n`` still high, and the memory request
+  valids, the drain valid and the response credits were never gated. A
+  scan exit hold with a synchronizer of scan mode, off the chains, now
+  holds the core in reset outside scan mode and closes the readies,
+  ``mreq_valid``, ``vrf_valid`` and ``mrsp_credit`` from about three
+  ``clk`` cycles into scan mode until the core reset. The test hold stays
+  on its chain, so the tester still sets the core's reset in capture.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: ``eco/reset_and_scan_exit.patch``, applied after the metal
+  revision's patch, and after the derivative's own patch for the
+  derivative. ``flow/scan_rules.tcl`` keeps ``u_test_hold.scan_exit_hold``
+  and ``u_test_hold.u_scan_mode_sync`` off the chains; released RTL has no
+  such flops, so the released layouts are unchanged.
+* Test: ``eco/reset_and_scan_exit_bench.patch`` starts the bench's reset
+  run with the status cases (power-up with ``rst_n`` held, a core reset
+  alone over non-zero counts, and every reset with ``rst_n`` released three
+  ``ring_clk`` cycles after ``ring_rst_n``). It fails on the unfixed
+  revision in the four-state simulator, and the two sign-off faults that
+  each undo one half of the status fix fail it. The scan shift check tests
+  the exit with ``CHECK_SCAN_EXIT=1``, and ``make check-scan-exit-bad``
+  requires it to fail on an unfixed netlist; it failed on the metal
+  revision's and the low-power part's routed netlists.
+* The 800 MHz part of release 1.8 (``signoff/vmu_800.toml``, layout run
+  fix800-01, DEF md5 ``427863da``, views in ``views/800/``) is a new layout
+  of the metal revision's sources with the fixes, through the released flow
+  and settings, with the spare groups in the routed filler. Its outline,
+  ports, pins, pin order, keep-out, bumps, ``ID``, IDCODE and reset credits
+  are the metal revision's. A metal-only change of the revision was tried
+  first and missed the north edge's output budget by 479 ps or more (run
+  metal2-01).
+* The one-register-file derivative is run rf64-03 (DEF md5 ``a8587a4c``).
+  Its proof now compares it with the low-power part's RTL with the same
+  fixes.
+* ``make ci`` runs the part's lock, design, bench and placement as a sixth
+  group, and ``make signoff`` ends with the part's sign-off (``make
+  signoff-fix800``).
+
+Sign-off
+~~~~~~~~
+
+Runs signoff-fix800-01 and signoff-rf64-04 (``make signoff-fix800`` and
+``make signoff-rf64`` with ``SIGNOFF_FLAGS="--record -j 6"`` at commit
+``2b73bce``) ended ``SIGNOFF PASS`` with 31 checks passed each, the faults
+5 of 5 and 24 of 24, and every own check passed, the scan exit included.
+
+.. list-table:: Sign-off figures of the parts with the fixes
+   :header-rows: 1
+
+   * - Figure
+     - 800 MHz part (signoff-fix800-01)
+     - Derivative (signoff-rf64-04)
+   * - Setup slack at SS
+     - +59.2 ps
+     - +69.1 ps
+   * - Hold slack at FF
+     - +9.2 ps
+     - +9.4 ps
+   * - Power at the workload
+     - 39.952 mW
+     - 46.598 mW
+   * - Static IR drop, worst rail
+     - 1.81%
+     - 2.00%
+   * - Routed utilization
+     - 57.5%
+     - 57.7%
+   * - Hold buffers
+     - 4.06% of cell area
+     - 4.79% of cell area
+
+Parts that keep the faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.1 and 1.2, the 900 MHz grade, release 1.4's spare base and metal
+revision, release 1.5's 3:2 derivative and release 1.6's low-power part
+keep both faults; their layouts rebuild bit for bit as released. On them
+``STATUS`` can show pre-reset counts or power-up content during and just
+after a core reset, and after a scan test the core can run from scan
+residue until the exit procedure asserts ``rst_n``. The integration notes,
+section Parts, give what a chip does on them.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The scan exit's gating and the scan exit hold show only in a netlist with
+  chains, so no sign-off fault covers them; the project's scan exit check
+  on the routed netlist does.
+* Between scan mode and the core reset, the other ``mreq_`` and ``vrf_``
+  outputs can carry residue while their valid is low.
+* Mutants that survive: on the 800 MHz part 29 (write buffer, as since
+  release 1.1) and 107 (the BIST engine's write strobe stuck at 1 in the
+  March state); on the derivative 28, 93, 105 and 106, as listed at release
+  1.7.
+* The specification's row "Core reset during a fetch" says the answer to a
+  cut fetch is never taken; a simulation of the RTL showed the core taking
+  it after a 4-cycle reset inside the fetch that follows an earlier reset,
+  with the readies rising before the 22 to 29 cycle window. The values are
+  current, so it is left as found.
+* The specification's figure of 643 busy cycles for the BIST engine
+  disagrees with the RTL's 644 (1 + 640 + 3), and is left as found.
+
 Release 1.7
 -----------
 
@@ -21,9 +147,8 @@ commit they passed 22 of 22. It wrote the derivative's rows of
 ``runs/signoff.csv``, and every own check passed. Run signoff-rf64-03,
 ``signoff run signoff/vmu_rf64.toml --release`` at commit ``ac9162d``,
 ended ``SIGNOFF PASS vmu_rf64`` with 32 checks passed, faults 22 of 22 and
-record 23 of 23. The release run, ``make signoff`` of all eight layouts
-from a clean clone under the release bars, has not been made yet, so
-release 1.7 is not yet released.
+record 23 of 23. Release 1.7 was not released on its own: release 1.8
+lays the derivative out again with the core-domain fixes (run rf64-03).
 
 What changed
 ~~~~~~~~~~~~

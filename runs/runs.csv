@@ -90,3 +90,9 @@ signoff-rf64-01,2026-12-21,bf0a751,signoff,,,,,0,8435,"sign-off of rf64-01 stopp
 rf64-02,2026-12-22,c5601f7,routed,0.0469,0.000,0.0100,1,0,8531,"one-register-file derivative synthesized without FAx1 (41,790 cells): placed 54.3%, global route 1 track over, routed 57.6%, 4,571 ECO hold buffers (4.18%), 7 lockup latches, spares within 16.79 um; base DEF bee4681d, final DEF md5 13c999ab, the same in a trial folder and in build/flowrf64"
 signoff-rf64-02,2026-12-22,47d99e4,signoff,0.0618,0.000,0.0093,,0,8531,"make signoff-rf64 SIGNOFF_FLAGS=--record on rf64-02: 30 checks passed, faults 16 of 22 with six copies out of disk, then --only faults 22 of 22; power 46.563 mW (37.070 in the register files), IR 2.01% VDD / 1.70% VSS, clock skew 34.0 ps, wire 422,035 um; every own check passed (timing model 56 of 56 figures)"
 signoff-rf64-03,2026-12-22,ac9162d,signoff,0.0618,0.000,0.0093,,0,8531,"signoff run signoff/vmu_rf64.toml --release on rf64-02: SIGNOFF PASS vmu_rf64, 32 passed, faults 22 of 22, record 23 of 23; 38 minutes; the derivative alone, not the release run"
+metal2-01,2026-12-22,,routed,-0.5034,,0.0089,,0,8296,"metal-only trial of the first form of the core-domain fixes on metal-07 (scripts not kept): 30 spares, 103 pin moves, 81 nets rerouted, no router violation; sign-off timing: output setup -503.4 ps at SS to mreq_valid[1] from one spare NAND2 driving 13 port gates, 13 slew violations up to 690 ps; not adopted"
+metal2-02,2026-12-22,,routed,-0.4789,,0.0089,,0,8296,"metal2-01 with the port gates on the hold and scan mode alone and a spare buffer for every four loads: 22 spares, 88 pin moves, 80 nets rerouted; output setup -478.9 ps at SS to mreq_valid[6], 17 slew violations up to 485 ps; not adopted, the 800 MHz part laid out anew (fix800-01)"
+fix800-01,2026-12-22,f9bc02c,routed,0.0557,0.000,0.0096,38,0,8215,"800 MHz part of release 1.8: the metal revision's sources with the core-domain fixes through the released flow and settings, spares in the routed filler; 39,633 cells synthesized, global route ends with 38 over, ECO 4,186 hold buffers, routed 57.5%, 5 lockup latches, base DEF dd91a1c9, final DEF md5 427863da; about 10 minutes at four threads"
+rf64-03,2026-12-22,157ab72,routed,0.0643,0.000,0.0099,5,0,8564,"one-register-file derivative with the core-domain fixes: 41,752 cells synthesized, global route ends with 5 over, ECO 5,220 hold buffers (4.79%), routed 57.7%, 5 lockup latches, spares within 17.00 um; base DEF bb179a92, final DEF md5 a8587a4c"
+signoff-fix800-01,2026-12-22,2b73bce,signoff,0.0592,0.000,0.0092,,0,8215,"make signoff-fix800 SIGNOFF_FLAGS='--record -j 6': SIGNOFF PASS vmu_800, 31 passed, faults 5 of 5; power 39.952 mW, IR 1.81% VDD / 1.49% VSS, clock skew 27.7 ps, wire 397,402 um, mutants 29 of 30 and 19 of 20; every own check passed, the scan exit included"
+signoff-rf64-04,2026-12-22,2b73bce,signoff,0.0691,0.000,0.0094,,0,8564,"make signoff-rf64 SIGNOFF_FLAGS='--record -j 6' on rf64-03: SIGNOFF PASS vmu_rf64, 31 passed, faults 24 of 24; power 46.598 mW (37.074 in the register files), IR 2.00% VDD / 1.64% VSS, clock skew 30.2 ps, wire 421,048 um; every own check passed, the scan exit included"
