@@ -70,6 +70,9 @@ Runs signoff-fix800-01 and signoff-rf64-04 (``make signoff-fix800`` and
 ``make signoff-rf64`` with ``SIGNOFF_FLAGS="--record -j 6"`` at commit
 ``2b73bce``) ended ``SIGNOFF PASS`` with 31 checks passed each, the faults
 5 of 5 and 24 of 24, and every own check passed, the scan exit included.
+Under the release bars at commit ``b78734d`` each ended ``SIGNOFF PASS``
+with 32 checks passed and the record compared (runs signoff-fix800-02 and
+signoff-rf64-05).
 
 .. list-table:: Sign-off figures of the parts with the fixes
    :header-rows: 1

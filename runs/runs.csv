@@ -96,3 +96,5 @@ fix800-01,2026-12-22,f9bc02c,routed,0.0557,0.000,0.0096,38,0,8215,"800 MHz part 
 rf64-03,2026-12-22,157ab72,routed,0.0643,0.000,0.0099,5,0,8564,"one-register-file derivative with the core-domain fixes: 41,752 cells synthesized, global route ends with 5 over, ECO 5,220 hold buffers (4.79%), routed 57.7%, 5 lockup latches, spares within 17.00 um; base DEF bb179a92, final DEF md5 a8587a4c"
 signoff-fix800-01,2026-12-22,2b73bce,signoff,0.0592,0.000,0.0092,,0,8215,"make signoff-fix800 SIGNOFF_FLAGS='--record -j 6': SIGNOFF PASS vmu_800, 31 passed, faults 5 of 5; power 39.952 mW, IR 1.81% VDD / 1.49% VSS, clock skew 27.7 ps, wire 397,402 um, mutants 29 of 30 and 19 of 20; every own check passed, the scan exit included"
 signoff-rf64-04,2026-12-22,2b73bce,signoff,0.0691,0.000,0.0094,,0,8564,"make signoff-rf64 SIGNOFF_FLAGS='--record -j 6' on rf64-03: SIGNOFF PASS vmu_rf64, 31 passed, faults 24 of 24; power 46.598 mW (37.074 in the register files), IR 2.00% VDD / 1.64% VSS, clock skew 30.2 ps, wire 421,048 um; every own check passed, the scan exit included"
+signoff-fix800-02,2026-12-22,b78734d,signoff,0.0592,0.000,0.0092,,0,8215,"signoff run signoff/vmu_800.toml --release -j 6 on fix800-01: SIGNOFF PASS vmu_800, 32 passed, faults 5 of 5, record 22 of 22; the part alone, not the release run"
+signoff-rf64-05,2026-12-22,b78734d,signoff,0.0691,0.000,0.0094,,0,8564,"signoff run signoff/vmu_rf64.toml --release -j 6 on rf64-03: SIGNOFF PASS vmu_rf64, 32 passed, faults 24 of 24, record 23 of 23; the derivative alone, not the release run"
