@@ -804,14 +804,19 @@ no response or credit of a request sent before the reset reaches the block
 after it. After ``rst_n`` is released, the block fetches its configuration
 from the ring before ``disp_ready`` and ``st_ready`` first rise, 22 to 29
 ``clk`` cycles later with ``ring_clk`` at 10 ns, or 24 to 33 on the 900 MHz
-grade. This window holds when ``rst_n`` rises at least 24 ``clk`` cycles (28
-on the grade) after the readies last rose at the end of a fetch. After a
-reset that comes sooner, the readies rise by the end of the window or 49
-``clk`` cycles (55 on the grade) after they last rose, whichever comes later.
-Both figures are derived in the Adhafera-VMU specification, section
-Configuration fetch. What a reset of one domain
-alone does is given in the Adhafera-VMU interface, section Resets and test
-modes.
+grade. This window holds when you assert ``rst_n`` after the readies have
+risen from the last reset, outside the fetch that follows a commit (from the
+commit until ``disp_ready`` rises again), and release it at least 24 ``clk``
+cycles (28 on the grade) after the readies last rose at the end of a fetch.
+After a reset that comes sooner, the readies rise by the end of the window or
+49 ``clk`` cycles (55 on the grade) after they last rose, whichever comes
+later. If you assert ``rst_n`` again before the readies have risen, or during
+the fetch that follows a commit, the readies rise 4 to 47 ``clk`` cycles
+after a four-cycle reset (4 to 54 on the grade), and each further cycle of
+reset lowers the upper bound by one, down to the window's end. The figures
+are derived in the Adhafera-VMU specification, section Configuration fetch.
+What a reset of one domain alone does is given in the Adhafera-VMU
+interface, section Resets and test modes.
 
 A test mode is left only through a core reset, after another instruction has
 been loaded into the TAP. After scan mode you assert ``ring_rst_n`` and

@@ -572,13 +572,20 @@ through during the reset, the node's first frame must follow a cycle with
 until its configuration fetch ends. With ``ring_clk`` at 10 ns and the ring
 out of reset, ``disp_ready`` and ``st_ready`` rise 22 to 29 ``clk`` cycles
 after ``rst_n`` rises on the 800 MHz part and 24 to 33 on the 900 MHz grade,
-depending on the phase of the two clocks. This window holds when ``rst_n``
-rises at least 24 ``clk`` cycles (28 on the grade) after the last fetch ended,
+depending on the phase of the two clocks. A fetch runs from the release of a
+core reset until the readies rise, and from a commit until ``disp_ready``
+rises again. The window holds when ``rst_n`` falls outside a fetch and rises
+at least 24 ``clk`` cycles (28 on the grade) after the last fetch ended,
 because the fetch after a reset waits until the handshake of the last one has
 finished. After a reset that comes sooner, the readies rise by the end of the
 window or 49 ``clk`` cycles (55 on the grade) after the last fetch ended,
-whichever comes later. The Adhafera-VMU specification, section Configuration
-fetch, derives these figures for any pair of clock periods.
+whichever comes later. After a four-cycle reset that falls during a fetch,
+the readies rise 4 to 47 ``clk`` cycles after ``rst_n`` rises (4 to 54 on the
+grade), and each further cycle of reset lowers the upper bound by one, down
+to the window's end. The core may then take the ring's answer to the fetch
+that the reset cut short, whose values the ring took after ``rst_n`` rose.
+The Adhafera-VMU specification, section Configuration fetch, derives these
+figures for any pair of clock periods.
 
 Test access port
 ~~~~~~~~~~~~~~~~

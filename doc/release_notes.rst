@@ -122,11 +122,6 @@ Known weaknesses
   release 1.1) and 107 (the BIST engine's write strobe stuck at 1 in the
   March state); on the derivative 28, 93, 105 and 106, as listed at release
   1.7.
-* The specification's row "Core reset during a fetch" says the answer to a
-  cut fetch is never taken; a simulation of the RTL showed the core taking
-  it after a 4-cycle reset inside the fetch that follows an earlier reset,
-  with the readies rising before the 22 to 29 cycle window. The values are
-  current, so it is left as found.
 * The specification's figure of 643 busy cycles for the BIST engine
   disagrees with the RTL's 644 (1 + 640 + 3), and is left as found.
 

@@ -603,13 +603,33 @@ The core loads the copy and drops its request on the third ``clk`` edge after
 the acknowledge rises. The ring sees the request low at its next edge, so the
 acknowledge falls three ``ring_clk`` cycles after it rose, less than 3E
 ``clk`` cycles after the copy was loaded. The window therefore holds when
-``rst_n`` rises at least 3E ``clk`` cycles after the edge that loaded the last
-copy. After a reset that comes sooner, the request rises on the third ``clk``
-edge after the acknowledge falls, before the next ``ring_clk`` edge, so the
-acknowledge rises again 6E after it last rose and the copy is loaded on the
-third edge after that. Counting the edge that loaded the last copy as edge 0,
-the readies are then high after edge floor(6E) + 1 at the latest (49 at
-1.25 ns, 55 at 1.111 ns), or at the end of the window if that comes later.
+``rst_n`` falls outside a fetch and rises at least 3E ``clk`` cycles after the
+edge that loaded the last copy. A fetch here runs from the release of a core
+reset, or from the edge that raises the request after a commit, to the edge
+that loads the copy. After a reset that comes sooner, the request rises on
+the third ``clk`` edge after the acknowledge falls, before the next
+``ring_clk`` edge, so the acknowledge rises again 6E after it last rose and
+the copy is loaded on the third edge after that. Counting the edge that
+loaded the last copy as edge 0, the readies are then high after edge
+floor(6E) + 1 at the latest (49 at 1.25 ns, 55 at 1.111 ns), or at the end of
+the window if that comes later.
+
+A core reset that falls during a fetch drops the request, if it is up, at the
+first ``clk`` edge at which ``rst_n`` is low. Let h, at least 4, be the number
+of ``clk`` edges at which ``rst_n`` is low, so that the first of them is edge
+1 - h. Where the core takes the answer to the cut fetch (see the table below),
+it raises its request at edge 3 and loads the copy at edge 4 at the earliest.
+Otherwise, if the acknowledge is low at edge 1, the core raises its request at
+edge 3 and the readies rise in the window. If it is high, the request stays
+low from edge 1 - h, or from earlier, until the core sees the acknowledge low.
+The ring then sees the request low within one ``ring_clk`` cycle of edge
+1 - h, and its acknowledge falls two ``ring_clk`` cycles later, at most 3E
+after edge 1 - h. The request rises on the third ``clk`` edge after that,
+before the next ``ring_clk`` edge, the acknowledge rises again at most 6E
+after edge 1 - h, and the copy is loaded on the third edge after that. The
+readies are therefore high after edge 4 at the earliest and after edge
+ceil(6E) + 3 - h at the latest, or at the end of the window if that comes
+later. For h = 4 the latest is edge 47 at 1.25 ns and edge 54 at 1.111 ns.
 
 A BIST run (see Test structures) ends at most 3 ``tck`` cycles and 647
 ``clk`` cycles after Update-DR. Its done flag reaches the TAP through a
@@ -675,9 +695,14 @@ snapshot while a commit is pending.
        low, and one more fetch follows. Instructions taken in between run
        with the first fetch's values.
    * - Core reset during a fetch
-     - The request is dropped. The first fetch after the reset starts only
-       once the acknowledge is low, so the answer to the cut fetch is never
-       taken.
+     - The request is dropped at the reset's first ``clk`` edge. If the
+       acknowledge is high at the first ``clk`` edge after ``rst_n`` rises,
+       the core waits for it to fall and fetches again, so the answer to
+       the cut fetch is not taken. If it is low, the core raises its request
+       at the third edge, and an acknowledge that the ring raises for the
+       cut fetch after that first edge answers the new request. The ring
+       takes that answer's snapshot after ``rst_n`` rises, so the copy holds
+       the ring's current values.
 
 The copy registers have no reset and are unknown until the first fetch.
 
